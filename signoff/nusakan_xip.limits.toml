@@ -86,4 +86,22 @@ max = 4
 
 [[goal]]
 figure = "bench_release_latency_cycles"
-max = 20
+max = 12
+# 12 cycles is the bound at GHASH_DIGIT = 32, the size set after trial synthesis.
+
+# Outline frozen at RTL freeze: die 1,632.96 x 1,266.30 um for 51.5% utilization of the base,
+# about 1.3:1. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 2067800
+max = 2067835
+
+[[goal]]
+figure = "die_width_um"
+min = 1632.955
+max = 1632.965
+
+[[goal]]
+figure = "die_height_um"
+min = 1266.295
+max = 1266.305

@@ -34,7 +34,7 @@ Every miss is listed in `signoff/pending`. The figures below name their run.
 | slew, capacitance, fanout | Liberty limits | 8, 2 and 5 pins over at the slow corner | r06 |
 | line rate, sequential misses, tags cached | at most 36 cycles | 36 | r05, bench workload |
 | flash beat to fetch port | at most 4 cycles | 2 | r05, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 12 cycles (locked goal 20) | 9 | r05, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r05, bench workload |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; 98.7% and 97.2%; 28 of 30 and 20 of 20 | r05 |
 | planned size | about 29,000 cells | 28,506 after synthesis | r05, r06 |
 | utilization, base | 51.5% | 51.5% routed (east region 58.0%) | r06 |
