@@ -9,6 +9,8 @@ all: place
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/signoff.mk
+-include scripts/views.mk
+-include eco/ab.mk
 
 # FUNCTION
 bench:

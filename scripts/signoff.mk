@@ -1,9 +1,10 @@
 LAYOUT_CHECK ?= build/layout_check
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
 CHECK_GDS ?= $(FLOW_BUILD)/final.gds
+CHECK_SPEF ?= $(FLOW_BUILD)/final.spef
 KLAYOUT ?= klayout -b
 
-.PHONY: check-layout check-layout-bad check-topmetal2 check-topmetal2-bad check-clock-slew
+.PHONY: check-layout check-layout-bad check-topmetal2 check-topmetal2-bad check-clock-slew check-clock-plan check-clock-plan-bad
 
 # LAYOUT
 check-layout:
@@ -57,6 +58,34 @@ check-clock-slew:
 		echo "CLOCK SLEW PASS: no set_max_transition -clock_path in constraints/"; \
 	fi
 
+# CLOCK PLAN
+# One session a corner. The budgets hold at the slow corner, and the typical and fast corners
+# are reported.
+CLOCK_PLAN_CHECK ?= build/clock_plan_check
+
+check-clock-plan:
+	@mkdir -p $(CLOCK_PLAN_CHECK)
+	@failed=0; for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/check_clock_plan.tcl \
+			> $(CLOCK_PLAN_CHECK)/$$corner.log 2>&1 || failed=1; \
+		grep -E "^(clock|clk_|PASS|FAIL|CLOCK)" $(CLOCK_PLAN_CHECK)/$$corner.log | grep -v "^PASS sram_lead"; \
+		grep -q "^CLOCK PLAN PASS$$" $(CLOCK_PLAN_CHECK)/$$corner.log || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a finished layout whose C1 macro pair is fed from a register leaf
+# and whose spread budget is lowered to 10 ps, and on a database that does not exist.
+check-clock-plan-bad:
+	rm -rf $(CLOCK_PLAN_CHECK)/bad
+	mkdir -p $(CLOCK_PLAN_CHECK)/bad
+	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) tests/cases/check_clock_plan_bad.tcl > $(CLOCK_PLAN_CHECK)/bad/plan.log 2>&1
+	grep -E "^(PASS|FAIL|CLOCK)" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	test $$(grep -c "^FAIL sram_lead: u_line_cache.g_way" $(CLOCK_PLAN_CHECK)/bad/plan.log) -eq 2
+	test $$(grep -c "^FAIL sram_lead" $(CLOCK_PLAN_CHECK)/bad/plan.log) -eq 2
+	grep -q -E "^FAIL core_spread: .*, limit 0\.01 ns$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	grep -q -E "^CLOCK PLAN FAIL [0-9]+$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	! CHECK_DB=$(CLOCK_PLAN_CHECK)/bad/missing.odb $(OPENROAD) scripts/check_clock_plan.tcl > $(CLOCK_PLAN_CHECK)/bad/missing.log 2>&1
+	grep -q -E "^FAIL input: no file" $(CLOCK_PLAN_CHECK)/bad/missing.log
+
 # SIGN-OFF
 # Every step runs even after one fails, and the summary names each. The signoff command
 # exits 0 on PASS, OPEN and PARTIAL, and its verdict word stands in the summary. Only SIGNOFF
@@ -77,8 +106,8 @@ signoff:
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \
-	for target in check-clock-slew check-scan check-floorplan check-layout check-topmetal2 reset-x \
-		check-scan-bad reset-x-bad check-floorplan-case check-layout-bad check-topmetal2-bad; do \
+	for target in check-clock-slew check-clock-plan check-scan check-floorplan check-layout check-topmetal2 reset-x \
+		check-scan-bad reset-x-bad check-floorplan-case check-clock-plan-bad check-layout-bad check-topmetal2-bad; do \
 		step $$target $(STEP_MAKE) $$target; \
 	done; \
 	line=$$(IFS=,; echo "$${summary[*]}" | sed 's/,/, /g'); \

@@ -209,6 +209,24 @@ proc adopt_fenced_cells {{feed_channels 1}} {
     separate_channel_nets $boxes $column_x1 $feed_channels
 }
 
+# The kit allows 2.5 ns of slew, so single-size cells (xor2_1, a221oi_1) would drive 100 fF
+# of wire untouched. The flow repairs against a tighter limit of its own.
+# ELECTRICAL REPAIR
+# repair_design skips constant nets, and in the func mode scan_en and scan_mode are constant,
+# so their case analysis is lifted while the nets are repaired. Buffers that land beside the
+# macros join the nearest channel fence. The kit allows 2.5 ns of slew, so single-size cells
+# (xor2_1, a221oi_1) would drive 100 fF of wire untouched, and the repair works to a tighter
+# limit of its own.
+proc repair_electrical {{parasitics -placement} {feed_channels 1}} {
+    global max_wire_length repair_max_slew
+    set_max_transition $repair_max_slew [current_design]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
+    repair_design -max_wire_length $max_wire_length
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    adopt_fenced_cells $feed_channels
+}
+
 # DIODES BESIDE THE MACROS
 # repair_antennas legalizes its diodes itself, and with the channel fences in place it could
 # not place diodes beside the macro pins (DPL-0036), whatever the fences' type. The fences
@@ -245,7 +263,8 @@ proc repair_antennas_in_fences {args} {
 # wire length. Repair puts one buffer in front of the pins of all four line ways, in one
 # channel, and trial global routes then crossed the macros with the rest. On global routes
 # the nets are only counted, since a buffer inserted there leaves the parasitics of the
-# incremental router inconsistent (EST-0104).
+# incremental router inconsistent (EST-0104). Clock nets are left to the tree builder, which
+# skips a net that already has a buffer and would leave a feed's loads on one long wire.
 proc pin_channel {location boxes column_x1} {
     lassign $location x y
     if {$x >= $column_x1} { return east }
@@ -261,18 +280,25 @@ proc pin_channel {location boxes column_x1} {
     return $best
 }
 
+proc clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK A_CLK GCLK}} { return 1 }
+    }
+    return 0
+}
+
 proc separate_channel_nets {boxes column_x1 feed_channels} {
     set block [ord::get_db_block]
     set added 0
     set found 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [clock_net $net]} continue
         set driver_channel ""
         set loads [dict create]
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} { set x [$box xCenter]; set y [$box yCenter] }
+            lassign [$iterm getAvgXY] located x y
+            if {!$located} { set x [$box xCenter]; set y [$box yCenter] }
             set channel [pin_channel [list $x $y] $boxes $column_x1]
             if {[$iterm isOutputSignal]} {
                 set driver_channel $channel

@@ -23,9 +23,17 @@ estimate_parasitics -placement
 report_corner_timing cts_tree_timing
 report_clock_latencies cts_latency
 
+# ELECTRICAL REPAIR
+# Feed buffers from the last legalization of placement and the tree's new loads are repaired
+# before timing.
+step repair_design
+repair_electrical
+read_constraints func
+
 # TIMING REPAIR
 # Scan shift paths need hold repair too, so the scan enable and mode are left free for it.
 step repair_setup
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 step repair_hold
 unset_case_analysis [get_ports scan_en]

@@ -6,23 +6,6 @@ read_constraints func
 set_parasitic_estimate
 set_dont_use $repair_dont_use
 
-# The kit allows 2.5 ns of slew, so single-size cells (xor2_1, a221oi_1) would drive 100 fF
-# of wire untouched. The flow repairs against a tighter limit of its own.
-set_max_transition $repair_max_slew [current_design]
-
-# ELECTRICAL REPAIR
-# repair_design skips constant nets, and in the func mode scan_en and scan_mode are constant,
-# so their case analysis is lifted while the nets are repaired. Buffers that land beside the
-# macros join the nearest channel fence.
-proc repair_electrical {} {
-    global max_wire_length
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    estimate_parasitics -placement
-    repair_design -max_wire_length $max_wire_length
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    adopt_fenced_cells
-}
-
 # PIN ORDER
 # The floorplan put each pin on its edge without cell positions. A first placement without
 # the pins lets the pin placer order them, within the edge spans that the floorplan stored.

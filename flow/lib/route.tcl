@@ -50,14 +50,14 @@ report_corner_timing route_global_timing
 
 # REPAIR ON GLOBAL ROUTES
 # The routed wires are longer than the placement estimate, mostly on the channel buses, so
-# slew, setup and hold can be repaired once more before the wires are drawn. A trial leaves
-# this out, since its detours are not the final wires. On this block the estimate from global
-# routes put 1.1 ns more latency on the channels' gated clocks than the placement estimate
-# (slow corner WNS -1.67 ns, hold -1.17 ns), and its repair added 287 hold buffers. Repair
-# is therefore left to the ECO stage on the extracted layout (route_repair 0).
+# slew, setup and hold are repaired once more before the wires are drawn. A trial leaves this
+# out, since its detours are not the final wires. Buffers added here join the fences but feed
+# no second channel, because an insertion during incremental routing leaves its parasitics
+# inconsistent (EST-0104).
 if {$route_repair && !$route_trial} {
     step repair_global_route
-    repair_design
+    repair_electrical -global_routing 0
+    read_constraints func
     if {$route_repair_setup} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]

@@ -1,7 +1,15 @@
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight
-# sinks and the trunk gets a buffer every 100 um. The SRAM clock pins and the clock gates form
-# the macro tree of clk_core, and clk_cfg gets its own tree from its port.
+# sinks and the trunk gets a buffer every 100 um. The clock gates form the macro tree of
+# clk_core, and clk_cfg gets its own tree from its port. The SRAM clock pins are taken off
+# before the tree is built and fed afterwards at their own lead (see below), because the
+# tree builder balances them with the registers.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [macro_instances] { lappend sram_pins [$inst findITerm A_CLK] }
+set sram_root [[lindex $sram_pins 0] getNet]
+foreach pin $sram_pins { $pin disconnect }
+
 clock_tree_synthesis \
     -root_buf [lindex $cts_buffers 0] \
     -buf_list $cts_buffers \
@@ -15,72 +23,117 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK PINS
-# The tree builder delays the SRAMs to the gated registers' latency with buffer chains of
-# their own, about 1 ns at the slow corner. The chains are taken out and each macro is
-# clocked from the first buffer that it shares with registers. The macros then clock before
-# their capture registers, which the read path needs, and their 0.7 ns input hold time is
-# met without delay cells on the address and data pins.
-set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [macro_instances] { lappend sram_pins [$inst findITerm A_CLK] }
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-proc buffer_input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return [$iterm getNet] }
-    }
-}
-
-set sram_buffers [dict create]
-set changed 1
-while {$changed} {
-    set changed 0
-    foreach pin $sram_pins {
-        set net [$pin getNet]
-        while {1} {
-            set driver [net_driver $net]
-            if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} break
-            set own 1
+# Each macro pair gets one buffer in its channel, between the two A_CLK pins, fed from the
+# ungated clk_core tree at the net whose arrival best matches the planned lead over the
+# registers. Clocking the macros early shortens the read path into the DOUT capture
+# registers and covers the macros' input hold time of up to 0.85 ns without delay cells.
+proc clock_buffer_nets {root} {
+    set nets {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend nets $net
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                if {$iterm ni $sram_pins && ![dict exists $sram_buffers [[$iterm getInst] getName]]} { set own 0 }
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] ni $::cts_buffers} continue
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend next $output }
             }
-            if {!$own} break
-            if {![dict exists $sram_buffers [$driver getName]]} {
-                dict set sram_buffers [$driver getName] $driver
-                set changed 1
-            }
-            set net [buffer_input_net $driver]
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
         }
     }
+    return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
 }
 
-foreach pin $sram_pins {
-    set net [$pin getNet]
-    while {[set driver [net_driver $net]] ne "" && [dict exists $sram_buffers [$driver getName]]} {
-        set net [buffer_input_net $driver]
+proc register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property [get_property $pin clocks] name] ne $clock} continue
+        if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
     }
-    $pin disconnect
-    $pin connect $net
+    return [expr {$sum / $count}]
 }
-dict for {name inst} $sram_buffers {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+
+proc sram_pair_arrival {buffer} {
+    set arrivals {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/A_CLK] arrival_max_rise]
+        }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    return [tcl::mathfunc::max {*}$arrivals]
 }
-foreach pin $sram_pins {
-    set sinks [expr {[llength [[$pin getNet] getITerms]] - 1}]
-    if {$sinks > $cts_cluster_size} { utl::error FLW 40 "[[$pin getNet] getName] drives $sinks clock pins" }
+
+estimate_parasitics -placement
+set sram_target [expr {[register_arrival clk_core] - $sram_clock_lead}]
+set sram_buffers {}
+foreach {channel pair} $column {
+    set pins {}
+    foreach name $pair { lappend pins [[find_macro [dict get $macro_patterns $name]] findITerm A_CLK] }
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / 2}]
+    set net [odb::dbNet_create $block sram_clock_${channel}_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] sram_clock_$channel]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    foreach pin $pins { $pin connect $net }
+    lappend sram_buffers $buffer
 }
-utl::report "SRAM clock buffers removed: [dict size $sram_buffers]"
+global_connect
+
+# Two rounds: the first takes a stage delay of 0.15 ns for the buffer and its wire, and the
+# second corrects each pair by the error that it measured.
+set candidates {}
+foreach net [clock_buffer_nets $sram_root] {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads < $cts_cluster_size} { lappend candidates $net }
+}
+set stage [dict create]
+foreach buffer $sram_buffers { dict set stage [$buffer getName] 0.15 }
+for {set round 0} {$round < 2} {incr round} {
+    foreach buffer $sram_buffers {
+        lassign [[$buffer findITerm A] getAvgXY] found x y
+        set input [[$buffer findITerm A] getNet]
+        if {$input ne "NULL"} { [$buffer findITerm A] disconnect }
+        set best ""
+        foreach net $candidates {
+            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            if {$driver eq ""} continue
+            lassign [$driver getAvgXY] found dx dy
+            set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+            set cost [expr {abs([net_arrival $net] + [dict get $stage [$buffer getName]] - $sram_target) + $distance * 0.0002}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        [$buffer findITerm A] connect $best
+    }
+    estimate_parasitics -placement
+    foreach buffer $sram_buffers {
+        set arrival [sram_pair_arrival $buffer]
+        set source [net_arrival [[$buffer findITerm A] getNet]]
+        dict set stage [$buffer getName] [expr {$arrival - $source}]
+        utl::report [format "%s: fed from %s, A_CLK at %.3f ns against %.3f" [$buffer getName] [[[$buffer findITerm A] getNet] getName] $arrival $sram_target]
+    }
+}
 
 # CLOCK ALIGNMENT
 # clk_cfg has a few hundred registers and a shallow tree, so it would arrive about 1 ns

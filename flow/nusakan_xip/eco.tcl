@@ -17,6 +17,8 @@ proc eco_round {edits} {
     # EDITS AND REPAIR
     # Scan shift paths need hold repair too, so the scan enable and mode are left free for it.
     uplevel #0 $edits
+    repair_electrical "" 0
+    read_constraints func
     repair_timing -setup -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]

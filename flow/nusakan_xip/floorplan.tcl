@@ -6,17 +6,6 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 make_routing_tracks
 
-# MACRO COLUMN
-# Four back-to-back pairs along the west edge, north to south. The macros' pins lie on their
-# south edge in R0, so the upper macro of a pair stays R0 and the lower one is mirrored (MX),
-# and both pin edges face the channel between them. Each pin edge sits on a row boundary, so
-# the channels hold whole rows.
-set column {
-    C1 {u_line_way0 u_line_way1}
-    C2 {u_line_way2 u_line_way3}
-    C3 {u_line_tags u_tag_tags}
-    C4 {u_tag_way0 u_tag_way1}
-}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
@@ -29,7 +18,7 @@ proc row_below {y} {
 }
 
 proc stack_column {channel_rows} {
-    global column core_y1 row_height macro_patterns
+    global column core_y1 row_height macro_patterns macro_pair_gap
     set cursor $core_y1
     set plan {}
     set index 0
@@ -41,18 +30,21 @@ proc stack_column {channel_rows} {
         set lower_top [expr {$upper_y - [lindex $channel_rows $index] * $row_height}]
         set lower_y [expr {$lower_top - $lower_height}]
         dict set plan $channel [list $upper $upper_y R0 $lower $lower_y MX $lower_top $upper_y]
-        set cursor $lower_y
+        set cursor [expr {$lower_y - $macro_pair_gap}]
         incr index
     }
     return [list $plan $cursor]
 }
 
-# Stack with empty channels first, then share the rows left over between the channels.
+# Stack with empty channels first, then share the rows left over between the channels, with
+# the shifts of the settings.
 lassign [stack_column {0 0 0 0}] plan bottom
 set spare_rows [expr {int(floor(($bottom - $core_y0) / $row_height + 1e-6))}]
 set channel_rows {}
-for {set index 0} {$index < 4} {incr index} {
-    lappend channel_rows [expr {$spare_rows / 4 + ($index < $spare_rows % 4)}]
+set index 0
+foreach {channel pair} $column {
+    lappend channel_rows [expr {$spare_rows / 4 + ($index < $spare_rows % 4) + [dict get $channel_row_shift $channel]}]
+    incr index
 }
 lassign [stack_column $channel_rows] plan bottom
 

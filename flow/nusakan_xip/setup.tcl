@@ -36,6 +36,18 @@ set macro_patterns [dict create \
     u_tag_way0 u_tag_cache.g_way*0*.u_sram* \
     u_tag_way1 u_tag_cache.g_way*1*.u_sram*]
 
+# MACRO COLUMN
+# Four back-to-back pairs along the west edge, north to south. The macros' pins lie on their
+# south edge in R0, so the upper macro of a pair stays R0 and the lower one is mirrored (MX),
+# and both pin edges face the channel between them. Each pin edge sits on a row boundary, so
+# the channels hold whole rows.
+set column {
+    C1 {u_line_way0 u_line_way1}
+    C2 {u_line_way2 u_line_way3}
+    C3 {u_line_tags u_tag_tags}
+    C4 {u_tag_way0 u_tag_way1}
+}
+
 # FLOORPLAN
 # Outline frozen at RTL freeze. The routed base of run r05 has 690,392 um2 of standard
 # cells, which need 1,340,567 um2 at 51.5%. With the macros' 660,061 um2 the core is
@@ -47,10 +59,17 @@ set core_height 1243.62  ;# 329 rows
 set core_margin_x 10.08  ;# on the site and track grids
 set core_margin_y 11.34  ;# on the row grid
 set channel_min 70.0
+# C3 holds the tag stores' state and pseudo-LRU logic as well as its capture registers, and
+# with equal channels of 25 rows global routing overflowed 251 gcells at its east end (run
+# r07). It takes a row from each of the others.
+set channel_row_shift [dict create C1 -1 C2 -1 C3 3 C4 -1]
 set fence_channels [dict create u_line_cache {C1 C2 C3} u_tag_cache {C3 C4}]
 set fence_density 0.45   ;# fill of a channel beyond which its logic is left free
 set macro_halo_x 10.0   ;# east end of each macro
 set macro_halo_y 1.0    ;# pin edges and back edges
+# The macros' NWell reaches their back edge, and the kit's NW.b1 wants 1.8 um of PWell
+# between NWells of different nets, so the back edges of neighbouring pairs keep a gap.
+set macro_pair_gap 3.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set track_pitch_x 0.48
@@ -82,6 +101,11 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_align_stage 0.085   ;# first guess of one buffer's delay, slow corner
+set sram_clock_lead 0.8      ;# SRAM clock pins ahead of the registers, slow corner
+set clock_plan_spread 0.6          ;# register arrivals of one clock, slow corner
+set clock_plan_alignment 0.15      ;# clk_cfg mean against clk_core mean
+set clock_plan_lead_tolerance 0.25
+set clock_plan_slew 0.15           ;# every clock pin, slow corner
 set setup_margin 0.0
 set hold_margin 0.05          ;# fast corner, against the extraction's spread
 set hold_buffer_percent 20
@@ -91,7 +115,7 @@ set route_threads 8   ;# detailed routing is most of the run, and its result fol
 set route_layer_adjustments [dict create Metal2 0.5 Metal3 0.2 Metal4 0.05 Metal5 0.0]
 set route_congestion_iterations 10
 set route_overflow_max 100   ;# gcell overflow that the detailed router is left to clear
-set route_repair 0   ;# repair waits for the extracted layout, see the routing stage
+set route_repair 1
 set route_repair_setup 1
 set route_end_iterations 64
 set route_trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
