@@ -2,11 +2,16 @@
 Nusakan-XIP integration notes
 =============================
 
-``nusakan_xip`` is a flat hard block with eight SRAM macros. It sits between the core's
-instruction fetch and the octal-SPI flash controller, and is configured over AXI4-Lite
-with keys from the key manager. These notes list what the chip must provide around it.
-Port behaviour is specified in the document *Nusakan-XIP interface*, and the floorplan and
-budgets in the document *Nusakan-XIP specification*.
+``nusakan_xip`` is a flat hard block of 1,632.96 x 1,266.30 um with eight SRAM macros. It
+sits between the core's instruction fetch and the octal-SPI flash controller, and is
+configured over AXI4-Lite with keys from the key manager. These notes list what the chip
+must provide around it and what the block hands over. Port behaviour is specified in the
+document *Nusakan-XIP interface*, and the floorplan and budgets in the document
+*Nusakan-XIP specification*.
+
+The layout figures below come from the routed database of run r06 and the hand-off views
+built from it, unless another run is named. The block is not yet signed off (section
+*Status*), so the figures will move.
 
 Clocks
 ======
@@ -16,12 +21,60 @@ Clocks
   those of ``clk_core`` at the block's clock pins.
 * The block times the two clocks as one synchronous group and has no synchronizer between
   them. The skew between the two clock pins therefore counts against the 7.5 ns paths
-  between the domains and must be balanced by the chip's clock tree. The block's own
-  insertion delays are in its timing reports.
+  between the domains and must be balanced by the chip's clock tree. Both pins are on the
+  south edge, ``clk_core`` at x = 805.44 um and ``clk_cfg`` at x = 1,249.44 um.
 * The AXI4-Lite interconnect must be clocked by the same ``clk_cfg``, or by a phase of it
   aligned at the block boundary, because the control port's budget refers to that clock.
 * In the ``shift`` mode both clocks come from the tester at 25 MHz (40 ns), in phase.
 * Both clocks must run while either reset is low.
+
+The port budgets count from the mean clock arrival at the block's registers. The chip's
+tree must therefore clock the chip registers on each interface at the block's mean
+insertion delay after the edge at the block's clock pin, that is, reach the block's pin
+earlier than its own sinks by that delay. The earliest and latest clock pins (registers
+and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the mean is printed by the same session. Rising edges,
+``func`` mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - corner
+     - ``clk_core`` earliest
+     - ``clk_core`` mean
+     - ``clk_core`` latest
+     - ``clk_cfg`` earliest
+     - ``clk_cfg`` mean
+     - ``clk_cfg`` latest
+   * - slow
+     - 2.649
+     - 3.934
+     - 4.596
+     - 4.329
+     - 4.407
+     - 4.515
+   * - typical
+     - 1.739
+     - 2.506
+     - 2.938
+     - 2.731
+     - 2.783
+     - 2.856
+   * - fast
+     - 1.194
+     - 1.728
+     - 2.049
+     - 1.889
+     - 1.926
+     - 1.979
+
+The ``clk_cfg`` registers clock 0.2 to 0.47 ns after the ``clk_core`` registers. That
+offset is inside the block and is part of its own timing, so the edges must still be
+aligned at the pins. The spread of ``clk_core`` (1.95 ns at the slow corner) is one of
+run r06's open items. The clock pins load the chip's tree with 0.132 to 0.135 pF
+(``clk_core``) and 0.010 to 0.011 pF (``clk_cfg``), wire included. The block's own
+sign-off drives each clock pin with an ``sg13g2_buf_4``.
 
 Resets
 ======
@@ -45,8 +98,8 @@ Resets
   wait states. Software must load the keys and write 1 to CTRL.ENABLE0 after every core
   reset, because the core reset clears the keys and stops the region.
 
-Port budgets and edges
-======================
+Port budgets
+============
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +136,54 @@ Port budgets and edges
      - half the period
      - clock generator, reset controller, test controller
 
-The budget is the external part of each path, as input or output delay from the mean
-clock arrival at the block's port registers. The pins lie over the east part of each edge.
-Every output comes from a register and drives up to 10 fF in the block's timing. Inputs
-are characterized with an ``sg13g2_buf_2`` driver and clocks with ``sg13g2_buf_4``.
+The budget is the external part of each path, as the maximum input or output delay from
+the mean clock arrival at the block's registers. The minimum delay is 0 ns on every port.
+Scan chain 7 and ``rst_cfg_n`` belong to ``clk_cfg`` (7.5 ns), the other scan pins,
+``scan_en``, ``scan_mode`` and ``rst_core_n`` to ``clk_core`` (3.75 ns). In ``shift``
+every port has 20 ns. Every output comes from a register. The block's sign-off drives its
+inputs with ``sg13g2_buf_2`` (clocks with ``sg13g2_buf_4``) and loads every output with
+10 fF. The Liberty views leave drivers and loads to the chip.
+
+Pins
+====
+
+The signal pins lie on Metal2 along the north and south edges and on Metal3 along the east
+edge, as the LEF abstract gives them. The west edge, along the macro column, has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 30 10
+
+   * - pins
+     - edge
+     - layer
+     - span along the edge (um)
+     - count
+   * - fetch port
+     - north
+     - Metal2
+     - x 805.44 to 1,611.84
+     - 133
+   * - flash port
+     - east
+     - Metal3
+     - y 20.58 to 1,146.18
+     - 103
+   * - control port, key bus, alarm, clocks, resets, scan
+     - south
+     - Metal2
+     - x 805.44 to 1,448.64
+     - 157
+
+* A pin is 0.20 um wide and reaches 0.72 um into the block. Pins stand at least 2.4 um
+  apart on the north and south edges and 2.1 um apart on the east edge.
+* The order along each edge is the pin placer's, chosen for wire length, so the bits of a
+  bus are not in index order and interfaces on the south edge interleave. The chip must
+  take every position from the LEF.
+* On the south edge, ``scan_in``, ``scan_out`` and ``scan_en`` lie at x = 812.64 to
+  865.44 um, ``scan_mode`` at 1,251.84 um, ``rst_core_n`` at 1,172.64 um, ``rst_cfg_n``
+  at 1,285.44 um and ``alarm`` at 1,448.64 um. The control
+  port spans 807.84 to 1,441.44 um and the key bus 1,122.24 to 1,446.24 um.
 
 Key manager
 ===========
@@ -139,44 +236,257 @@ Core obligations
 * HREADYOUT can be low for long stretches: a miss, the sweep after a core reset, H
   computation after an enable, and the drain after a disable.
 
+Registers
+=========
+
+The control registers are 32-bit words on the 8-bit AXI4-Lite byte address, in the
+``clk_cfg`` domain. Their fields and behaviour are specified in the interface document,
+sections *Registers* and *Revision ab*. Region 1 is reserved in the ``base`` revision and
+live in ``ab``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 30 30
+
+   * - offset
+     - name
+     - access
+     - ``base``
+     - ``ab``
+   * - 0x00
+     - CTRL
+     - RW
+     - [0] ENABLE0, [1] ENABLE1 reserved
+     - [0] ENABLE0, [1] ENABLE1
+   * - 0x04
+     - STATUS
+     - RO, W1C
+     - [0] RUNNING0, [2] KEYS0_LOADED, [4] BUSY, [5] ALARM, [6] REFUSED0, [1] and [3]
+       reserved
+     - adds [1] RUNNING1, [3] KEYS1_LOADED, [7] REFUSED1
+   * - 0x08
+     - FAULT_COUNT
+     - RO
+     - demanded tag mismatches, saturating at 0xFFFF
+     - counts both regions
+   * - 0x10, 0x14
+     - NONCE0_HI, NONCE0_LO
+     - RW
+     - region-0 nonce bytes 0 to 7
+     - as ``base``
+   * - 0x18, 0x1C
+     - WINDOW0_BASE, WINDOW0_MASK
+     - RW
+     - region-0 flash window
+     - as ``base``
+   * - 0x20
+     - TAG0_BASE
+     - RW
+     - region-0 tag region base
+     - as ``base``
+   * - 0x40 to 0x4C
+     - none
+     -
+     - reserved
+     - read 0, writes ignored
+   * - 0x50, 0x54
+     - NONCE1_HI, NONCE1_LO
+     - RW
+     - reserved
+     - region-1 nonce bytes 0 to 7
+   * - 0x58, 0x5C
+     - WINDOW1_BASE, WINDOW1_MASK
+     - RW
+     - reserved
+     - region-1 flash window
+   * - 0x60
+     - TAG1_BASE
+     - RW
+     - reserved
+     - region-1 tag region base
+
+Every other address reads 0 and ignores writes, and every response is OKAY. In ``base``
+software must not write a reserved register or bit, nor a key word with ``key_sel[2]``
+= 1, and their read value is undefined. In ``ab`` a CTRL write sets both enable bits, so
+software that enables or disables one region writes the other bit with its current
+value. With region 1 never written, ``ab`` behaves as ``base``, except that H starts one
+cycle later after an enable.
+
+Scan
+====
+
+Every flip-flop is on one of eight full-scan chains, stitched in placement order. Chains
+0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
+chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The lengths are those of run r06's chain report, and run r05 had the
+same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - chains
+     - clock
+     - flip-flops each
+     - total
+   * - 0 to 5
+     - ``clk_core``
+     - 583
+     - 3,498
+   * - 6
+     - ``clk_core``
+     - 582
+     - 582
+   * - 7
+     - ``clk_cfg``
+     - 191
+     - 191
+
+* Shift: ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks from the tester at 25 MHz in
+  phase, both resets held inactive. A full load takes 583 shift cycles, 23.3 us.
+* ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the
+  two reset synchronizers to their ports.
+* In the ``func`` mode the chip must hold ``scan_en`` and ``scan_mode`` at 0. The block's
+  timing and its Liberty views assume both are 0.
+* The chain order follows placement and can change with each layout. The test controller
+  needs only the lengths, and the order is in the flow's chain report.
+
 Power and grid
 ==============
 
-The block's supply pins are its TopMetal1 straps running north-south. TopMetal2 is left to
-the chip grid, whose straps over the block are the feed points of the block's IR analysis,
-at the pitch stated in the IR report. The chip's TopMetal2 straps must keep 5 um between
-lines where one is wider than 5 um and they run side by side for over 50 um (the kit's
-TM2.bR). The block takes the whole 3% static IR budget from its pins inward, so the chip
+The block grid has Metal1 followpins, Metal5 straps running east-west and TopMetal1
+straps running north-south. The TopMetal1 straps are the block's supply pins, 2.2 um wide,
+with VDD and VSS alternating every 37.8 um. Positions are strap centres in block
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - net
+     - straps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 21
+     - 61.48 to 1,573.48, every 75.6
+     - 11.12 to 1,255.59
+   * - VSS
+     - 22
+     - 23.68 to 1,611.28, every 75.6
+     - 10.71 to 1,255.18
+
+TopMetal2 is left to the chip grid, and the block draws nothing on it. Over the block the
+chip's TopMetal2 must provide:
+
+* Straps running east-west, VDD and VSS alternating, each net every 151.2 um (two block
+  strap pitches). VDD straps are centred at y = 37.80 + 151.2k um (k = 0 to 8) and VSS
+  straps at y = 113.40 + 151.2k um (k = 0 to 7).
+* A TopVia2 array at every crossing with a block strap of the same net: 189 VDD and 176 VSS
+  feed points. These are the feed points of the block's IR analysis, as listed in the
+  sign-off configuration by ``make feed-points``.
+* 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for
+  over 50 um (the kit's TM2.bR).
+
+The block takes the whole 3% static IR budget from its TopMetal1 pins inward, so the chip
 grid's own drop must be budgeted on top of it.
 
 Hand-off views
 ==============
 
-Each revision is handed off with the following views, built by the Makefile from the
-routed database:
+``make views`` builds every view into ``build/nusakan_xip/views/`` from the final stage's
+database, netlist and GDS. Each view also has a target of its own. ``VIEWS_SOURCE`` can
+name another folder holding ``final.odb``, ``final.v`` and ``final.gds``, such as a
+recorded run, and the views then go to its ``views/`` folder.
 
-* GDS
-* LEF abstract (outline, pins and obstructions)
-* Liberty abstract for ``func`` at the slow and fast corners
-* Verilog netlist
-* SPEF at the slow and fast corners
-* SDC by mode (``func`` and ``shift``)
-* timing reports by mode and corner
-* static IR drop report
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 16 28
 
-Not yet delivered
-=================
+   * - view
+     - files
+     - target
+     - corners or modes
+   * - GDS
+     - ``nusakan_xip.gds``
+     - ``views-gds``
+     -
+   * - LEF abstract
+     - ``nusakan_xip.lef``
+     - ``views-lef``
+     -
+   * - Liberty timing model
+     - ``nusakan_xip_slow.lib``, ``nusakan_xip_typical.lib``, ``nusakan_xip_fast.lib``
+     - ``views-lib``
+     - slow, typical, fast; ``func``
+   * - netlist
+     - ``nusakan_xip.v``
+     - ``views-netlist``
+     -
+   * - parasitics
+     - ``nusakan_xip_slow.spef``, ``nusakan_xip_typical.spef``, ``nusakan_xip_fast.spef``
+     - ``views-spef``
+     - slow, typical, fast
+   * - constraints
+     - ``nusakan_xip_func.sdc``, ``nusakan_xip_shift.sdc``
+     - ``views-sdc``
+     - ``func``, ``shift``
 
-* No hand-off view has been built. The ``base`` revision has one routed layout with a GDS
-  (run r05), on a trial outline, and it is not signed off. The Makefile does not yet
-  build the LEF and Liberty abstracts.
+The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, and fast
+1.32 V and -40 C (-55 C for the SRAMs).
+
+* The GDS is the final stage's, with filler cells and the SRAMs merged.
+* The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
+  the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
+  block's bounding box, which starts at x = 5.135 um and covers the rest of the outline,
+  so the chip routes over the block on TopMetal2 alone.
+* Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
+  own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
+  With the slow and fast corners loaded in one session, the fast model's clock-to-output
+  arcs came out at 3.78 to 6.19 ns, the slow corner's figures, against 1.71 to 2.70 ns
+  from a session of its own. The constraints are read without their driving cells, because
+  the model adds a port's driver into every arc of that port: on ``clk_core`` the
+  ``sg13g2_buf_4`` added 0.146 ns at the typical corner.
+* A model holds setup and hold checks on 200 inputs (145 on ``clk_core``, 55 on
+  ``clk_cfg``), clock-to-output arcs on 171 outputs (133 and 38), and the clock tree paths
+  of both clocks. ``scan_en`` and ``scan_mode`` have no arcs, since ``func`` holds them at
+  0, and nor do the nine unread inputs and the nine constant outputs that the sign-off
+  configuration lists. VDD and VSS are pg_pin groups. Derates, port delays and loads are
+  not in the model, so the chip applies its own.
+* The netlist is the final stage's Verilog, without filler cells and without supply ports.
+* The kit's reference extraction rules are nominal only. The three SPEF files are
+  therefore extracted with the same rules and carry the same nominal parasitics, and the
+  corners differ only in their libraries. The kit's open-source min, nom and max rule sets
+  gave 3.2, 2.9 and 2.6 times the reference set's 522 pF of wire capacitance on this block,
+  so they are not used. The block's sign-off times the slow corner with capacitance about
+  11% above nominal and the fast corner about 11% below, so the views read setup at the
+  slow corner and hold at the fast corner slightly better than the sign-off does.
+* The SDC files are the block's own constraints. They source the sign-off's port-budget
+  helper, which finds the mean clock arrival in the loaded layout, so they are read with
+  the block's netlist and SPEF.
+
+The LEF and the three Liberty files are also kept in the repository under ``views/``, and
+the sign-off checks that they equal the ones just built, which holds the pins to run
+r06's. The timing reports by mode and corner and the static IR drop report come from the
+sign-off run and are not built by these targets.
+
+Status
+======
+
+* The views above were built from the routed database of run r06 (commit 0c32673, the
+  frozen outline), which is not signed off. Its sign-off run misses setup by 1.223 ns at
+  the slow corner in ``func``, hold by 0.561 ns (slow) and 0.379 ns (fast), output hold on
+  two scan outputs, the clock slew and port skew bars and the electrical limits. DRC, LVS,
+  IR drop and power were not run on r06. Every view and figure here will be rebuilt from
+  the signed-off layout.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection
-  points stay fixed for ``ab``. Pin positions are placed by the flow on the frozen outline
-  and are not yet released.
+  points stay fixed for ``ab``.
+* The pin positions and layers are those of run r06. The floorplan stage places the pins
+  on every run, so a later layout must reproduce them.
 * The ``ab`` revision (second region) is not built. Its rules are in the specification,
   section *Final drop*.
 * The cycle figures come from the testbench on the RTL and on the routed netlist of run
-  r05. Static IR drop and power pass the sign-off on r05; timing misses (setup -3.03 ns,
-  hold -1.00 ns) are listed in the open items of the project.
+  r05. Static IR drop and power passed the sign-off on r05 only (0.08% on VDD and 0.13% on
+  VSS at the trial outline's 328 feed points).

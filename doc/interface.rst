@@ -3,8 +3,9 @@ Nusakan-XIP interface
 =====================
 
 This document specifies what is seen at the ports and registers of ``nusakan_xip`` in the
-``base`` revision, fully enough to verify the block from. The architecture and the
-derivation of the figures are in the document *Nusakan-XIP specification*.
+``base`` revision, fully enough to verify the block from. What the ``ab`` revision adds
+with region 1 is given in section *Revision ab*. The architecture and the derivation of
+the figures are in the document *Nusakan-XIP specification*.
 
 The block has two clocks. ``clk_core`` (7.5 ns) runs the fetch port, the flash port, the
 key bus and the alarm. ``clk_cfg`` (15 ns) is ``clk_core`` divided by two with its rising
@@ -426,7 +427,7 @@ in the ``clk_cfg`` domain.
      - region 1
      - reserved
      -
-     - not written, read undefined
+     - not written, read undefined (``ab``: section *Revision ab*)
 
 Address bits [1:0] are ignored. Every other address reads 0 and ignores writes. Every
 response is OKAY (BRESP = RRESP = 0).
@@ -505,7 +506,8 @@ Key bus
   falls at the end of a disable.
 * The keys and the loaded flags are cleared by ``rst_core_n`` only. A disable and
   ``rst_cfg_n`` keep them.
-* A word with ``key_sel[2]`` = 1 (region 1) is ignored in ``base``.
+* A word with ``key_sel[2]`` = 1 (region 1) is ignored in ``base``. In ``ab`` it is
+  written to region 1 (section *Revision ab*).
 
 Enable and disable
 ==================
@@ -866,3 +868,150 @@ never waits for a release. All figures are in ``clk_core`` cycles and count cloc
 The design bound on the release latency is stricter than its limit (section *Release*).
 The measured values, with the run that gave them, are in the specification, section
 *Pipeline and cycle budget*.
+
+Revision ab
+===========
+
+The ``ab`` revision adds region 1 for a second image, with its own key, nonce, flash
+window and tag base, and keeps the 393 ports. Everything above holds for region 0 in
+``ab`` as in ``base``, with the changes below. With region 1 never written, the block
+behaves as ``base`` except that H starts one cycle later after an enable.
+
+Region-1 registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 12 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - [0] ENABLE0, [1] ENABLE1, other bits read 0
+   * - 0x04
+     - STATUS
+     - RO, W1C
+     - see *Registers*
+     - [0] RUNNING0, [1] RUNNING1, [2] KEYS0_LOADED, [3] KEYS1_LOADED, [4] BUSY,
+       [5] ALARM (write 1 clears), [6] REFUSED0, [7] REFUSED1, other bits read 0
+   * - 0x50
+     - NONCE1_HI
+     - RW
+     - 0x0000_0000
+     - region-1 nonce bytes 0 to 3
+   * - 0x54
+     - NONCE1_LO
+     - RW
+     - 0x0000_0000
+     - region-1 nonce bytes 4 to 7
+   * - 0x58
+     - WINDOW1_BASE
+     - RW
+     - 0x0000_0000
+     - [31:0] window base byte address, aligned to the window size
+   * - 0x5C
+     - WINDOW1_MASK
+     - RW
+     - 0x0000_0000
+     - [23:0] window size minus 1, [31:24] read 0
+   * - 0x60
+     - TAG1_BASE
+     - RW
+     - 0x0000_0000
+     - [31:5] tag region base, [4:0] read 0
+
+* Addresses 0x40 to 0x4C read 0 and ignore writes, as every other unmapped address.
+* The region-1 registers follow the rules of region 0's, with ENABLE1, RUNNING1, KEYS1_LOADED
+  and REFUSED1 in place of ENABLE0, RUNNING0, KEYS0_LOADED and REFUSED0. They are locked
+  while ENABLE1 = 1 or RUNNING1 = 1, and region 0's lock is unchanged.
+* ENABLE1 has its own start request, answer and refusal. A CTRL write writes both enable
+  bits, so software that enables or disables one region writes the other bit with its
+  current value. A write of 1 to a bit whose region is running has no effect.
+* BUSY, ALARM and FAULT_COUNT are shared. FAULT_COUNT counts the demanded mismatches of
+  both regions.
+
+Region-1 keys
+-------------
+
+A word with ``key_sel[2]`` = 1 is written to region-1 key word ``key_sel[1:0]``, in the
+byte order of section *Byte and bit order*, if region 1 accepts keys in the cycle after it
+is sampled. Region 1 accepts keys while RUNNING1 = 0 and no start of region 1 is in
+progress. KEYS1_LOADED is set when all four region-1 words have been loaded since the last
+core reset. An enable of region 1 without all four words is refused with REFUSED1 (S1).
+
+To enable region 1, software writes NONCE1_HI, NONCE1_LO, WINDOW1_BASE, WINDOW1_MASK and
+TAG1_BASE, loads the four region-1 key words, writes CTRL with ENABLE1 = 1 and ENABLE0 at
+its current value, and polls STATUS until RUNNING1 or REFUSED1 is set.
+
+Region decode
+-------------
+
+* The IV of a region-1 line is the region-1 nonce followed by the line's offset from
+  WINDOW1_BASE, and its tag is read at TAG1_BASE + (offset / 32) * 8.
+* A fetch address inside window 0 belongs to region 0, also where window 1 overlaps it.
+  An address inside window 1 alone belongs to region 1. Overlapping windows are therefore
+  allowed, and region 1 cannot be reached where it overlaps window 0.
+* An address outside both windows gets wait, wait, ERROR, ERROR.
+* With neither region running, every fetch gets ERROR, ERROR as in *Fetch port*. With one
+  region running, a fetch that belongs to the other region gets wait, wait, ERROR, ERROR.
+* Lines and tags of the two regions never answer each other's fetches, also at equal
+  offsets in their windows.
+
+Starting and stopping a region
+------------------------------
+
+The core starts or stops one region at a time, region 0 first when both ask. BUSY is 1
+from the accepted request until it has ended, so control writes are held meanwhile.
+
+* Start while the other region runs: no new line is allocated, lines in flight are
+  finished and released as usual, and new fetches are held with wait states. H, H^2 and
+  L * H of the region are then computed, RUNNINGr rises, and the held fetches are looked
+  up.
+* Disable while the other region runs: the region's lines in flight are dropped and
+  released with error as in *Enable and disable*, and the other region's lines in flight
+  are finished as usual. Then the state stores are swept of the disabled region's
+  entries and faults alone. The sweep takes 192 cycles while the other region runs and 64
+  otherwise. Hits of the running region are answered during the sweep with at most two
+  more wait states in three cycles, and its misses wait until the sweep has ended.
+  RUNNINGr falls at the end of the sweep.
+* ``rst_cfg_n`` clears both regions' registers. The core disables region 0 and then
+  region 1.
+
+Faults in two regions
+---------------------
+
+* A tag mismatch faults the line in its own region. The fault lasts until that region is
+  disabled or the core is reset.
+* While RUNNING1 = 1, each region holds at most two faulted ways of a set, and its own
+  lines in flight to the set count toward the two (S3). A miss of a region that already
+  holds two faulted ways in the set is answered with ERROR once the sequencer has probed
+  it, without a burst, count or alarm. A miss whose region holds fewer than two faulted ways, but two with its lines in
+  flight to the set, waits until a line in flight is released and then looks again.
+* These limits apply to each region's own misses only. The other region's misses to the
+  set allocate as before.
+* While RUNNING1 = 0, region 0 may fault all four ways of a set, as in ``base``. Faults
+  that region 0 holds when region 1 starts are kept, and from then on a region-0 miss to a
+  set where region 0 holds two or more faulted ways gets ERROR.
+* A miss to a set whose four ways are faulted, by either region, gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests
+     - outcome
+   * - Starts of both regions pending
+     - Region 0 is started first, then region 1. Each gets its own answer.
+   * - A disable of one region and a start of the other
+     - The disable goes first.
+   * - A region-1 prefetch into the part of window 1 that window 0 overlaps
+     - Allowed. The line is authenticated and cached as a region-1 line, or dropped as a
+       prefetch-only mismatch, and no fetch reaches it.
+   * - Fetches of both regions at equal offsets
+     - Each is answered from its own region's line. The order is free.

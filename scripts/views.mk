@@ -1,0 +1,69 @@
+# HAND-OFF VIEWS
+# The views come from the final stage's database, netlist and GDS in VIEWS_SOURCE, which may
+# name a recorded run's folder instead of the build.
+VIEWS_SOURCE ?= $(FLOW_BUILD)
+VIEWS_DIR ?= $(VIEWS_SOURCE)/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR)
+
+VIEWS_GDS := $(VIEWS_DIR)/$(DESIGN).gds
+VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc
+
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc
+
+# Each OpenROAD session takes four threads, so the corners run one after another.
+.NOTPARALLEL: views views-lef views-lib views-spef
+
+views-gds: $(VIEWS_GDS)
+views-lef: $(VIEWS_LEF)
+views-lib: $(VIEWS_LIB)
+views-netlist: $(VIEWS_NETLIST)
+views-spef: $(VIEWS_SPEF)
+views-sdc: $(VIEWS_SDC)
+
+# The final stage writes its database and netlist ahead of the GDS, which stands for the
+# stage in flow/flow.mk.
+ifeq ($(VIEWS_SOURCE),$(FLOW_BUILD))
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.gds
+	@test -f $@
+endif
+
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "$(1): log in $(VIEWS_DIR)/logs/$(1).log"
+	@$(VIEWS_RUN) $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+endef
+
+# COPIES
+$(VIEWS_GDS): $(VIEWS_SOURCE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_NETLIST): $(VIEWS_SOURCE)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PARASITICS
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl
+	$(call run_view,extract_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/extract.tcl)
+
+# TIMING MODELS AND ABSTRACT
+# One OpenROAD session for each corner. The typical session writes the LEF abstract too.
+VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl constraints/$(DESIGN)_func.sdc
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_INPUTS)
+	$(call run_view,model_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)
+
+$(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_typical.lib &: $(VIEWS_DIR)/$(DESIGN)_typical.spef $(VIEWS_MODEL_INPUTS)
+	$(call run_view,model_typical,VIEWS_CORNER=typical VIEWS_LEF=$(VIEWS_LEF) $(OPENROAD) $(FLOW_LIB)/views.tcl)
