@@ -9,9 +9,15 @@ set_dont_use $repair_dont_use
 # PIN ORDER
 # The floorplan put each pin on its edge without cell positions. A first placement without
 # the pins lets the pin placer order them, within the edge spans that the floorplan stored.
+# A revision built inside a signed-off outline takes its pins from that layout instead.
 step pin_order
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+if {[info exists frozen_pins]} {
+    source flow/lib/frozen_pins.tcl
+    copy_pins $frozen_pins
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+}
 
 # EARLY REPAIR
 # Tie cells come before the case analysis is first lifted, because STA loses the constants

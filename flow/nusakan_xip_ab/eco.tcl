@@ -1,0 +1,1 @@
+source flow/nusakan_xip/eco.tcl
