@@ -29,8 +29,8 @@ models, with their tests, are in the specification, section *Protocol models*.
      - S = (C1 * H xor C2) * H^2 xor L * H with H, H^2 and L * H computed at enable.
        With the registered tag compare, release is at most 2 * 128/d + 3 cycles, 11 at
        the delivered d = 32 (limit 12).
-     - latency (bound 12 cycles at d = 32)
-     - passes (run r05)
+     - latency and workload, each line against 2 * 128/d + 3 cycles (11 at d = 32)
+     - passes (worst measured 9 cycles)
    * - R2
      - A flash answering in two cycles delivers beat 2 long before KS2, so the beat
        reaches the fetch port about 23 cycles after it arrived.
@@ -79,17 +79,17 @@ models, with their tests, are in the specification, section *Protocol models*.
      - medium
      - Replacement never evicts a faulted entry, a miss to a fully faulted set gets
        ERROR, and a disable sweeps only its own region.
-     - faults
-     - passes (run r05)
+     - faults, and in ``ab`` also ab_sweep and ab_faults
+     - passes (run r05), and in ``ab`` on its RTL
    * - R8
      - If ``base`` defines region-1 writes as ignored, the ``base`` testbench checks it
        and fails on the ``ab`` netlist.
      - medium
      - Region-1 registers and key words are reserved in ``base``: not written, read
        undefined.
-     - all runs, since the testbench never touches region 1, on the ``ab`` netlist
-       (not yet built)
-     - passes (run r05)
+     - all base runs, which never touch region 1, on the ``ab`` netlist (not yet built),
+       and on the ``ab`` RTL within ``tb/runs_ab.txt``, ahead of its ``ab_`` tests
+     - passes (run r05), and on the ``ab`` RTL
    * - R9
      - Without fences the channels hold about 48,500 um2 of cells, which puts the east
        region at 61% in ``base`` and 67% in ``ab``.
@@ -114,8 +114,8 @@ models, with their tests, are in the specification, section *Protocol models*.
      - high
      - A loaded flag per key word. The enable is refused until all four are set, and
        STATUS.REFUSED0 shows the refusal.
-     - enable
-     - passes (run r05)
+     - enable, and ab_keys for region 1
+     - passes (run r05), and in ``ab`` on its RTL
    * - S2
      - Next-line prefetch past the end of the image reads erased flash, which raises a
        false tamper alarm, and it can leave the window.
@@ -130,8 +130,8 @@ models, with their tests, are in the specification, section *Protocol models*.
      - high
      - For ``ab``, not built yet: at most two faulted ways per region per set, counting
        fills in flight. Beyond that only that region's own misses to the set get ERROR.
-     - not built (``ab`` revision)
-     - open
+     - ab_limit and ab_faults (``ab`` only)
+     - passes on the ``ab`` RTL, not yet on its netlist
    * - S4
      - A disable in mid-line leaves the core waiting for a release that never comes.
      - high

@@ -493,6 +493,111 @@ directions.
 Every register bank with a load enable and 8 bits or more is clocked through
 ``xip_clock_gate``, whose test enable is ``scan_en``.
 
+Clock tree
+----------
+
+Each clock has one tree from its port, built by the tree builder with leaf clusters of at
+most eight sinks within 60 um (the kit's fanout limit of 8 holds on clock nets too) and a
+buffer every 100 um on the trunk. The buffers are ``sg13g2_buf_8``, ``_4`` and ``_2``,
+with ``sg13g2_buf_8`` at the root. Clock wires are estimated and routed on Metal2 to Metal5
+without a non-default rule, because repair after the tree stops on a tree that has one
+(ODB-0445). Every figure below is at the slow corner, where the tree is built and timed.
+
+* Registers, gated or not, in the channels or east of the column, get one insertion delay.
+  The builder balances each clock gate's subtree against the ungated registers with delay
+  buffers ahead of the gate, so a gate sits about one gate delay and one or two buffer
+  levels ahead of its own registers and is placed beside them by the placer.
+* The SRAM clock pins are kept out of the tree builder, which would balance them with the
+  registers. After the tree, each macro pair gets one ``sg13g2_buf_8`` in its channel
+  between the two ``A_CLK`` pins, fed from the net of the ungated ``clk_core`` tree whose
+  arrival best matches a lead of 0.8 ns over the registers' mean.
+* ``clk_cfg`` has a few hundred registers and a shallow tree. A chain of tree buffers at
+  its root brings its mean arrival to that of ``clk_core``, so that the single-cycle paths
+  between the two clocks need no hold delay.
+* The nets of a channel's gated capture trees are never given a channel feed buffer, since
+  the tree builder skips a net that already has one and leaves its loads on one wire.
+
+The lead of the SRAM clock pins follows from the read path. With the registers at mean
+insertion delay L, the macro is clocked at L - 0.8 ns and DOUT is valid 5.2 ns later, or
+5.46 ns with the late derate of 5%, at L + 4.66 ns. The capture register beside the pin
+edge requires it by L + 7.5 - 0.22 (uncertainty) - 0.25 (setup) - 0.11 (early derate on
+its own clock) = L + 6.92 ns, which leaves 2.2 ns for the DOUT wire. At a lead of zero it
+would leave 1.4 ns. The lead also covers the macros' input hold time: at the slow corner
+an address or data pin holds for up to 0.85 ns after ``A_CLK``, and a register clocked at
+L drives it no earlier than L + 0.33 ns, which is 0.8 + 0.33 - 0.85 - 0.05 = 0.23 ns after
+the hold window closes. At the fast corner the tree and the hold time both roughly halve
+(0.4 ns of lead against 0.34 ns of hold). The address and data paths into the macros keep
+over 5 ns of slack, so the lead costs them nothing that matters.
+
+.. list-table:: ``clk_core``, function mode (7.5 ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sinks
+     - insertion delay
+     - budget
+   * - port registers (fetch and flash ports, key bus, alarm)
+     - L
+     - within 0.3 ns of L
+   * - SRAM capture registers and other registers in the channels
+     - L
+     - within 0.3 ns of L
+   * - gated registers
+     - L
+     - within 0.3 ns of L
+   * - clock gates
+     - L - 0.4 to L - 1.2 ns
+     - by the gate's subtree
+   * - SRAM clock pins
+     - L - 0.8 ns
+     - within 0.25 ns of L - 0.8 ns
+
+.. list-table:: ``clk_core``, shift mode (40 ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sinks
+     - insertion delay
+     - budget
+   * - every register, gates held open by ``scan_en``
+     - L
+     - within 0.3 ns of L
+   * - SRAM clock pins
+     - L - 0.8 ns
+     - not clocked for shift, any
+
+.. list-table:: ``clk_cfg``, function mode (15 ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sinks
+     - insertion delay
+     - budget
+   * - registers and gated registers
+     - L
+     - spread 0.6 ns, mean within 0.15 ns of the ``clk_core`` mean
+   * - clock gates
+     - ahead of their registers
+     - by the gate's subtree
+
+.. list-table:: ``clk_cfg``, shift mode (40 ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sinks
+     - insertion delay
+     - budget
+   * - every register (chain 7)
+     - L
+     - spread 0.6 ns, mean within 0.15 ns of the ``clk_core`` mean
+
+The tree is built for L of about 2.2 ns. Every clock pin (buffers, gates and sinks) keeps
+its slew within 150 ps at the slow corner, which the sign-off asks at the typical corner.
+``make check-clock-plan`` measures the plan on the routed database with its extracted
+parasitics: for each group the insertion delay and spread, the lead of each SRAM clock
+pin, the ``clk_cfg`` alignment and the slew at every clock pin, with the budgets above at
+the slow corner and the typical and fast corners reported.
+
 Resets
 ------
 
@@ -669,6 +774,7 @@ by our own script on the routed layout.
 * area outside the macros = 2,005,710 - 660,061 = 1,345,649 um2
 * ``base``: 690,392 / 1,345,649 = 51.3%
 * ``ab``: 690,392 * 31,500 / 29,000 = 749,900 um2 of cells, 749,900 / 1,345,649 = 55.7%
+  by the planned cell count (by synthesized area it is 58.0%, section *Final drop*)
 
 RTL freeze
 ----------
@@ -706,9 +812,20 @@ whose pin edges face a shared channel (upper macro R0, lower macro MX).
    * - C4
      - ``u_tag_way0`` (R0), ``u_tag_way1`` (MX)
 
-The macros stack to 6 * 118.78 + 2 * 64.36 = 841.40 um, which leaves 402.22 um of the core
-height for the four channels (98.28 um each, at least 70 um). The east region is
-1,612.80 - 784.48 = 828.32 um wide, less the 10 um halo east of the column.
+The macros stack to 6 * 118.78 + 2 * 64.36 = 841.40 um, and the back edges of
+neighbouring pairs stand at least 3 um apart (4.36, 5.86 and 5.86 um once the pin edges
+are on the row grid). The macros' NWell reaches their back edge, as 130 strips over the
+array. On the full drawings the kit's deck needs only the 0.62 um of NW.b between
+neighbours, but the sign-off checks a reduced view of each macro that keeps only the
+shapes within about 3 um of a neighbouring cell and no well taps, so each strip near a
+neighbour reads as a net of its own and falls under NW.b1 (1.8 um between NWells of
+different nets). Run r05, with gaps of 0.58 and 2.08 um, failed on 1,397 NW.b1 markers,
+and its well report holds 2,943 items: 1,395 in the 0.58 um gap and 1,548 between the
+strips of the six macros that had a neighbour within 3 um. Every macro placed alone is
+clean with the kit's deck. The rest of the core height gives the channels 90.72 um (C1,
+C2 and C4) and 105.84 um (C3, which also holds the tag stores' state and pseudo-LRU
+logic), against a minimum of 70 um. The east region is 1,612.80 - 784.48 = 828.32 um
+wide, less the 10 um halo east of the column.
 
 The channels carry the four ways of 64-bit fill and read buses to the way select. Since
 the macros block Metal1 to Metal4, a net between two channels can only reach the other
@@ -971,6 +1088,14 @@ Verification
   commas, which run in turn from one power-up. The four directed tests of the model
   findings follow the latency, prefetch and faults tests in their runs, because the
   sign-off takes twelve runs at most.
+* Testbench for ``ab``. ``tb/runs_ab.txt`` holds the same twelve runs, unchanged, with the
+  eight region-1 tests (names beginning ``ab_``) chained after base tests, so the ``ab``
+  configuration also stays within twelve runs. The base configuration never names an
+  ``ab_`` test. Until the first of them starts, the scoreboard models the base interface,
+  in which region 1 is reserved and a region-1 register access or key word fails the run.
+  The first ``ab_`` test switches it to two regions: each region has its own registers,
+  enable handshake, keys, STATUS bits and engine copy of its configuration, and a line or
+  tag group belongs to the region whose window holds it.
 * Four-state reset check. ``make reset-x`` simulates the RTL in Icarus with the kit's cell
   and SRAM models, asserts both resets together for three ``clk_cfg`` cycles (the minimum
   of ``rst_cfg_n``, five ``clk_core`` edges for ``rst_core_n``) and fails if any of 23
@@ -1037,12 +1162,85 @@ Verification
    * - prefetch_demand
      - Run after faults. A prefetched line with a wrong tag whose poisoned beat is
        received, or waited for, before its compare must fault (M8).
+   * - ab_keys
+     - ``ab`` only, after errors. Region 1 refused with no key, with one to three of its
+       words, with its fourth word alone after a core reset and with region 0's key alone,
+       while region 0 runs and serves. Region-1 register read-back and write lock (S1).
+   * - ab_alias
+     - ``ab`` only, after fill_bypass. A line filled in one region, then the line at the
+       same offset in the other: it must miss, take its own tag burst and return its own
+       plaintext, and both then hit.
+   * - ab_sweep
+     - ``ab`` only, after enable. A disable of region 1 keeps region 0's lines, tags and
+       fault, and region 1 refetches its own. A new region-0 key over a resealed image
+       leaves region 1's lines cached (R7).
+   * - ab_fill
+     - ``ab`` only, after tag_victim. A miss of each region issued while the other
+       region's prefetched line is held in flight, and a disable of the missing region
+       with both lines in flight, which drops only its own line.
+   * - ab_faults
+     - ``ab`` only, after prefetch_demand. Two faulted ways of each region in one set,
+       then ERROR without a burst for both. A disable of region 1 removes only its
+       faults.
+   * - ab_limit
+     - ``ab`` only, after ab_faults. A bad region-1 image faults two ways of a set and its
+       next miss there gets ERROR without a burst, while region 0 fills five lines through
+       the other two ways. With one faulted way and a bad line held in flight, a second
+       region-1 miss to the set takes no way and gets ERROR once the line has faulted (S3).
+   * - ab_overlap
+     - ``ab`` only, after ab_keys. Window 0 inside window 1: an address in the overlap is
+       region 0's, also after region 1 has prefetched the first line of the overlap as a
+       region-1 line, which fails without a fault. With region 0 off it answers ERROR.
+   * - ab_random
+     - ``ab`` only, after random. Runs of fetches in both regions under random flash
+       timing, with wrong tags, altered data and RRESP errors in both images, writes,
+       fetches outside both windows, disables of either region, a control reset with
+       both running and a core reset.
 
 The registers and reset_both runs start from random register contents
 (``+verilator+rand+reset+2``), and each run uses its own key and nonce, chosen so that
 every key and nonce bit is seen at both values across the runs. The prefetch run also
-pins the pseudo-LRU replacement order in five sets. The release bound is checked at the
-requirements' 12 cycles for d = 32.
+pins the pseudo-LRU replacement order in five sets.
+
+The latency and workload runs check every line against the release bound of section
+*Pipeline and cycle budget*, 2 * 128/d + 3 cycles, and not against the looser limit of the
+requirements. The testbench overrides no parameter, so it takes d = 32, the default of
+``nusakan_xip``, and checks 11 cycles (``+ghash_digit=16`` or ``8`` gives 19 or 35 for a
+design built at another digit). The worst measured value is 9 cycles. To see the check
+fail, ``tests/cases/release_bound_below_worst.args`` runs the latency test with the bound
+forced to 8 cycles, one below the worst, and the run then fails on its first lines. Its
+plusargs are given to the bench that ``make bench`` builds, on the command line in the
+``.cmd`` file beside the latency run's log.
+
+With two regions, the scoreboard holds a region to two faulted ways a set while region 1
+runs, with its fills in flight to the set counted: a data burst beyond that fails the run,
+and so does an OKAY to a miss of a region that holds two faulted ways. With region 1 off,
+region 0 may fault all four ways, as the base faults run requires. Each new check of the
+two-region model was seen to fail once on the ``ab`` RTL with one of these patches. Each
+applies with ``patch -p1`` to a copy of the directory that ``make ab-rtl`` builds, and the
+``ab`` configuration is then run with its file list pointing at the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - patch in ``tests/cases``
+     - test that fails
+   * - ``ab_line_entry_without_region.patch``
+     - every ``ab_`` test but ab_overlap, ab_alias first (a line at the same offset
+       hits with the other region's plaintext)
+   * - ``ab_tag_entry_without_region.patch``
+     - every ``ab_`` test but ab_overlap, ab_alias first (a data burst without its own
+       region's tag burst)
+   * - ``ab_region1_three_key_words.patch``
+     - ab_keys (KEYS1_LOADED set and region 1 started with three words)
+   * - ``ab_disable_sweeps_both_regions.patch``
+     - ab_sweep, ab_fill, ab_faults and ab_random (region 0's lines and fault lost with
+       region 1's disable)
+   * - ``ab_quota_without_fills.patch``
+     - ab_limit (a third way taken with a fill in flight)
+   * - ``ab_overlap_region1_wins.patch``
+     - ab_overlap (the overlap decrypted as region 1)
 
 Known gaps of the testbench:
 
@@ -1052,36 +1250,186 @@ Known gaps of the testbench:
   From a reading of the RTL, with two line slots the second burst can then only belong to
   a demand, whose fetch holds the fetch port (one transfer at a time) until that burst has
   ended. This reading has not been checked with the models.
-* Two mutants of the mutant draw survive: the GHASH C2 operand register clocked on the
-  falling edge, which loads the same value half a cycle early and shows at no port in a
-  zero-delay simulation, and a slot valid flag without reset, which the sweep after every
-  reset clears. Both are listed as open items.
+* Two mutants of the mutant draw survive, and we found no stimulus that shows either at
+  a port. Mutant 9 inverts the clock at the C2 clock gate of ``xip_ghash``, so the C2
+  register loads at the falling edge inside the ``c2_valid`` cycle instead of at the
+  rising edge that ends it. C2 is formed from registers that change only at rising edges
+  (the slot's fill buffer and KS2, which are held until the line's release), so both
+  edges take the same value. The held value is first read by the second multiply, which
+  needs ``c2_full`` and so takes it one edge after the correct load at the earliest. Only
+  a delay on the C2 path could tell the two apart.
+* Mutant 15 removes the reset of the valid flag of line slot 1, so the flag keeps its
+  value through a core reset (or starts at 1). Every core reset is followed by the sweep,
+  whose last cycle clears the flag, and during the sweep the fetch port holds every
+  transfer before its compare, the flash port issues nothing and the AES engine and
+  probe pipeline wait for region 0 to run. The slot's other state is reset (no tag or
+  data burst pending), so the flag reaches no output before it is cleared. The reset
+  runs (a core reset with both slots in flight, and a fetch in the first cycle after
+  the release) already exercise this case. Both mutants are listed as open items.
+* Overlapping windows are tested in one arrangement only, window 0 inside window 1. The
+  scoreboard takes a line's region from its address, with region 0 winning, except for a
+  region-1 prefetch that follows a region-1 line, and it does not follow two copies of one
+  line in flight at once.
+* With two regions the hit timing is not checked while either region starts or is
+  swept, because the other region's hits then take wait states that the interface does
+  not bound.
+* The ``ab`` runs have passed on the ``ab`` RTL only, not yet on its netlist.
 
 Status. The latest results are in run r03 of the run records.
 
 Final drop
 ==========
 
-Region 1 is not built in the ``base`` revision. Its registers and key words are reserved:
-they are never written by the ``base`` testbench and read undefined. The ``ab`` revision
-adds region 1 with its own key, nonce, flash window and tag base, about 8% more logic,
-and must follow these rules:
+Region 1 is not built in the ``base`` revision, where its registers and key words are
+reserved. The ``ab`` revision adds it with its own key, nonce, flash window and tag base
+for the customer's A/B update image. Its RTL is ``eco/ab/rtl.patch``, which ``make
+ab-rtl`` (``eco/ab.mk``) applies to a copy of the frozen ``rtl/`` in ``build/ab/rtl``, so
+the frozen RTL stays as it was signed off and both revisions build from one checkout.
+The ``ab`` revision is placed and routed inside the frozen outline, pins and grid
+connection points, with its own sign-off configuration and the same limits. Its registers,
+key words and port behaviour are given in the interface document, section *Revision ab*.
 
-* The region is found by comparing the fetch address with both windows in the address
-  phase, in parallel with the SRAM read, and is registered with the miss.
-* The region bit is recorded in the line and tag-cache entries, so lines and tags of the
-  two images never alias.
-* The key select is a register-to-register mux ahead of the round-key load.
-* Each region holds its own H, H^2 and L * H, enable, loaded flags and status bits.
-* A disable sweeps only that region's entries, and a fault lasts until its own region is
-  disabled or the core is reset.
-* Each region may hold at most two faulted ways per set, and its fills in flight to the
-  set count toward the two. Beyond that, only that region's own misses to the set get
-  ERROR, so a bad update image can never lock the good image out of a set.
-* With region 1 disabled the ``ab`` netlist passes the ``base`` testbench unchanged.
-* The ``ab`` RTL is a patch under ``eco/`` applied to a copy of the frozen design, placed
-  and routed inside the frozen outline, pins and grid connection points, with its own
-  sign-off configuration and the same limits.
+Regions
+-------
 
-The behaviour with overlapping windows is not yet specified and will be fixed with the
-``ab`` revision.
+* The fetch address is compared with both windows in the address phase, beside the SRAM
+  read, and the region is registered with the address and handed to the sequencer with the
+  miss. An address inside window 0 belongs to region 0 also where window 1 overlaps it.
+  This is the rule for overlapping windows, and no configuration is refused for it.
+* The region bit is kept in the line entries {valid, fault, region, tag}, the tag entries
+  {valid, region, tag} and the line slots, and every compare of a line or a tag group
+  includes it. Lines and tags of the two images therefore never alias, also at equal
+  offsets in their windows. A region-1 prefetch may read a line in the overlap with
+  window 0, which is kept or dropped as a region-1 line and never reaches a fetch.
+* Each region has its own enable, start handshake, loaded flags, RUNNING, KEYS_LOADED and
+  REFUSED bits, and its own H, H^2 and upper half of L * H in ``xip_ghash``. The
+  multiplier's Y register loads the line's H at the start of multiply 1 and its H^2 at the
+  start of multiply 2, in place of the swap of the ``base`` revision, so Y still comes
+  straight from a register. The tag compare selects the line's L * H by a registered
+  region bit.
+* BUSY, ALARM and FAULT_COUNT are shared by both regions.
+
+Key select
+----------
+
+The AES engine's key is a 128-bit register in ``xip_key_store``, loaded from the key of
+the region that the sequencer selects while the engine is idle. It is a
+register-to-register mux ahead of the round-key load, so the round loop keeps its depth.
+The register holds the new region's key one cycle after the select changes, and a block
+starts only when the register holds the key of the block's region, so a change of region
+costs the engine two cycles. An enable passes at least one cycle in QUIESCE before H is
+started, which keeps the rule that a key word sampled one cycle before the start answer is
+used for H (interface document, *Requests that meet*).
+
+Engine states
+-------------
+
+One engine serves both regions and starts or stops one region at a time, region 0 first
+when both ask, and a disable ahead of a start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - state
+     - what the sequencer does
+   * - SERVE
+     - allocates and serves lines of the running regions
+   * - QUIESCE
+     - before a start: allocates no line, finishes the lines in flight and holds new
+       fetches with wait states
+   * - SETUP_AES, SETUP_GHASH, SETUP_WAIT
+     - computes H, H^2 and L * H of the region being started
+   * - DRAIN
+     - after a disable: drops that region's lines, finishes the other region's lines and
+       allocates no line
+   * - SWEEP
+     - after a core reset, clears every entry; after a drain, clears that region's entries
+
+* A line of a region whose enable has fallen is dropped in QUIESCE and DRAIN as in the
+  ``base`` drain. Its outstanding bursts are taken with RREADY high, and it is released with
+  error once its data burst has ended. The other region's lines are issued, decrypted and
+  released as usual, and a slot waiting for the other slot's tag burst only ever waits on
+  a line of its own region.
+* After a drain, the sweep writes every set whole in 64 cycles when the other region is not
+  running, since only the drained region can then have entries. When the other region
+  runs, the sweep reads a set of both state stores, waits one cycle for the capture, and
+  writes zero to the ways of the drained region alone, three cycles a set and 192 cycles
+  in all. The read takes the line state store ahead of a lookup, like a write, so a
+  lookup of the running region waits at most two cycles in three, and its misses wait
+  until the sweep has ended.
+* BUSY is 1 outside SERVE, so control writes are held while either region starts or
+  stops.
+
+Fault quota
+-----------
+
+A tag mismatch faults the line's entry in its own region, and the fault lasts until that
+region is disabled or the core is reset. While region 1 runs, each region may hold at most
+two faulted ways of a set (review finding S3). The probe of a miss counts the region's
+own faulted ways in the set and its own lines in flight to the set:
+
+* with two faulted ways, the miss is answered with ERROR, without a burst, count or alarm
+* with fewer than two faulted ways but two together with the lines in flight, the miss
+  waits until a line in flight is released and is then probed again
+* otherwise the victim is chosen as in section *Caches and address split*
+
+The other region's misses to the set are not affected, so a bad image in region 1 leaves
+at least two ways of every set to region 0. The quota holds only while RUNNING1 = 1, so
+region 0 alone may fault all four ways of a set as in the ``base`` revision, whose
+testbench fills a set with four faulted ways. Faults that region 0 holds when region 1
+starts are kept, and from then on region 0's misses to a set where it holds two or more
+get ERROR. A set whose four ways are faulted, by either region, answers every miss with
+ERROR.
+
+Size and verification
+---------------------
+
+Synthesis with the project flow at ``GHASH_DIGIT`` = 32 (``flow/lib/synth.tcl``, the
+``base`` RTL and the ``ab`` copy with the same tools):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - ``base``
+     - ``ab``
+     - change
+   * - cells
+     - 28,506
+     - 30,924
+     - +8.5%
+   * - flip-flops (``sg13g2_dfrbpq_1``)
+     - 4,271
+     - 5,154
+     - +883
+   * - clock gates
+     - 70
+     - 97
+     - +27
+   * - cell area, um2
+     - 457,687
+     - 517,702
+     - +13.1%
+
+The cell count is 576 below the planned 31,500. The area grows more than the count,
+because most of the added cells are flip-flops: H, H^2 and L * H of region 1 and the Y
+register (448), the region-1 key words and the AES key register (260), and the region-1
+registers (about 150). Scaled by synthesis area from the routed ``base`` cells of run r05,
+the ``ab`` cells take about 780,900 um2, or 58.0% of the area outside the macros, against
+the 55.7% of section *Floorplan*, which scaled by the cell count. Placed on the frozen
+outline with the pins of run r06 (``make ab-place``), ``ab`` fills 54.4% before the clock
+tree and repair, with 61.6% in the east region, so its own floorplan targets are 58% and
+64% (``flow/nusakan_xip_ab/setup.tcl``).
+
+* With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
+  runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,
+  ``beat_latency_cycles`` 2 and ``release_latency_cycles`` 9. The four-state reset check
+  passes on it as well.
+* The directed tests of region 1 (``ab_keys``, ``ab_alias``, ``ab_sweep``, ``ab_fill``,
+  ``ab_faults``, ``ab_limit``, ``ab_random`` and ``ab_overlap``) and the two-region
+  reference model are in the testbench, chained onto the base runs in ``tb/runs_ab.txt``
+  and run only by the ``ab`` configuration (section *Verification*). They pass on the
+  ``ab`` RTL and have not yet been run on an ``ab`` netlist.
+* The protocol models cover one region.

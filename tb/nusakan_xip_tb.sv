@@ -16,6 +16,9 @@ module nusakan_xip_tb;
   localparam bit [31:0] BUSY = 32'h10;
   localparam bit [31:0] ALARM = 32'h20;
   localparam bit [31:0] REFUSED0 = 32'h40;
+  localparam bit [31:0] RUNNING1 = 32'h02;
+  localparam bit [31:0] KEYS1_LOADED = 32'h08;
+  localparam bit [31:0] REFUSED1 = 32'h80;
 
   // CLOCKS
 
@@ -256,12 +259,22 @@ module nusakan_xip_tb;
   bit [31:0]       image_seed = 32'h5eed_0001;
   bit              line_altered [bit [26:0]];
 
+  // Region 1, reached only by the ab tests
+  bit [127:0]      key1 = '0;
+  bit [63:0]       nonce1 = '0;
+  bit [31:0]       base1 = 32'h1900_0000;
+  bit [23:0]       mask1 = 24'h00_3fff;
+  bit [31:0]       tag1 = 32'h1908_0000;
+  bit [1:0]        ctrl_bits = 2'b00;      // enable bits that the ab tests last wrote
+
   // Each test runs from a process of its own, which keeps the generated code of
   // any one process small enough to compile quickly. A run may name several tests,
   // separated by commas, which then run in turn on one power-up.
-  string test_names [16] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
+  string test_names [24] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
                             "registers", "enable", "reset_core", "reset_cfg", "reset_both", "random",
-                            "tag_victim", "line_victim", "prefetch_demand", "fill_bypass"};
+                            "tag_victim", "line_victim", "prefetch_demand", "fill_bypass",
+                            "ab_keys", "ab_alias", "ab_sweep", "ab_fill", "ab_faults", "ab_limit", "ab_random",
+                            "ab_overlap"};
   int    test_list [$];
   int    active_test = -1;
 
@@ -314,6 +327,14 @@ module nusakan_xip_tb;
   initial forever begin wait (active_test == 13); test_line_victim(); active_test = -1; end
   initial forever begin wait (active_test == 14); test_prefetch_demand(); active_test = -1; end
   initial forever begin wait (active_test == 15); test_fill_bypass(); active_test = -1; end
+  initial forever begin wait (active_test == 16); test_ab_keys(); active_test = -1; end
+  initial forever begin wait (active_test == 17); test_ab_alias(); active_test = -1; end
+  initial forever begin wait (active_test == 18); test_ab_sweep(); active_test = -1; end
+  initial forever begin wait (active_test == 19); test_ab_fill(); active_test = -1; end
+  initial forever begin wait (active_test == 20); test_ab_faults(); active_test = -1; end
+  initial forever begin wait (active_test == 21); test_ab_limit(); active_test = -1; end
+  initial forever begin wait (active_test == 22); test_ab_random(); active_test = -1; end
+  initial forever begin wait (active_test == 23); test_ab_overlap(); active_test = -1; end
 
   always @(posedge clk_core) begin
     if (now > watchdog_cycles) begin
@@ -343,6 +364,8 @@ module nusakan_xip_tb;
     bit [63:0] nonce = mix64(salt ^ 64'h6e6f_6e63_6530_0000);
     key0 = run_index % 2 == 0 ? key : ~key;
     nonce0 = run_index % 2 == 0 ? nonce : ~nonce;
+    key1 = {mix64(key0[63:0] ^ 64'h7265_6769_6f6e_0031), mix64(key0[127:64])};
+    nonce1 = mix64(nonce0 ^ 64'h6e6f_6e63_6531_0000);
     $display("key %h nonce %h", key0, nonce0);
   endfunction
 
@@ -453,25 +476,28 @@ module nusakan_xip_tb;
       fail(what, $sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, compare));
   endtask
 
-  task automatic configure();
-    cfg_write(NONCE0_HI, nonce0[63:32]);
-    cfg_write(NONCE0_LO, nonce0[31:0]);
-    cfg_write(WINDOW0_BASE, base0);
-    cfg_write(WINDOW0_MASK, {8'h00, mask0});
-    cfg_write(TAG0_BASE, tag0);
+  // Region 1's registers sit 0x40 above region 0's.
+  task automatic configure(int region = 0);
+    bit [7:0] offset = region == 0 ? 8'h00 : 8'h40;
+    bit [63:0] nonce = region == 0 ? nonce0 : nonce1;
+    cfg_write(NONCE0_HI + offset, nonce[63:32]);
+    cfg_write(NONCE0_LO + offset, nonce[31:0]);
+    cfg_write(WINDOW0_BASE + offset, region == 0 ? base0 : base1);
+    cfg_write(WINDOW0_MASK + offset, {8'h00, region == 0 ? mask0 : mask1});
+    cfg_write(TAG0_BASE + offset, region == 0 ? tag0 : tag1);
   endtask
 
-  task automatic load_key(bit [3:0] words = 4'hf);
-    u_key.load_key(key0, words, 2);
+  task automatic load_key(bit [3:0] words = 4'hf, int region = 0);
+    u_key.load_key(region == 0 ? key0 : key1, words, 2, region);
   endtask
 
-  task automatic poll_status(string what, bit [31:0] mask, bit [31:0] value, run_t state, output bit [31:0] status);
+  task automatic poll_status(string what, bit [31:0] mask, bit [31:0] value, run_t state, output bit [31:0] status, input int region = 0);
     int reads = 0;
     do begin
       cfg_read(STATUS, status);
       reads++;
-    end while (!((status & mask) == value && u_score.run_state == state) && reads < 150 && error_count < error_limit);
-    if (reads >= 150) fail(what, $sformatf("STATUS %h never reached %h under %h (bench model %s)", status, value, mask, u_score.run_state.name()));
+    end while (!((status & mask) == value && u_score.run_state[region] == state) && reads < 150 && error_count < error_limit);
+    if (reads >= 150) fail(what, $sformatf("STATUS %h never reached %h under %h (bench model %s)", status, value, mask, u_score.state_name(region)));
   endtask
 
   task automatic enable_region();
@@ -499,28 +525,30 @@ module nusakan_xip_tb;
 
   // IMAGE TASKS
 
-  function automatic bit [31:0] line_address(int index);
-    return base0 + 32'(index) * 32;
+  function automatic bit [31:0] line_address(int index, int region = 0);
+    return (region == 0 ? base0 : base1) + 32'(index) * 32;
   endfunction
 
-  function automatic void seal_line(int index);
+  function automatic void seal_line(int index, int region = 0);
+    bit [127:0] key = region == 0 ? key0 : key1;
+    bit [63:0] nonce = region == 0 ? nonce0 : nonce1;
     bit [31:0] offset = 32'(index) * 32;
-    bit [31:0] address = base0 + offset;
+    bit [31:0] address = line_address(index, region);
     bit [63:0] cipher [4];
     for (int b = 0; b < 4; b++) begin
-      cipher[b] = plain_dword(image_seed, address + 32'(8 * b)) ^ keystream_beat(key0, nonce0, offset, b);
+      cipher[b] = plain_dword(image_seed, address + 32'(8 * b)) ^ keystream_beat(key, nonce, offset, b);
       u_flash.write_dword(address + 32'(8 * b), cipher[b]);
     end
-    u_flash.write_dword(tag0 + 32'(index) * 8, line_tag(key0, nonce0, offset, cipher[0], cipher[1], cipher[2], cipher[3]));
+    u_flash.write_dword((region == 0 ? tag0 : tag1) + 32'(index) * 8, line_tag(key, nonce, offset, cipher[0], cipher[1], cipher[2], cipher[3]));
     line_altered.delete(address[31:5]);
   endfunction
 
-  function automatic void build_image(int first, int count);
-    for (int index = first; index < first + count; index++) seal_line(index);
+  function automatic void build_image(int first, int count, int region = 0);
+    for (int index = first; index < first + count; index++) seal_line(index, region);
   endfunction
 
-  function automatic void corrupt_tag(int index);
-    bit [31:0] address = tag0 + 32'(index) * 8;
+  function automatic void corrupt_tag(int index, int region = 0);
+    bit [31:0] address = (region == 0 ? tag0 : tag1) + 32'(index) * 8;
     u_flash.write_dword(address, u_flash.read_dword(address) ^ 64'h0000_0100_0000_0000);
   endfunction
 
@@ -554,9 +582,9 @@ module nusakan_xip_tb;
 
   // FETCH TASKS
 
-  function automatic void queue_lines(int first, int count);
+  function automatic void queue_lines(int first, int count, int region = 0);
     for (int index = first; index < first + count; index++) begin
-      for (int beat = 0; beat < 4; beat++) u_fetch.fetch(line_address(index) + 32'(8 * beat), beat == 0 ? 2'b10 : 2'b11);
+      for (int beat = 0; beat < 4; beat++) u_fetch.fetch(line_address(index, region) + 32'(8 * beat), beat == 0 ? 2'b10 : 2'b11);
     end
   endfunction
 
@@ -707,6 +735,7 @@ module nusakan_xip_tb;
     $display("FIGURE line_cycles %0.2f", line_cycles);
     $display("FIGURE beat_latency_cycles %0d", u_score.worst_beat_latency);
     $display("FIGURE release_latency_cycles %0d", u_score.worst_release_latency);
+    $display("release bound %0d cycles at GHASH_DIGIT %0d", u_score.release_bound, u_score.ghash_digit);
     if (line_cycles > 36.0) fail("workload", $sformatf("%0.2f cycles a line, limit 36", line_cycles));
     if (u_score.beat_samples == 0) fail("workload", "no beat for which a fetch waited");
     if (u_score.release_samples == 0) fail("workload", "no release measured");
@@ -733,7 +762,7 @@ module nusakan_xip_tb;
 
   // LATENCY BOUNDS (R1, R2, R3)
   // Beats arrive as soon as the engine takes them, so the 4-cycle beat bound and the
-  // 12-cycle release bound are checked on every beat and every line.
+  // release bound of 2 * 128/d + 3 cycles are checked on every beat and every line.
 
   task automatic test_latency();
     base0 = 32'h2000_0000;
@@ -767,7 +796,8 @@ module nusakan_xip_tb;
     flash_realistic();
     queue_lines(300, 24);
     drain("latency realistic");
-    $display("worst beat latency %0d, worst release latency %0d cycles", u_score.worst_beat_latency, u_score.worst_release_latency);
+    $display("worst beat latency %0d, worst release latency %0d cycles, release bound %0d at GHASH_DIGIT %0d",
+             u_score.worst_beat_latency, u_score.worst_release_latency, u_score.release_bound, u_score.ghash_digit);
     expect_faults(0, 0, "latency");
   endtask
 
@@ -1751,16 +1781,16 @@ module nusakan_xip_tb;
     enable_region();
   endtask
 
-  task automatic wait_release(int line, string what);
+  task automatic wait_release(int line, string what, int region = 0);
     longint unsigned release_edge;
     longint unsigned last_beat;
     bit error;
     int waited = 0;
-    while (!u_score.release_of(line_address(line) >> 5, release_edge, error, last_beat) && waited < 2000) begin
+    while (!u_score.release_of(line_address(line, region) >> 5, release_edge, error, last_beat) && waited < 2000) begin
       cycles(1);
       waited++;
     end
-    if (waited >= 2000) fail(what, $sformatf("line %h not released", line_address(line)));
+    if (waited >= 2000) fail(what, $sformatf("line %h not released", line_address(line, region)));
   endtask
 
   task automatic wait_hold(string what);
@@ -1781,14 +1811,14 @@ module nusakan_xip_tb;
     if (waited >= 400) fail(what, $sformatf("no burst at %h while the held burst was outstanding", address));
   endtask
 
-  function automatic void expect_release(int line, bit error_expected, string what);
+  function automatic void expect_release(int line, bit error_expected, string what, int region = 0);
     longint unsigned release_edge;
     longint unsigned last_beat;
     bit error;
-    if (!u_score.release_of(line_address(line) >> 5, release_edge, error, last_beat))
-      fail(what, $sformatf("line %h not released", line_address(line)));
+    if (!u_score.release_of(line_address(line, region) >> 5, release_edge, error, last_beat))
+      fail(what, $sformatf("line %h not released", line_address(line, region)));
     else if (error != error_expected)
-      fail(what, $sformatf("line %h released %s error", line_address(line), error ? "with" : "without"));
+      fail(what, $sformatf("line %h released %s error", line_address(line, region), error ? "with" : "without"));
   endfunction
 
   // TAG-CACHE VICTIM (M1)
@@ -1988,6 +2018,613 @@ module nusakan_xip_tb;
         fail("fill bypass", $sformatf("sweep of beat %0d missed offsets of -2 to 2 (reached %b)", beat, reached[beat]));
     end
     expect_faults(0, 0, "fill bypass");
+  endtask
+
+  // TWO REGIONS
+  // These tests run only on the ab revision. Each starts with both regions off and gives
+  // the two windows one size, so that lines at equal offsets meet in one cache set with one
+  // line tag and differ only in the region. Apart from those of ab_overlap, the windows
+  // and tag regions of all the tests are disjoint.
+
+  task automatic ab_begin(int test, int lines);
+    flash_fast();
+    u_flash.hold_burst = 0;
+    u_cfg.region_one = 1;
+    ctrl_bits = 2'b00;
+    cfg_write(CTRL, 32'h0);
+    settle_off();
+    if (u_score.two_regions) ab_settle(1);
+    u_score.two_regions = 1;
+    base0 = 32'h1800_0000 + 32'(test) * 32'h0010_0000;
+    mask0 = 24'h00_3fff;
+    tag0 = base0 + 32'h0008_0000;
+    base1 = 32'h1900_0000 + 32'(test) * 32'h0010_0000;
+    mask1 = 24'h00_3fff;
+    tag1 = base1 + 32'h0008_0000;
+    u_flash.erase_all();
+    build_image(0, lines, 0);
+    build_image(0, lines, 1);
+    configure(0);
+    configure(1);
+  endtask
+
+  function automatic bit [31:0] running_bit(int region);
+    return region == 0 ? RUNNING0 : RUNNING1;
+  endfunction
+
+  task automatic ab_settle(int region);
+    bit [31:0] status;
+    poll_status("region disable", running_bit(region) | BUSY, 32'h0, OFF, status, region);
+  endtask
+
+  task automatic ab_enable(int region);
+    bit [31:0] status;
+    ctrl_bits[region] = 1'b1;
+    cfg_write(CTRL, {30'h0, ctrl_bits});
+    poll_status("region enable", running_bit(region) | (region == 0 ? REFUSED0 : REFUSED1), running_bit(region), ON, status, region);
+  endtask
+
+  task automatic ab_disable(int region);
+    ctrl_bits[region] = 1'b0;
+    cfg_write(CTRL, {30'h0, ctrl_bits});
+    ab_settle(region);
+  endtask
+
+  task automatic ab_refused(int region, string what);
+    bit [31:0] status;
+    bit [31:0] refused_bit = region == 0 ? REFUSED0 : REFUSED1;
+    ctrl_bits[region] = 1'b1;
+    cfg_write(CTRL, {30'h0, ctrl_bits});
+    poll_status(what, running_bit(region) | refused_bit | BUSY, refused_bit, OFF, status, region);
+    ctrl_bits[region] = 1'b0;
+    expect_register(CTRL, {30'h0, ctrl_bits}, 32'h3, {what, ": refusal clears the enable bit"});
+  endtask
+
+  task automatic read_faults(output int faults);
+    bit [31:0] value;
+    cfg_write(STATUS, ALARM);
+    cycles(16);
+    cfg_read(FAULT_COUNT, value);
+    faults = int'(value[15:0]);
+  endtask
+
+  // A fetch that must hit: no data burst for its line and no poison.
+  task automatic expect_hit(bit [31:0] address, string what);
+    fetch_result_t result;
+    longint unsigned start = now;
+    fetch_expect(address, 1'b0, what, result);
+    if (result.poison || u_score.data_burst_since(address[31:5], start))
+      fail(what, $sformatf("fetch %h missed", address));
+  endtask
+
+  // A fetch that must miss: a data burst for its line and a poisoned beat.
+  task automatic expect_miss(bit [31:0] address, string what);
+    fetch_result_t result;
+    longint unsigned start = now;
+    fetch_expect(address, 1'b0, what, result);
+    if (!result.poison || !u_score.data_burst_since(address[31:5], start))
+      fail(what, $sformatf("fetch %h hit, expected a miss", address));
+  endtask
+
+  // REGION 1 KEY WORDS (S1 for region 1)
+  // Region 1 is refused with no key, with one to three of its words and with region 0's
+  // key alone, while region 0 keeps running and serving. Its registers read back and are
+  // locked while it runs.
+
+  task automatic test_ab_keys();
+    ab_begin(1, 64);
+    core_reset(4, 0.4);
+    cycles(90);
+    load_key(4'hf, 0);
+    ab_enable(0);
+    queue_lines(0, 2, 0);
+    drain("region 1 keys");
+    expect_register(NONCE0_HI + 8'h40, nonce1[63:32], '1, "NONCE1_HI");
+    expect_register(NONCE0_LO + 8'h40, nonce1[31:0], '1, "NONCE1_LO");
+    expect_register(WINDOW0_BASE + 8'h40, base1, '1, "WINDOW1_BASE");
+    expect_register(WINDOW0_MASK + 8'h40, {8'h00, mask1}, '1, "WINDOW1_MASK");
+    expect_register(TAG0_BASE + 8'h40, tag1, '1, "TAG1_BASE");
+
+    // no key, then one, two and three words
+    ab_refused(1, "region 1 with no key");
+    expect_register(STATUS, RUNNING0 | KEYS0_LOADED | REFUSED1,
+                    RUNNING0 | RUNNING1 | KEYS0_LOADED | KEYS1_LOADED | REFUSED0 | REFUSED1, "region 1 with no key");
+    fetch_check(line_address(1, 1), 1'b1, "region 1 refused");
+    fetch_check(line_address(2, 0) + 8, 1'b0, "region 0 beside a refusal");
+    for (int word = 0; word < 3; word++) begin
+      load_key(4'b0001 << word, 1);
+      ab_refused(1, "region 1 with part of its key");
+      expect_register(STATUS, KEYS0_LOADED, KEYS0_LOADED | KEYS1_LOADED, "region 1 with part of its key");
+      fetch_check(line_address(3 + word, 1), 1'b1, "region 1 refused");
+      fetch_check(line_address(3 + word, 0), 1'b0, "region 0 beside a refusal");
+    end
+    drain("region 1 keys");
+
+    // a core reset clears the three words, and region 0's key counts only for region 0
+    core_reset(4, 0.6);
+    cycles(90);
+    ctrl_bits = 2'b00;
+    cfg_write(CTRL, 32'h0);
+    load_key(4'hf, 0);
+    load_key(4'b1000, 1);
+    ab_refused(1, "region 1 with its fourth word alone");
+    expect_register(STATUS, KEYS0_LOADED, KEYS0_LOADED | KEYS1_LOADED, "region 1 with its fourth word alone");
+    load_key(4'b0111, 1);
+    ab_enable(1);
+    expect_register(STATUS, RUNNING1 | KEYS0_LOADED | KEYS1_LOADED,
+                    RUNNING0 | RUNNING1 | KEYS0_LOADED | KEYS1_LOADED | REFUSED1 | BUSY, "region 1 enabled alone");
+    queue_lines(8, 2, 1);
+    drain("region 1 keys");
+    fetch_check(line_address(8, 0), 1'b1, "region 0 off beside region 1");
+    ab_enable(0);
+    queue_lines(12, 2, 0);
+    queue_lines(12, 2, 1);
+    drain("region 1 keys");
+
+    // locked while running
+    cfg_write(WINDOW0_BASE + 8'h40, 32'h0);
+    cfg_write(NONCE0_HI + 8'h40, ~nonce1[63:32]);
+    expect_register(WINDOW0_BASE + 8'h40, base1, '1, "locked WINDOW1_BASE");
+    expect_register(NONCE0_HI + 8'h40, nonce1[63:32], '1, "locked NONCE1_HI");
+    ab_disable(1);
+    ab_disable(0);
+  endtask
+
+  // NO ALIAS BETWEEN THE REGIONS
+  // A line is filled in one region, then the line at the same offset of the other region
+  // is fetched. It must miss, take a tag burst of its own region and return its own
+  // plaintext, and then both lines hit. Line 3 fills region 0 first, line 70 region 1.
+
+  task automatic test_ab_alias();
+    fetch_result_t result;
+    longint unsigned start;
+    int lines [2] = '{3, 70};
+    ab_begin(2, 128);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    foreach (lines[i]) begin
+      int first = i;
+      int second = 1 - i;
+      expect_miss(line_address(lines[i], first), "alias first fill");
+      drain("alias first fill");
+      start = now;
+      fetch_expect(line_address(lines[i], second), 1'b0, "alias", result);
+      if (!result.poison || !u_score.data_burst_since(line_address(lines[i], second) >> 5, start))
+        fail("alias", $sformatf("line %h hit the entry of the line at the same offset of region %0d",
+                                line_address(lines[i], second), first));
+      if (!u_score.tag_burst_since(27'(lines[i] / 4), start, second))
+        fail("alias", $sformatf("region %0d used the cached tags of region %0d's group at the same offset", second, first));
+      drain("alias");
+      for (int region = 0; region < 2; region++) begin
+        for (int beat = 0; beat < 4; beat++) expect_hit(line_address(lines[i], region) + 32'(8 * beat), "alias both cached");
+      end
+      drain("alias both cached");
+    end
+    ab_disable(1);
+    ab_disable(0);
+  endtask
+
+  // A DISABLE OR KEY CHANGE SWEEPS ONLY ITS OWN REGION
+  // Lines 0 and 1 (with the tags of group 0) are cached and line 9 is faulted in both
+  // regions. A disable of region 1 leaves region 0's lines, tags and fault, and region 1
+  // refetches all of its own after the enable. Region 0 then takes a new key over a
+  // resealed image while region 1 keeps its lines.
+
+  task automatic test_ab_sweep();
+    longint unsigned start;
+    int faults;
+    ab_begin(3, 64);
+    corrupt_tag(9, 0);
+    corrupt_tag(9, 1);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    read_faults(faults);
+    for (int region = 0; region < 2; region++) begin
+      expect_miss(line_address(0, region), "sweep setup");
+      drain("sweep setup");
+      expect_miss(line_address(9, region), "sweep setup");
+      drain("sweep setup");
+      fetch_check(line_address(9, region) + 8, 1'b1, "sweep setup fault");
+      faults++;
+    end
+    expect_faults(faults, 1, "sweep setup");
+
+    // disable of region 1
+    ab_disable(1);
+    start = now;
+    for (int beat = 0; beat < 4; beat++) begin
+      expect_hit(line_address(0, 0) + 32'(8 * beat), "region 0 after region 1's disable");
+      expect_hit(line_address(1, 0) + 32'(8 * beat), "region 0 after region 1's disable");
+    end
+    fetch_check(line_address(9, 0), 1'b1, "region 0 fault after region 1's disable");
+    expect_miss(line_address(3, 0), "region 0 tags after region 1's disable");
+    drain("region 0 after region 1's disable");
+    if (u_score.tag_burst_since(27'd0, start, 0)) fail("sweep", "region 1's disable swept region 0's tags of group 0");
+    ab_enable(1);
+    start = now;
+    expect_miss(line_address(0, 1), "region 1 after its own disable");
+    drain("region 1 after its own disable");
+    if (!u_score.tag_burst_since(27'd0, start, 1)) fail("sweep", "region 1's tags of group 0 survived its disable");
+    expect_miss(line_address(9, 1), "region 1 fault after its own disable");
+    drain("region 1 fault after its own disable");
+    faults++;
+    expect_faults(faults, 1, "region 1 after its own disable");
+
+    // new key for region 0
+    ab_disable(0);
+    key0 = ~key0;
+    build_image(0, 64, 0);
+    corrupt_tag(9, 0);
+    load_key(4'hf, 0);
+    ab_enable(0);
+    start = now;
+    for (int beat = 0; beat < 4; beat++) expect_hit(line_address(0, 1) + 32'(8 * beat), "region 1 after region 0's key change");
+    expect_miss(line_address(3, 1), "region 1 tags after region 0's key change");
+    drain("region 1 tags after region 0's key change");
+    if (u_score.tag_burst_since(27'd0, start, 1)) fail("sweep", "region 0's key change swept region 1's tags of group 0");
+    expect_miss(line_address(0, 0), "region 0 after its key change");
+    drain("region 0 after its key change");
+    expect_hit(line_address(1, 0) + 24, "region 0 after its key change");
+    expect_miss(line_address(9, 0), "region 0 fault after its key change");
+    drain("region 0 fault after its key change");
+    fetch_check(line_address(9, 0) + 16, 1'b1, "region 0 fault after its key change");
+    faults++;
+    expect_faults(faults, 1, "region 0 after its key change");
+    ab_disable(1);
+    ab_disable(0);
+    cfg_write(STATUS, ALARM);
+  endtask
+
+  // A MISS OF EACH REGION WHILE THE OTHER FILLS
+  // A line of one region is prefetched and its data burst held after two beats. The line
+  // at the same offset of the other region then misses, and its bursts are issued while
+  // the held line is in flight. Both lines are released without error and hit afterwards.
+  // In the second part the region of the later miss is disabled while both lines are in
+  // flight: only its own line is dropped, and the held line of the other region is
+  // released without error and stays cached.
+
+  task automatic test_ab_fill();
+    fetch_result_t result;
+    ab_begin(4, 128);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    for (int first = 0; first < 2; first++) begin
+      int second = 1 - first;
+      int line = 8 + 16 * first;
+      u_flash.hold(line_address(line + 1, first), 2);
+      fetch_expect(line_address(line, first), 1'b0, "fill of the other region", result);
+      wait_release(line, "fill of the other region", first);
+      wait_hold("fill of the other region");
+      u_fetch.fetch(line_address(line + 1, second));
+      wait_burst(line_address(line + 1, second), "fill of the other region");
+      if (!u_flash.holding()) fail("fill of the other region", "held line left flight before the other region's miss was issued");
+      u_flash.hold_burst = 0;
+      drain("fill of the other region");
+      expect_release(line + 1, 1'b0, "fill of the other region", first);
+      expect_release(line + 1, 1'b0, "fill of the other region", second);
+      for (int beat = 0; beat < 4; beat++) begin
+        expect_hit(line_address(line + 1, first) + 32'(8 * beat), "fill of the other region, after");
+        expect_hit(line_address(line + 1, second) + 32'(8 * beat), "fill of the other region, after");
+      end
+      drain("fill of the other region");
+    end
+
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      int other = 1 - stopped;
+      int line = 40 + 16 * stopped;
+      u_flash.hold(line_address(line + 1, other), 2);
+      fetch_expect(line_address(line, other), 1'b0, "disable beside a fill", result);
+      wait_release(line, "disable beside a fill", other);
+      wait_hold("disable beside a fill");
+      u_fetch.fetch(line_address(line + 1, stopped));
+      wait_burst(line_address(line + 1, stopped), "disable beside a fill");
+      ctrl_bits[stopped] = 1'b0;
+      cfg_write(CTRL, {30'h0, ctrl_bits});
+      cycles(12);
+      if (!u_flash.holding()) fail("disable beside a fill", "held line left flight before the disable");
+      u_flash.hold_burst = 0;
+      u_fetch.wait_done();
+      if (u_fetch.results.size() != 1 || !u_fetch.results[0].error)
+        fail("disable beside a fill", "fetch waiting for a line of the disabled region not answered ERROR");
+      u_fetch.clear_results();
+      ab_settle(stopped);
+      drain("disable beside a fill");
+      expect_release(line + 1, 1'b0, "disable beside a fill", other);
+      expect_release(line + 1, 1'b1, "disable beside a fill", stopped);
+      ab_enable(stopped);
+      expect_hit(line_address(line + 1, other) + 8, "disable beside a fill, after");
+      expect_miss(line_address(line + 1, stopped) + 8, "disable beside a fill, after");
+      drain("disable beside a fill, after");
+    end
+    ab_disable(1);
+    ab_disable(0);
+  endtask
+
+  // RANDOM TRAFFIC IN BOTH REGIONS
+  // Runs of sequential fetches in either region under random flash timing, with wrong
+  // tags, altered data and RRESP errors in both images, writes and fetches outside both
+  // windows, disables of either region in mid-traffic, a control reset that stops both
+  // and one core reset.
+
+  task automatic test_ab_random();
+    int lines = 256;
+    ab_begin(7, lines);
+    for (int region = 0; region < 2; region++) begin
+      for (int i = 0; i < 4; i++) corrupt_tag($urandom_range(63), region);
+      line_altered[line_address($urandom_range(63), region) >> 5] = 1;
+    end
+    foreach (line_altered[line]) begin
+      bit [31:0] address = {line, 5'b0} + 32'(8 * $urandom_range(3));
+      u_flash.write_dword(address, u_flash.read_dword(address) ^ 64'h0000_0100_0000_0000);
+    end
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    for (int round = 0; round < 8; round++) begin
+      u_flash.set_timing(1 + $urandom_range(16), 1 + $urandom_range(6), 1 + $urandom_range(8), $urandom_range(30), $urandom_range(30));
+      for (int i = 0; i < 3; i++) u_flash.inject(line_address($urandom_range(lines - 1), $urandom_range(1)), 1);
+      u_flash.inject((round % 2 == 0 ? tag0 : tag1) + 32'($urandom_range(lines / 4 - 1)) * 32, 1);
+      // mostly the first 64 lines of each image, which fit the line cache together
+      for (int run = 0; run < 24; run++) begin
+        int region = $urandom_range(1);
+        int line = $urandom_range(3) == 0 ? $urandom_range(lines - 1) : $urandom_range(63);
+        bit [31:0] address = line_address(line, region) + 32'(8 * $urandom_range(3));
+        for (int k = 0; k < 1 + $urandom_range(7); k++) begin
+          if (address < line_address(lines, region)) u_fetch.fetch(address, k == 0 ? 2'b10 : 2'b11);
+          address += 8;
+        end
+        case ($urandom_range(9))
+          0: u_fetch.write(line_address($urandom_range(lines - 1), region));
+          1: u_fetch.fetch(base1 + 32'h0001_0000 + 32'(8 * $urandom_range(64)));
+          2: u_fetch.idle(1 + $urandom_range(3));
+          default: ;
+        endcase
+      end
+      if (round % 3 == 1) begin
+        int region = $urandom_range(1);
+        cycles(100 + $urandom_range(400));
+        ctrl_bits[region] = 1'b0;
+        cfg_write(CTRL, {30'h0, ctrl_bits});
+        u_fetch.wait_done();
+        u_fetch.clear_results();
+        ab_settle(region);
+        ab_enable(region);
+      end else if (round == 2) begin
+        cycles(100 + $urandom_range(400));
+        cfg_reset(3, random_phase());
+        u_fetch.wait_done();
+        u_fetch.clear_results();
+        ab_settle(0);
+        ab_settle(1);
+        ctrl_bits = 2'b00;
+        configure(0);
+        configure(1);
+        ab_enable(0);
+        ab_enable(1);
+      end else if (round == 5) begin
+        cycles(200 + $urandom_range(200));
+        core_reset(4, random_phase());
+        u_fetch.wait_done();
+        u_fetch.clear_results();
+        cycles(90);
+        ctrl_bits = 2'b00;
+        cfg_write(CTRL, 32'h0);
+        flash_fast();
+        load_key(4'hf, 0);
+        load_key(4'hf, 1);
+        ab_enable(0);
+        ab_enable(1);
+      end else begin
+        drain("two-region random");
+        cfg_write(STATUS, ALARM);
+      end
+    end
+    drain("two-region random");
+    ab_disable(1);
+    ab_disable(0);
+    cfg_write(STATUS, ALARM);
+  endtask
+
+  // BOTH REGIONS FAULTING IN ONE SET
+  // Lines 21 and 85 of both regions carry wrong tags, so each region faults two ways of
+  // set 21 and the set is full. A miss of either region then gets ERROR without a burst. A
+  // disable of region 1 removes only its faults. Region 0 keeps its own, and with region 1
+  // off it may take the two free ways. Region 1 is then served in the set again.
+
+  task automatic test_ab_faults();
+    int set = 21;
+    int faults;
+    int bursts;
+    ab_begin(5, 512);
+    for (int region = 0; region < 2; region++) begin
+      corrupt_tag(set, region);
+      corrupt_tag(set + 64, region);
+    end
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    read_faults(faults);
+    for (int region = 0; region < 2; region++) begin
+      for (int k = 0; k < 2; k++) begin
+        expect_miss(line_address(set + 64 * k, region), "faults in one set");
+        drain("faults in one set");
+        fetch_check(line_address(set + 64 * k, region) + 8, 1'b1, "faults in one set");
+        faults++;
+      end
+    end
+    expect_faults(faults, 1, "faults in one set");
+
+    bursts = u_score.data_burst_count + u_score.tag_burst_count;
+    fetch_check(line_address(set + 128, 0), 1'b1, "full set, region 0");
+    fetch_check(line_address(set + 192, 1) + 16, 1'b1, "full set, region 1");
+    drain("full set");
+    if (u_score.data_burst_count + u_score.tag_burst_count != bursts) fail("full set", "miss to a fully faulted set went to flash");
+
+    ab_disable(1);
+    fetch_check(line_address(set, 0), 1'b1, "region 0 fault after region 1's disable");
+    fetch_check(line_address(set + 64, 0) + 24, 1'b1, "region 0 fault after region 1's disable");
+    expect_miss(line_address(set + 128, 0), "region 0 with region 1 off");
+    drain("region 0 with region 1 off");
+    ab_enable(1);
+    expect_miss(line_address(set + 128, 1), "region 1 after its disable");
+    drain("region 1 after its disable");
+    expect_miss(line_address(set, 1), "region 1 faulted line after its disable");
+    drain("region 1 faulted line after its disable");
+    faults++;
+    expect_faults(faults, 1, "faults in one set after region 1's disable");
+    ab_disable(1);
+    ab_disable(0);
+    cfg_write(STATUS, ALARM);
+  endtask
+
+  // TWO FAULTED WAYS A REGION (S3)
+  // Region 1's image is bad in set 37. It faults two ways, and its next miss to the set gets
+  // ERROR without a burst, while region 0 keeps filling five lines through the other two
+  // ways. Then, with one faulted way, a bad line of region 1 is held in flight: a second
+  // miss of region 1 to the set must not take a way while that fill is in flight, and gets
+  // ERROR once the line has faulted.
+
+  task automatic test_ab_limit();
+    int set = 37;
+    int faults;
+    longint unsigned start;
+    fetch_result_t result;
+    ab_begin(6, 512);
+    for (int k = 0; k < 4; k++) corrupt_tag(set + 64 * k, 1);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    read_faults(faults);
+
+    // two faulted ways and no more
+    for (int k = 0; k < 2; k++) begin
+      expect_miss(line_address(set + 64 * k, 1), "bad image");
+      drain("bad image");
+      faults++;
+    end
+    start = now;
+    fetch_check(line_address(set + 128, 1), 1'b1, "bad image beyond two ways");
+    fetch_check(line_address(set + 192, 1) + 8, 1'b1, "bad image beyond two ways");
+    drain("bad image beyond two ways");
+    if (u_score.data_burst_since(line_address(set + 128, 1) >> 5, start) || u_score.data_burst_since(line_address(set + 192, 1) >> 5, start))
+      fail("bad image beyond two ways", "region 1 took a third way of the set");
+    expect_faults(faults, 1, "bad image");
+
+    // region 0 is served through the two other ways
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 5; k++) begin
+        fetch_check(line_address(set + 64 * k, 0) + 32'(8 * pass), 1'b0, "region 0 beside the bad image");
+        drain("region 0 beside the bad image");
+      end
+    end
+    expect_faults(faults, 1, "region 0 beside the bad image");
+
+    // a fill in flight counts toward the two
+    ab_disable(1);
+    ab_enable(1);
+    queue_lines(set + 65, 1, 1);
+    drain("fill in flight");
+    expect_miss(line_address(set, 1), "fill in flight");
+    drain("fill in flight");
+    faults++;
+    u_flash.hold(line_address(set + 64, 1), 2);
+    fetch_expect(line_address(set + 64, 1), 1'b0, "fill in flight", result);
+    if (!result.poison) fail("fill in flight", "first beat of the held line not poisoned");
+    wait_hold("fill in flight");
+    start = now;
+    u_fetch.fetch(line_address(set + 128, 1));
+    cycles(80);
+    if (u_score.data_burst_since(line_address(set + 128, 1) >> 5, start))
+      fail("fill in flight", "region 1 took a way with one faulted way and one fill in flight in the set");
+    u_flash.hold_burst = 0;
+    u_fetch.wait_done();
+    if (u_fetch.results.size() != 1 || !u_fetch.results[0].error)
+      fail("fill in flight", "miss beyond the region's two ways not answered ERROR after the held line faulted");
+    u_fetch.clear_results();
+    drain("fill in flight");
+    faults++;
+    if (u_score.data_burst_since(line_address(set + 128, 1) >> 5, start))
+      fail("fill in flight", "region 1 took a third way after the held line faulted");
+    expect_faults(faults, 1, "fill in flight");
+    fetch_check(line_address(set + 192, 0), 1'b0, "region 0 after the fill in flight");
+    drain("region 0 after the fill in flight");
+    ab_disable(1);
+    ab_disable(0);
+    cfg_write(STATUS, ALARM);
+  endtask
+
+  // OVERLAPPING WINDOWS
+  // Window 0 (4 KB) lies inside window 1 (16 KB), 8 KB from its base, and an address in
+  // the overlap belongs to region 0. Region 1's image leaves the overlap to region 0's
+  // ciphertext and has no tags there. The miss on region 1's line 255 prefetches line 256
+  // of window 1, the first line of the overlap, which stays a region-1 line: it fails its
+  // tag without a fault and is never served. A fetch of that address must then miss as
+  // region 0, with region 0's tag burst, and return region 0's plaintext. With region 0
+  // off, the overlap still answers ERROR.
+
+  task automatic test_ab_overlap();
+    longint unsigned start;
+    longint unsigned release_edge;
+    longint unsigned last_beat;
+    bit error;
+    int faults;
+    ab_begin(8, 8);
+    base1 = 32'h1980_0000;
+    mask1 = 24'h00_3fff;
+    tag1 = base1 + 32'h0008_0000;
+    base0 = base1 + 32'h0000_2000;
+    mask0 = 24'h00_0fff;
+    tag0 = base1 + 32'h0009_0000;
+    u_flash.erase_all();
+    build_image(0, 256, 1);
+    build_image(384, 128, 1);
+    build_image(0, 128, 0);
+    configure(0);
+    configure(1);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+    ab_enable(0);
+    ab_enable(1);
+    read_faults(faults);
+
+    // each region outside the overlap, and the overlap as region 0
+    expect_miss(line_address(20, 1), "overlap");
+    expect_miss(line_address(400, 1), "overlap");
+    expect_miss(line_address(5, 0), "overlap");
+    expect_miss(line_address(64, 1) + 8, "overlap");
+    drain("overlap");
+
+    // region 1's prefetch into the overlap
+    start = now;
+    expect_miss(line_address(255, 1), "prefetch into the overlap");
+    drain("prefetch into the overlap");
+    if (u_score.release_of(line_address(256, 1) >> 5, release_edge, error, last_beat) && release_edge > start) begin
+      if (!error) fail("prefetch into the overlap", "region 1's line in the overlap released without error");
+      $display("region 1 prefetched line %h in the overlap", line_address(256, 1));
+    end
+    start = now;
+    expect_miss(line_address(0, 0) + 16, "overlap after region 1's prefetch");
+    drain("overlap after region 1's prefetch");
+    if (!u_score.tag_burst_since(27'd0, start, 0))
+      fail("overlap after region 1's prefetch", "no tag burst of region 0 for the line in the overlap");
+    expect_hit(line_address(0, 0) + 24, "overlap after region 1's prefetch");
+    expect_faults(faults, 0, "overlap");
+
+    // region 0 off
+    ab_disable(0);
+    fetch_check(line_address(0, 0), 1'b1, "overlap with region 0 off");
+    fetch_check(line_address(100, 1) + 8, 1'b0, "region 1 with region 0 off");
+    drain("overlap with region 0 off");
+    ab_disable(1);
   endtask
 
 endmodule

@@ -46,8 +46,12 @@ module xip_cfg_master (
     return skew_max > 0 ? int'($urandom_range(skew_max)) : 0;
   endfunction
 
-  // The reserved region-1 registers and CTRL.ENABLE1 are never touched by this bench.
+  // The region-1 registers and CTRL.ENABLE1 are reserved in base, and only the ab tests
+  // set region_one to reach them.
+  bit region_one = 0;
+
   function automatic void check_address(bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
+    if (region_one) return;
     if (address >= 8'h40 && address <= 8'h63) fail("cfg master", $sformatf("test accesses reserved address %h", address));
     if (address == 8'h00 && strobe[0] && data[1]) fail("cfg master", "test writes the reserved ENABLE1 bit");
   endfunction

@@ -56,8 +56,22 @@ module xip_scoreboard (
   bit check_beat_bound = 0;
   bit check_release_bound = 0;
   int beat_bound = 4;
-  int release_bound = 12;                  // limit at GHASH_DIGIT = 32
   bit record_releases = 0;
+
+  // The design runs at its default GHASH_DIGIT, because the bench overrides no parameter.
+  // +release_bound=N replaces the derived bound, to see the check fail on a tight value.
+  int ghash_digit = 32;
+  int release_bound = 2 * 128 / 32 + 3;
+
+  initial begin
+    void'($value$plusargs("ghash_digit=%d", ghash_digit));
+    if (ghash_digit != 8 && ghash_digit != 16 && ghash_digit != 32) begin
+      fail("bench", $sformatf("GHASH_DIGIT %0d is not 8, 16 or 32", ghash_digit));
+      ghash_digit = 32;
+    end
+    release_bound = 2 * 128 / ghash_digit + 3;
+    void'($value$plusargs("release_bound=%d", release_bound));
+  end
 
   // FIGURES
   int              worst_beat_latency = 0;
@@ -74,43 +88,53 @@ module xip_scoreboard (
   int unsigned     data_burst_count = 0;
   int unsigned     tag_burst_count = 0;
 
-  // REGISTER MODEL
-  bit        ctrl_enable = 0;
-  bit        ctrl_known = 1;
-  bit        refused = 0;
-  bit        refused_known = 1;
-  bit [31:0] nonce_hi = 0;
-  bit [31:0] nonce_lo = 0;
-  bit [31:0] window_base = 0;
-  bit [23:0] window_mask = 0;
-  bit [31:0] tag_base = 0;
-  bit [4:0]  config_known = '0;            // nonce hi, nonce lo, base, mask, tag base
+  // REGIONS
+  // Region 1 exists only in the ab revision. Until a test sets two_regions the model is
+  // that of the base interface, in which region 1 is reserved and never touched.
+  bit two_regions = 0;
+
+  function automatic int regions();
+    return two_regions ? 2 : 1;
+  endfunction
+
+  // REGISTER MODEL, one entry a region
+  bit        ctrl_enable [2] = '{0, 0};
+  bit        ctrl_known [2] = '{1, 1};
+  bit        refused [2] = '{0, 0};
+  bit        refused_known [2] = '{1, 1};
+  bit [31:0] nonce_hi [2] = '{0, 0};
+  bit [31:0] nonce_lo [2] = '{0, 0};
+  bit [31:0] window_base [2] = '{0, 0};
+  bit [23:0] window_mask [2] = '{0, 0};
+  bit [31:0] tag_base [2] = '{0, 0};
+  bit [4:0]  config_known [2] = '{0, 0};   // nonce hi, nonce lo, base, mask, tag base
 
   // The engine's copy, taken at the enable. The registers cannot change while the
   // region runs, except through rst_cfg_n, after which the engine only drains.
-  bit [63:0] engine_nonce = 0;
-  bit [31:0] engine_base = 0;
-  bit [23:0] engine_mask = 0;
-  bit [31:0] engine_tag_base = 0;
-  bit        engine_known = 0;
+  bit [63:0] engine_nonce [2] = '{0, 0};
+  bit [31:0] engine_base [2] = '{0, 0};
+  bit [23:0] engine_mask [2] = '{0, 0};
+  bit [31:0] engine_tag_base [2] = '{0, 0};
+  bit        engine_known [2] = '{0, 0};
 
   // CORE MODEL
-  run_t            run_state = OFF;
-  longint unsigned state_edge = 0;
-  longint unsigned stop_edge = 0;
-  longint unsigned ctrl_zero_edge = 0;     // last write of 0 to ENABLE0
+  run_t            run_state [2] = '{OFF, OFF};
+  longint unsigned state_edge [2] = '{0, 0};
+  longint unsigned stop_edge [2] = '{0, 0};
+  longint unsigned ctrl_zero_edge [2] = '{0, 0};   // last write of 0 to the enable bit
   longint unsigned core_release_edge = 0;
   longint unsigned core_assert_edge = 0;
   bit              core_in_reset = 1;
-  bit [127:0]      key = '0;
-  bit [3:0]        key_flags = '0;
-  bit              key_known = 1;
-  longint unsigned key_edge = 0;
+  bit [127:0]      key [2] = '{'0, '0};
+  bit [3:0]        key_flags [2] = '{'0, '0};
+  bit              key_known [2] = '{1, 1};
+  longint unsigned key_edge [2] = '{0, 0};
   longint unsigned last_clear_edge = 0;
 
   // FLASH TRAFFIC
   typedef struct {
     bit [26:0]       line;
+    int              region;
     longint unsigned ar_edge;
     int              beats;
     bit [63:0]       ct [4];
@@ -128,6 +152,7 @@ module xip_scoreboard (
 
   typedef struct {
     bit [26:0]       group;                // window offset divided by 128
+    int              region;
     longint unsigned ar_edge;
     int              beats;
     bit [63:0]       tags [4];
@@ -145,14 +170,14 @@ module xip_scoreboard (
 
   // LINE STATE
   bit [63:0]       ct_seen [bit [28:0]];   // last ciphertext seen per doubleword
-  bit [63:0]       tag_seen [bit [26:0]];  // last good tag per line
+  bit [63:0]       tag_seen [bit [27:0]];  // last good tag per region and line
   longint unsigned clean [bit [26:0]];     // lines released without error, edge of release
   int              use_mark [bit [26:0]];
   int              alloc_count [64];
   fault_t          fault_state [bit [26:0]];
   longint unsigned failed_tag_edge [bit [26:0]];
   longint unsigned data_ar_edge [bit [26:0]];
-  longint unsigned tag_ar_edge [bit [26:0]];   // by tag group
+  longint unsigned tag_ar_edge [bit [27:0]];   // by region and tag group
   bit [63:0]       keystream [bit [26:0]][4];
 
   typedef struct {
@@ -178,36 +203,52 @@ module xip_scoreboard (
 
   // FUNCTIONS
 
-  function automatic string state_name();
-    return run_state.name();
+  function automatic string state_name(int region = 0);
+    return run_state[region].name();
   endfunction
 
-  function automatic void set_state(run_t next);
-    if (next != run_state) begin
-      run_state = next;
-      state_edge = now;
+  function automatic void set_state(int region, run_t next);
+    if (next != run_state[region]) begin
+      run_state[region] = next;
+      state_edge[region] = now;
     end
   endfunction
 
-  function automatic bit [31:0] mask32();
-    return {8'h00, engine_mask};
+  function automatic bit [31:0] mask32(int region);
+    return {8'h00, engine_mask[region]};
   endfunction
 
-  function automatic bit in_window(bit [31:0] address);
-    return ((address ^ engine_base) & ~mask32()) == 32'h0;
+  function automatic bit in_window(int region, bit [31:0] address);
+    return ((address ^ engine_base[region]) & ~mask32(region)) == 32'h0;
   endfunction
 
-  function automatic bit [31:0] line_offset(bit [26:0] line);
-    return ({line, 5'b0} - engine_base) & mask32();
+  // Region whose window holds the address, or -1. Region 0 wins where the windows overlap.
+  function automatic int region_of(bit [31:0] address);
+    for (int region = 0; region < regions(); region++) begin
+      if (engine_known[region] && in_window(region, address)) return region;
+    end
+    return -1;
   endfunction
 
-  function automatic bit model_ready();
-    return key_known && engine_known;
+  function automatic int line_region(bit [26:0] line);
+    int region = region_of({line, 5'b0});
+    return region < 0 ? 0 : region;
+  endfunction
+
+  function automatic bit [31:0] line_offset(bit [26:0] line, int region = -1);
+    if (region < 0) region = line_region(line);
+    return ({line, 5'b0} - engine_base[region]) & mask32(region);
+  endfunction
+
+  function automatic bit model_ready(int region);
+    return key_known[region] && engine_known[region];
   endfunction
 
   function automatic bit [63:0] keystream_for(bit [26:0] line, int beat);
     if (!keystream.exists(line)) begin
-      for (int b = 0; b < 4; b++) keystream[line][b] = keystream_beat(key, engine_nonce, line_offset(line), b);
+      int region = line_region(line);
+      for (int b = 0; b < 4; b++)
+        keystream[line][b] = keystream_beat(key[region], engine_nonce[region], line_offset(line), b);
     end
     return keystream[line][beat];
   endfunction
@@ -215,9 +256,16 @@ module xip_scoreboard (
   // A line authenticates when its tag, as last read, matches its ciphertext.
   function automatic bit line_good(int id);
     bit [26:0] line = flights[id].line;
-    if (!tag_seen.exists(line)) return 0;
-    return tag_seen[line] == line_tag(key, engine_nonce, line_offset(line),
+    int region = flights[id].region;
+    if (!tag_seen.exists(tag_key(region, line))) return 0;
+    return tag_seen[tag_key(region, line)] == line_tag(key[region], engine_nonce[region], line_offset(line, region),
                                       flights[id].ct[0], flights[id].ct[1], flights[id].ct[2], flights[id].ct[3]);
+  endfunction
+
+  // A line in the overlap of the windows can be read as a region-1 line by a prefetch, so
+  // tags are kept by region.
+  function automatic bit [27:0] tag_key(int region, bit [26:0] line);
+    return {1'(region), line};
   endfunction
 
   // A failed tag burst of the line's group close to its data burst: the line may have
@@ -240,24 +288,75 @@ module xip_scoreboard (
     return count;
   endfunction
 
-  function automatic int faulted_in_set(bit [5:0] index, bit [26:0] except);
+  // Faulted lines of a set other than except, of one region or (-1) of both.
+  function automatic int faulted_in_set(bit [5:0] index, bit [26:0] except, int region = -1);
     int count = 0;
     foreach (fault_state[line]) begin
-      if (line[5:0] == index && line != except && fault_state[line] == FAULT) count++;
+      if (line[5:0] == index && line != except && fault_state[line] == FAULT
+          && (region < 0 || line_region(line) == region)) count++;
     end
     return count;
   endfunction
 
-  function automatic void forget_lines();
-    clean.delete();
-    use_mark.delete();
-    fault_state.delete();
-    tag_seen.delete();
-    failed_tag_edge.delete();
+  // A region may fault at most two ways of a set, and its fills in flight to the set count
+  // toward the two. The limit holds for region 0 only while region 1 runs, so that with
+  // region 1 off the base testbench can still fault all four ways. Where the bench cannot
+  // tell whether region 1 runs, sure selects the limit that is certain to hold.
+  function automatic int fault_limit(int region, longint unsigned at, bit sure);
+    if (!two_regions) return 4;
+    if (region == 1) return 2;
+    if (sure) return surely_running(1, at) ? 2 : 4;
+    return surely_stopped(1, at) ? 4 : 2;
+  endfunction
+
+  function automatic int filling_in_set(bit [5:0] index, int region);
+    int count = 0;
+    foreach (flights[id]) begin
+      if (!flights[id].released && flights[id].line[5:0] == index && flights[id].region == region) count++;
+    end
+    return count;
+  endfunction
+
+  // A disable sweeps only its own region's lines and tags, a core reset both.
+  function automatic void forget_lines(int region = -1);
+    bit [26:0] lines [$];
+    bit [28:0] words [$];
+    bit [27:0] groups [$];
+    if (!two_regions || region < 0) begin
+      clean.delete();
+      use_mark.delete();
+      fault_state.delete();
+      tag_seen.delete();
+      failed_tag_edge.delete();
+      keystream.delete();
+      ct_seen.delete();
+      data_ar_edge.delete();
+      tag_ar_edge.delete();
+      return;
+    end
+    foreach (clean[line]) if (line_region(line) == region) lines.push_back(line);
+    foreach (lines[i]) clean.delete(lines[i]);
+    lines.delete();
+    foreach (use_mark[line]) if (line_region(line) == region) lines.push_back(line);
+    foreach (lines[i]) use_mark.delete(lines[i]);
+    lines.delete();
+    foreach (fault_state[line]) if (line_region(line) == region) lines.push_back(line);
+    foreach (lines[i]) fault_state.delete(lines[i]);
+    lines.delete();
+    foreach (tag_seen[index]) if (int'(index[27]) == region) groups.push_back(index);
+    foreach (groups[i]) tag_seen.delete(groups[i]);
+    groups.delete();
+    lines.delete();
+    foreach (failed_tag_edge[line]) if (line_region(line) == region) lines.push_back(line);
+    foreach (lines[i]) failed_tag_edge.delete(lines[i]);
+    lines.delete();
+    foreach (data_ar_edge[line]) if (line_region(line) == region) lines.push_back(line);
+    foreach (lines[i]) data_ar_edge.delete(lines[i]);
+    foreach (ct_seen[word]) if (line_region(word[28:2]) == region) words.push_back(word);
+    foreach (words[i]) ct_seen.delete(words[i]);
+    foreach (tag_ar_edge[group]) if (int'(group[27]) == region) groups.push_back(group);
+    foreach (groups[i]) tag_ar_edge.delete(groups[i]);
     keystream.delete();
-    ct_seen.delete();
-    data_ar_edge.delete();
-    tag_ar_edge.delete();
   endfunction
 
   function automatic void forget_traffic();
@@ -270,44 +369,61 @@ module xip_scoreboard (
     dut_idle_phase = 0;
   endfunction
 
-  // Certain that the engine has seen a disable (or never ran).
-  function automatic bit surely_stopped(longint unsigned at);
-    if (run_state == OFF && state_edge <= at) return 1;
-    if (run_state == REFUSING && state_edge <= at) return 1;
-    if (run_state == STOPPING && at >= stop_edge + CROSS) return 1;
+  // Certain that the engine has seen a disable of the region (or it never ran).
+  function automatic bit surely_stopped(int region, longint unsigned at);
+    if (run_state[region] == OFF && state_edge[region] <= at) return 1;
+    if (run_state[region] == REFUSING && state_edge[region] <= at) return 1;
+    if (run_state[region] == STOPPING && at >= stop_edge[region] + CROSS) return 1;
     return 0;
   endfunction
 
-  function automatic bit surely_running(longint unsigned from);
-    return run_state == ON && state_edge <= from;
+  function automatic bit surely_running(int region, longint unsigned from);
+    return run_state[region] == ON && state_edge[region] <= from;
+  endfunction
+
+  // While one region starts or is swept, the other's hits take extra wait states that the
+  // interface does not bound.
+  function automatic bit region_changing();
+    if (!two_regions) return 0;
+    foreach (run_state[r]) if (run_state[r] != ON && run_state[r] != OFF) return 1;
+    return 0;
+  endfunction
+
+  // Region of an outstanding burst in the order queue.
+  function automatic int entry_region(int entry);
+    if (entry >= 0) return flights[entry].region;
+    return tag_bursts[-entry-1].region;
   endfunction
 
   // DISABLE AND RESET EVENTS
 
   // A line whose data burst was not yet issued is dropped by the disable, so the tag
   // bursts already issued may go unused.
-  function automatic void begin_stop(longint unsigned at);
-    foreach (tag_bursts[id]) tag_bursts[id].explained = 1;
-    if (run_state != STOPPING) stop_edge = at;
-    if (run_state == ON || run_state == STARTING) set_state(STOPPING);
-    else if (run_state == REFUSING) begin
-      set_state(UNKNOWN);
-      refused_known = 0;
+  function automatic void begin_stop(int region, longint unsigned at);
+    foreach (tag_bursts[id]) if (tag_bursts[id].region == region) tag_bursts[id].explained = 1;
+    if (run_state[region] != STOPPING) stop_edge[region] = at;
+    if (run_state[region] == ON || run_state[region] == STARTING) set_state(region, STOPPING);
+    else if (run_state[region] == REFUSING) begin
+      set_state(region, UNKNOWN);
+      refused_known[region] = 0;
     end
   endfunction
 
-  function automatic void finish_stop();
+  function automatic void finish_stop(int region);
+    bit outstanding = 0;
     foreach (flights[id]) begin
-      if (!flights[id].released)
-        fail("disable", $sformatf("RUNNING0 fell while line %h was not yet released", {flights[id].line, 5'b0}));
+      if (!flights[id].released && flights[id].region == region)
+        fail("disable", $sformatf("RUNNING%0d fell while line %h was not yet released", region, {flights[id].line, 5'b0}));
     end
-    if (order.size() != 0) fail("disable", "RUNNING0 fell with flash bursts outstanding");
-    set_state(OFF);
-    forget_lines();
+    foreach (order[i]) if (entry_region(order[i]) == region) outstanding = 1;
+    if (outstanding) fail("disable", $sformatf("RUNNING%0d fell with flash bursts outstanding", region));
+    set_state(region, OFF);
+    forget_lines(region);
   endfunction
 
   always @(negedge rst_cfg_n) begin
-    begin_stop(now);
+    begin_stop(0, now);
+    begin_stop(1, now);
   end
 
   always @(negedge rst_core_n) begin
@@ -318,21 +434,23 @@ module xip_scoreboard (
     forget_traffic();
     forget_lines();
     fault_events.delete();
-    key = '0;
-    key_flags = '0;
-    key_known = 1;
-    key_edge = now;
     last_clear_edge = 0;
     for (int i = 0; i < 64; i++) alloc_count[i] = 0;
-    case (run_state)
-      ON, STOPPING, OFF: set_state(OFF);
-      REFUSING: set_state(REFUSING);
-      default: begin
-        set_state(UNKNOWN);
-        ctrl_known = 0;
-        refused_known = 0;
-      end
-    endcase
+    for (int region = 0; region < 2; region++) begin
+      key[region] = '0;
+      key_flags[region] = '0;
+      key_known[region] = 1;
+      key_edge[region] = now;
+      case (run_state[region])
+        ON, STOPPING, OFF: set_state(region, OFF);
+        REFUSING: set_state(region, REFUSING);
+        default: begin
+          set_state(region, UNKNOWN);
+          ctrl_known[region] = 0;
+          refused_known[region] = 0;
+        end
+      endcase
+    end
   endfunction
 
   // CORE DOMAIN MONITOR
@@ -355,7 +473,7 @@ module xip_scoreboard (
       $display("%0d rst %b%b | hsel %b htrans %b ha %h hw %b hrdy %b | hro %b hresp %b hpois %b hrdata %h | rel %b %h %b | ar %b %b %h | r %b %b %h %b | alarm %b | %s",
                now, rst_core_n, rst_cfg_n, fetch_hsel, fetch_htrans, fetch_haddr, fetch_hwrite, fetch_hready,
                fetch_hreadyout, fetch_hresp, fetch_hpoison, fetch_hrdata, fetch_release, {fetch_release_line, 5'b0}, fetch_release_error,
-               flash_arvalid, flash_arready, flash_araddr, flash_rvalid, flash_rready, flash_rdata, flash_rresp, alarm, run_state.name());
+               flash_arvalid, flash_arready, flash_araddr, flash_rvalid, flash_rready, flash_rdata, flash_rresp, alarm, run_state[0].name());
   end
 
   always @(posedge clk_core) begin
@@ -384,6 +502,7 @@ module xip_scoreboard (
 
   function automatic void watch_release();
     int id;
+    int region;
     bit must_error;
     bit may_error;
     bit good;
@@ -402,12 +521,15 @@ module xip_scoreboard (
     flights[id].release_error = fetch_release_error;
     if (record_releases) release_log.push_back(now);
 
-    good = flights[id].complete && model_ready() && line_good(id);
+    region = flights[id].region;
+    good = flights[id].complete && model_ready(region) && line_good(id);
     must_error = flights[id].rresp_error
-              || (flights[id].complete && model_ready() && !good)
-              || (run_state == STOPPING && flights[id].ar_edge < stop_edge + CROSS && flights[id].last_edge >= stop_edge + CROSS)
-              || surely_stopped(flights[id].ar_edge);
-    may_error = must_error || run_state != ON || state_edge > flights[id].ar_edge || !model_ready() || tag_failed_near(id);
+              || (flights[id].complete && model_ready(region) && !good)
+              || (run_state[region] == STOPPING && flights[id].ar_edge < stop_edge[region] + CROSS
+                  && flights[id].last_edge >= stop_edge[region] + CROSS)
+              || surely_stopped(region, flights[id].ar_edge);
+    may_error = must_error || run_state[region] != ON || state_edge[region] > flights[id].ar_edge || !model_ready(region)
+             || tag_failed_near(id);
 
     if (!flights[id].complete && !flights[id].rresp_error)
       fail("release", $sformatf("line %h released before its burst ended (%0d beats)", {fetch_release_line, 5'b0}, flights[id].beats));
@@ -429,10 +551,10 @@ module xip_scoreboard (
       use_mark[fetch_release_line] = alloc_count[fetch_release_line[5:0]];
     end else begin
       clean.delete(fetch_release_line);
-      if (flights[id].complete && !flights[id].rresp_error && model_ready() && !good
-          && tag_seen.exists(fetch_release_line) && !surely_stopped(flights[id].last_edge)) begin
+      if (flights[id].complete && !flights[id].rresp_error && model_ready(region) && !good
+          && tag_seen.exists(tag_key(region, fetch_release_line)) && !surely_stopped(region, flights[id].last_edge)) begin
         fault_event_t event_record;
-        bit certain = surely_running(flights[id].ar_edge) && !tag_failed_near(id);
+        bit certain = surely_running(region, flights[id].ar_edge) && !tag_failed_near(id);
         event_record.edge_at = now;
         event_record.line = fetch_release_line;
         if (flights[id].demanded || flights[id].poisoned > 0) event_record.kind = certain ? FAULT : MAYBE_FAULT;
@@ -455,7 +577,8 @@ module xip_scoreboard (
         if (!tag_wait_reported) fail("flash R", $sformatf("tag burst beat not accepted at once (edge %0d, reported once)", now));
         tag_wait_reported = 1;
       end
-      else if (run_state == STOPPING && now >= stop_edge + CROSS) fail("flash R", "beat of a dropped burst not accepted at once");
+      else if (run_state[entry_region(order[0])] == STOPPING && now >= stop_edge[entry_region(order[0])] + CROSS)
+        fail("flash R", "beat of a dropped burst not accepted at once");
     end
     if (!(flash_rvalid && flash_rready)) return;
     last_beat_edge = now;
@@ -490,12 +613,12 @@ module xip_scoreboard (
         tag_bursts[id].complete = 1;
         tag_bursts[id].end_edge = now;
         for (int j = 0; j < 4; j++) begin
-          bit [26:0] line = line_of_group(tag_bursts[id].group, j);
+          bit [26:0] line = line_of_group(tag_bursts[id].region, tag_bursts[id].group, j);
           if (tag_bursts[id].error) begin
             failed_tag_edge[line] = now;
-            tag_seen.delete(line);
+            tag_seen.delete(tag_key(tag_bursts[id].region, line));
           end else begin
-            tag_seen[line] = tag_bursts[id].tags[j];
+            tag_seen[tag_key(tag_bursts[id].region, line)] = tag_bursts[id].tags[j];
           end
         end
         void'(order.pop_front());
@@ -503,9 +626,9 @@ module xip_scoreboard (
     end
   endfunction
 
-  function automatic bit [26:0] line_of_group(bit [26:0] group, int j);
+  function automatic bit [26:0] line_of_group(int region, bit [26:0] group, int j);
     bit [31:0] offset = {group, 7'b0} + 32'(32 * j);
-    bit [31:0] address = engine_base + offset;
+    bit [31:0] address = engine_base[region] + offset;
     return address[31:5];
   endfunction
 
@@ -513,11 +636,12 @@ module xip_scoreboard (
 
   function automatic void watch_flash_ar();
     bit [31:0] address = flash_araddr;
-    bit [31:0] window_size = mask32() + 1;
+    int region = -1;
+    bit tag_burst = 0;
     if (!(flash_arvalid && flash_arready)) return;
     last_ar_edge = now;
     write_events.push_back(now);
-    if (!engine_known) begin
+    if (!engine_known[0] && !(two_regions && engine_known[1])) begin
       tag_burst_t burst;
       fail("flash AR", $sformatf("burst at %h while the configuration is unknown to the bench", address));
       burst = '{default: 0};
@@ -527,29 +651,43 @@ module xip_scoreboard (
       tag_next++;
       return;
     end
-    if (surely_stopped(now)) fail("flash AR", $sformatf("burst at %h while region 0 is not running (%s)", address, state_name()));
 
-    if (address >= engine_tag_base && address - engine_tag_base < (window_size >> 2)) begin
+    // tag regions first, then windows
+    for (int r = regions() - 1; r >= 0; r--) begin
+      bit [31:0] window_size = mask32(r) + 1;
+      if (engine_known[r] && address >= engine_tag_base[r] && address - engine_tag_base[r] < (window_size >> 2)) begin
+        region = r;
+        tag_burst = 1;
+      end
+    end
+    if (region < 0) region = region_of(address);
+    if (!tag_burst && region == 0 && region_prefetch(address) == 1) region = 1;
+    if (surely_stopped(region < 0 ? 0 : region, now))
+      fail("flash AR", $sformatf("burst at %h while region %0d is not running (%s)", address, region < 0 ? 0 : region,
+                                 state_name(region < 0 ? 0 : region)));
+
+    if (tag_burst) begin
       tag_burst_t burst;
-      bit [26:0] group = 27'((address - engine_tag_base) >> 5);
+      bit [26:0] group = 27'((address - engine_tag_base[region]) >> 5);
       foreach (tag_bursts[id]) begin
-        if (tag_bursts[id].group == group && !tag_bursts[id].complete)
+        if (tag_bursts[id].group == group && tag_bursts[id].region == region && !tag_bursts[id].complete)
           fail("flash AR", $sformatf("second tag burst for group at %h while one is outstanding", address));
       end
-      tag_ar_edge[group] = now;
+      tag_ar_edge[{1'(region), group}] = now;
       burst.group = group;
+      burst.region = region;
       burst.ar_edge = now;
       burst.beats = 0;
       burst.error = 0;
       burst.complete = 0;
-      burst.explained = (fx_active && fx_start < now && group_of(fx_address[31:5]) == group)
-                     || (fetch_hsel && fetch_htrans[1] && !fetch_hwrite && group_of(fetch_haddr[31:5]) == group)
-                     || run_state == STOPPING || run_state == UNKNOWN;
+      burst.explained = (fx_active && fx_start < now && group_wanted(region, group, fx_address))
+                     || (fetch_hsel && fetch_htrans[1] && !fetch_hwrite && group_wanted(region, group, fetch_haddr))
+                     || run_state[region] == STOPPING || run_state[region] == UNKNOWN;
       tag_bursts[tag_next] = burst;
       order.push_back(-tag_next - 1);
       tag_next++;
       tag_burst_count++;
-    end else if (in_window(address)) begin
+    end else if (region >= 0) begin
       flight_t flight;
       bit [26:0] line = address[31:5];
       bit demand = (fx_active && fx_start < now && fx_address[31:5] == line) || bus_address_is(line);
@@ -564,14 +702,20 @@ module xip_scoreboard (
         fail("flash AR", $sformatf("miss on line %h, which must still be cached", address));
       if (fault_state.exists(line) && fault_state[line] == FAULT)
         fail("flash AR", $sformatf("faulted line %h fetched again", address));
+      if (two_regions && faulted_in_set(line[5:0], line, region) + filling_in_set(line[5:0], region)
+                         >= fault_limit(region, now > 16 ? now - 16 : 0, 1))
+        fail("flash AR", $sformatf("data burst at %h beyond two faulted or filling ways of region %0d in set %0d (%0d faulted)",
+                                   address, region, line[5:0], faulted_in_set(line[5:0], line, region)));
       if (fault_state.exists(line) && fault_state[line] == MAYBE_FAULT) resolve_fault(line, NO_FAULT);
-      if (!tag_seen.exists(line) && !tag_pending(group_of(line)) && !(failed_tag_edge.exists(line) && failed_tag_edge[line] + 64 >= now))
+      if (!tag_seen.exists(tag_key(region, line)) && !tag_pending(region, group_of(line, region))
+          && !(failed_tag_edge.exists(line) && failed_tag_edge[line] + 64 >= now))
         fail("flash AR", $sformatf("data burst at %h before any tag burst for it", address));
-      mark_tag_used(group_of(line));
+      mark_tag_used(region, group_of(line, region));
       clean.delete(line);
       alloc_count[line[5:0]]++;
       data_ar_edge[line] = now;
       flight.line = line;
+      flight.region = region;
       flight.ar_edge = now;
       flight.beats = 0;
       flight.rresp_error = 0;
@@ -585,8 +729,30 @@ module xip_scoreboard (
       flight_next++;
       data_burst_count++;
     end else begin
-      fail("flash AR", $sformatf("burst at %h outside window 0 and its tag region", address));
+      fail("flash AR", $sformatf("burst at %h outside every window and tag region", address));
     end
+  endfunction
+
+  // Region of the line before, when this burst is its next-line prefetch. A prefetch of
+  // region 1 may read a line in the part of window 1 that window 0 overlaps, and the line
+  // stays a region-1 line.
+  function automatic int region_prefetch(bit [31:0] address);
+    bit [26:0] line = address[31:5];
+    int previous;
+    if (!two_regions) return -1;
+    previous = last_flight(line - 27'd1);
+    if (previous < 0) return -1;
+    if (!in_window(flights[previous].region, address) || flights[previous].ar_edge + 400 < now) return -1;
+    if ((fx_active && fx_start < now && fx_address[31:5] == line) || bus_address_is(line)) return -1;
+    return flights[previous].region;
+  endfunction
+
+  // Outside every window, or in a window of a region that has surely stopped.
+  function automatic bit outside_windows(bit [31:0] address, longint unsigned at);
+    if (!two_regions) return engine_known[0] && !in_window(0, address);
+    if (region_of(address) >= 0) return 0;
+    for (int r = 0; r < 2; r++) if (!engine_known[r] && !surely_stopped(r, at)) return 0;
+    return engine_known[0] || engine_known[1];
   endfunction
 
   // An AHB-Lite master cannot withdraw a NONSEQ or SEQ address phase once it is on the bus,
@@ -595,21 +761,27 @@ module xip_scoreboard (
     return fetch_hsel && fetch_htrans[1] && !fetch_hwrite && fetch_haddr[31:5] == line;
   endfunction
 
-  function automatic bit [26:0] group_of(bit [26:0] line);
-    bit [31:0] offset = line_offset(line);
+  function automatic bit [26:0] group_of(bit [26:0] line, int region = -1);
+    bit [31:0] offset = line_offset(line, region);
     return 27'(offset >> 7);
   endfunction
 
-  function automatic bit tag_pending(bit [26:0] group);
+  // Explains a tag burst of the region and group, in base as before with any address.
+  function automatic bit group_wanted(int region, bit [26:0] group, bit [31:0] address);
+    if (two_regions && region_of(address) != region) return 0;
+    return group_of(address[31:5]) == group;
+  endfunction
+
+  function automatic bit tag_pending(int region, bit [26:0] group);
     foreach (tag_bursts[id]) begin
-      if (tag_bursts[id].group == group && !tag_bursts[id].complete) return 1;
+      if (tag_bursts[id].group == group && tag_bursts[id].region == region && !tag_bursts[id].complete) return 1;
     end
     return 0;
   endfunction
 
-  function automatic void mark_tag_used(bit [26:0] group);
+  function automatic void mark_tag_used(int region, bit [26:0] group);
     foreach (tag_bursts[id]) begin
-      if (tag_bursts[id].group == group) tag_bursts[id].explained = 1;
+      if (tag_bursts[id].group == group && tag_bursts[id].region == region) tag_bursts[id].explained = 1;
     end
   endfunction
 
@@ -625,8 +797,9 @@ module xip_scoreboard (
   function automatic void watch_fetch();
     // demand marking for lines in flight
     if (fx_active && !fx_write) begin
+      int region = two_regions ? region_of(fx_address) : 0;
       foreach (flights[id]) begin
-        if (!flights[id].released && flights[id].line == fx_address[31:5]) begin
+        if (!flights[id].released && flights[id].line == fx_address[31:5] && flights[id].region == region) begin
           if (!flights[id].complete) flights[id].demanded = 1;
           else flights[id].maybe_demanded = 1;
         end
@@ -668,40 +841,45 @@ module xip_scoreboard (
     longint unsigned c = now;
     bit must_error = 0;
     bit may_error = 0;
+    int found = region_of(fx_address);
+    int region = found < 0 ? 0 : found;
     string what = $sformatf("fetch %h (%0d..%0d)", fx_address, s, c);
 
     fetch_count++;
     if (fx_write) must_error = 1;
-    else if (engine_known && !in_window(fx_address)) must_error = 1;
-    else if (surely_stopped(s)) must_error = 1;
-    else if (surely_running(s)) begin
+    else if (outside_windows(fx_address, s)) must_error = 1;
+    else if (surely_stopped(region, s)) must_error = 1;
+    else if (surely_running(region, s)) begin
       if (fault_state.exists(line) && fault_state[line] == FAULT) must_error = 1;
-      if (!clean.exists(line) && open_flight(line) < 0 && faulted_in_set(line[5:0], line) >= 4) must_error = 1;
+      if (!clean.exists(line) && open_flight(line) < 0 && (faulted_in_set(line[5:0], line) >= 4
+          || (two_regions && faulted_in_set(line[5:0], line, region) >= fault_limit(region, s, 1)))) must_error = 1;
     end
 
     if (fetch_hresp) begin
       error_response_count++;
       if (must_error) return;
-      may_error = !surely_running(s) || state_edge > s;
+      may_error = !surely_running(region, s) || state_edge[region] > s;
       if (fault_state.exists(line) && fault_state[line] != NO_FAULT) may_error = 1;
       if (faulted_in_set(line[5:0], line) >= 4) may_error = 1;
+      if (two_regions && faulted_in_set(line[5:0], line, region) + filling_in_set(line[5:0], region) >= fault_limit(region, s, 0))
+        may_error = 1;
       foreach (flights[id]) begin
         if (flights[id].line == line && flights[id].released && flights[id].release_error
             && flights[id].release_edge >= s && flights[id].release_edge <= c) may_error = 1;
       end
       if (failed_tag_edge.exists(line) && failed_tag_edge[line] + 2 >= s && failed_tag_edge[line] <= c) may_error = 1;
-      if (!may_error) fail("fetch", $sformatf("%s answered ERROR (%s)", what, state_name()));
+      if (!may_error) fail("fetch", $sformatf("%s answered ERROR (%s)", what, state_name(region)));
       if (fault_state.exists(line) && fault_state[line] == MAYBE_FAULT && open_flight(line) < 0) resolve_fault(line, FAULT);
       return;
     end
 
     if (must_error) begin
-      fail("fetch", $sformatf("%s answered OKAY, expected ERROR (%s)", what, state_name()));
+      fail("fetch", $sformatf("%s answered OKAY, expected ERROR (%s)", what, state_name(region)));
       return;
     end
 
     // data
-    if (model_ready()) begin
+    if (model_ready(region)) begin
       if (!ct_seen.exists(fx_address[31:3])) begin
         fail("fetch", $sformatf("%s returned data that never came from flash", what));
       end else begin
@@ -715,7 +893,7 @@ module xip_scoreboard (
       int found = -1;
       poisoned_count++;
       foreach (flights[id]) begin
-        if (flights[id].line == line && flights[id].beats > beat && flights[id].beat_edge[beat] < c
+        if (flights[id].line == line && flights[id].region == region && flights[id].beats > beat && flights[id].beat_edge[beat] < c
             && (!flights[id].released || flights[id].release_edge >= c)) found = id;
       end
       if (found < 0) begin
@@ -731,11 +909,11 @@ module xip_scoreboard (
         int id = last_flight(line);
         if (clean[line] < s) begin
           int cycles = int'(c - s);
-          bit quiet = last_beat_edge + 8 < s && last_release_edge + 4 < s && last_ar_edge + 2 < s;
+          bit quiet = last_beat_edge + 8 < s && last_release_edge + 4 < s && last_ar_edge + 2 < s && !region_changing();
           hit_count++;
           if (cycles < HIT_CYCLES) fail("fetch", $sformatf("%s hit answered in %0d cycles", what, cycles));
           if (quiet && cycles != HIT_CYCLES) fail("fetch", $sformatf("%s quiet hit took %0d cycles, expected %0d", what, cycles, HIT_CYCLES));
-          if (!quiet && cycles > HIT_CYCLES + writes_between(s - 8, c))
+          if (!quiet && !region_changing() && cycles > HIT_CYCLES + writes_between(s - 8, c))
             fail("fetch", $sformatf("%s hit took %0d cycles with %0d fill events around it", what, cycles, writes_between(s - 8, c)));
         end
         if (id >= 0) note_beat_latency(id, beat, s, c, what);
@@ -776,25 +954,28 @@ module xip_scoreboard (
 
   function automatic void watch_key();
     int word;
+    int region;
     if (!key_valid) return;
-    if (key_sel[2]) begin
+    if (key_sel[2] && !two_regions) begin
       fail("key bus", "bench drove a region-1 key word");
       return;
     end
     word = int'(key_sel[1:0]);
+    region = int'(key_sel[2]);
     if (now < core_release_edge + 4) begin
-      key_known = 0;
+      key_known[region] = 0;
       fail("bench", "key word driven too close to a core reset release for the bench to know whether it is taken");
     end
-    else if (run_state == OFF || (run_state == REFUSING && now + 8 < core_release_edge + SWEEP_MARGIN - 20)) begin
-      key[127-32*word -: 32] = key_data;
-      key_flags[word] = 1'b1;
-      key_edge = now;
+    else if (run_state[region] == OFF
+             || (run_state[region] == REFUSING && now + 8 < core_release_edge + SWEEP_MARGIN - 20)) begin
+      key[region][127-32*word -: 32] = key_data;
+      key_flags[region][word] = 1'b1;
+      key_edge[region] = now;
       keystream.delete();
-      if (run_state == REFUSING && key_flags == 4'hf) set_state(STARTING);
-    end else if (run_state != ON) begin
-      key_known = 0;
-      fail("bench", $sformatf("key word driven while the bench cannot tell whether it is taken (%s)", state_name()));
+      if (run_state[region] == REFUSING && key_flags[region] == 4'hf) set_state(region, STARTING);
+    end else if (run_state[region] != ON) begin
+      key_known[region] = 0;
+      fail("bench", $sformatf("key word driven while the bench cannot tell whether it is taken (%s)", state_name(region)));
     end
   endfunction
 
@@ -822,7 +1003,7 @@ module xip_scoreboard (
 
   function automatic void watch_timeouts();
     foreach (tag_bursts[id]) begin
-      if (!tag_bursts[id].explained && !tag_bursts[id].error && tag_bursts[id].ar_edge + 300 < now && run_state == ON) begin
+      if (!tag_bursts[id].explained && !tag_bursts[id].error && tag_bursts[id].ar_edge + 300 < now && run_state[tag_bursts[id].region] == ON) begin
         fail("flash AR", "tag burst that no line used");
         tag_bursts[id].explained = 1;
       end
@@ -864,8 +1045,9 @@ module xip_scoreboard (
     return data_ar_edge.exists(line) && data_ar_edge[line] >= first;
   endfunction
 
-  function automatic bit tag_burst_since(bit [26:0] group, longint unsigned first);
-    return tag_ar_edge.exists(group) && tag_ar_edge[group] >= first;
+  function automatic bit tag_burst_since(bit [26:0] group, longint unsigned first, int region = 0);
+    bit [27:0] index = {1'(region), group};
+    return tag_ar_edge.exists(index) && tag_ar_edge[index] >= first;
   endfunction
 
   // Edge of the R handshake of a beat of the line's last data burst.
@@ -909,128 +1091,136 @@ module xip_scoreboard (
     return old;
   endfunction
 
-  function automatic bit running_may_be_set();
-    return run_state != OFF && run_state != REFUSING;
+  // Region and index (nonce hi, nonce lo, base, mask, tag base) of a region register, or -1.
+  function automatic int register_region(bit [7:0] address, output int index);
+    index = int'(address[5:2]) - 4;
+    if (address[7] || address[1:0] != 2'b00 || index < 0 || index > 4) return -1;
+    if (address[6] && !two_regions) return -1;
+    return int'(address[6]);
+  endfunction
+
+  function automatic void apply_enable(int region, bit value);
+    if (value) begin
+      if (run_state[region] == OFF) begin
+        engine_nonce[region] = {nonce_hi[region], nonce_lo[region]};
+        engine_base[region] = window_base[region];
+        engine_mask[region] = window_mask[region];
+        engine_tag_base[region] = tag_base[region];
+        engine_known[region] = config_known[region] == 5'h1f;
+        if (!engine_known[region]) fail("bench", $sformatf("region %0d enabled with a configuration the bench does not know", region));
+        keystream.delete();
+        ctrl_enable[region] = 1;
+        ctrl_known[region] = 1;
+        refused[region] = 0;
+        refused_known[region] = 1;
+        if (!key_known[region]) set_state(region, UNKNOWN);
+        else set_state(region, key_flags[region] == 4'hf ? STARTING : REFUSING);
+      end else if (run_state[region] == ON) begin
+        ctrl_enable[region] = 1;
+      end else begin
+        ctrl_known[region] = 0;
+        refused_known[region] = 0;
+        set_state(region, UNKNOWN);
+      end
+    end else begin
+      ctrl_enable[region] = 0;
+      ctrl_known[region] = 1;
+      ctrl_zero_edge[region] = now;
+      begin_stop(region, now);
+    end
   endfunction
 
   function automatic void apply_write(bit [7:0] address, bit [31:0] data, bit [3:0] strobe);
-    case (address)
-      8'h00: begin
-        if (strobe[0]) begin
-          if (data[0]) begin
-            if (run_state == OFF) begin
-              engine_nonce = {nonce_hi, nonce_lo};
-              engine_base = window_base;
-              engine_mask = window_mask;
-              engine_tag_base = tag_base;
-              engine_known = config_known == 5'h1f;
-              if (!engine_known) fail("bench", "region enabled with a configuration the bench does not know");
-              keystream.delete();
-              ctrl_enable = 1;
-              ctrl_known = 1;
-              refused = 0;
-              refused_known = 1;
-              if (!key_known) set_state(UNKNOWN);
-              else set_state(key_flags == 4'hf ? STARTING : REFUSING);
-            end else if (run_state == ON) begin
-              ctrl_enable = 1;
-            end else begin
-              ctrl_known = 0;
-              refused_known = 0;
-              set_state(UNKNOWN);
-            end
-          end else begin
-            ctrl_enable = 0;
-            ctrl_known = 1;
-            ctrl_zero_edge = now;
-            begin_stop(now);
-          end
-        end
+    int index;
+    int region = register_region(address, index);
+    if (address == 8'h00 && strobe[0]) begin
+      for (int r = 0; r < regions(); r++) apply_enable(r, data[r]);
+    end else if (address == 8'h04) begin
+      if (strobe[0] && data[5]) last_clear_edge = now;
+    end else if (region >= 0) begin
+      if (!ctrl_known[region] || run_state[region] == UNKNOWN || run_state[region] == STOPPING || run_state[region] == REFUSING) begin
+        config_known[region][index] = 0;
+      end else if (!ctrl_enable[region] && run_state[region] == OFF) begin
+        if (strobe == 4'hf) config_known[region][index] = 1;
+        case (index)
+          0: nonce_hi[region] = merge(nonce_hi[region], data, strobe);
+          1: nonce_lo[region] = merge(nonce_lo[region], data, strobe);
+          2: window_base[region] = merge(window_base[region], data, strobe);
+          3: window_mask[region] = 24'(merge({8'h00, window_mask[region]}, data, strobe));
+          default: tag_base[region] = merge(tag_base[region], data, strobe) & 32'hffff_ffe0;
+        endcase
+        keystream.delete();
       end
-      8'h04: begin
-        if (strobe[0] && data[5]) last_clear_edge = now;
-      end
-      8'h10, 8'h14, 8'h18, 8'h1C, 8'h20: begin
-        int index = address == 8'h10 ? 0 : address == 8'h14 ? 1 : address == 8'h18 ? 2 : address == 8'h1C ? 3 : 4;
-        if (!ctrl_known || run_state == UNKNOWN || run_state == STOPPING || run_state == REFUSING) begin
-          config_known[index] = 0;
-        end else if (!ctrl_enable && run_state == OFF) begin
-          if (strobe == 4'hf) config_known[index] = 1;
-          case (address)
-            8'h10: nonce_hi = merge(nonce_hi, data, strobe);
-            8'h14: nonce_lo = merge(nonce_lo, data, strobe);
-            8'h18: window_base = merge(window_base, data, strobe);
-            8'h1C: window_mask = 24'(merge({8'h00, window_mask}, data, strobe));
-            default: tag_base = merge(tag_base, data, strobe) & 32'hffff_ffe0;
-          endcase
-          keystream.delete();
-        end
-      end
-      default: ;
-    endcase
+    end
   endfunction
 
   function automatic read_t expect_read(bit [7:0] address);
     read_t read;
-    bit settled_on = run_state == ON && state_edge + CROSS <= now;
-    bit settled_off = run_state == OFF && state_edge + CROSS <= now && now >= core_release_edge + SWEEP_MARGIN;
+    int index;
+    int region = register_region(address, index);
+    bit settled [2];
+    bit quiet = 1;
     read.address = address;
     read.edge_at = now;
     read.expected = 0;
     read.compare = 32'hffff_ffff;
     read.count_low = 0;
     read.count_high = 0;
-    case (address)
-      8'h00: begin
-        read.expected = {31'h0, ctrl_enable};
-        read.compare = (ctrl_known && run_state != REFUSING) ? 32'hffff_fffd : 32'hffff_fffc;
+    for (int r = 0; r < regions(); r++) begin
+      settled[r] = (run_state[r] == ON && state_edge[r] + CROSS <= now)
+                || (run_state[r] == OFF && state_edge[r] + CROSS <= now && now >= core_release_edge + SWEEP_MARGIN);
+      if (!settled[r]) quiet = 0;
+    end
+    if (address == 8'h00) begin
+      read.compare = 32'hffff_fffc;
+      for (int r = 0; r < regions(); r++) begin
+        read.expected[r] = ctrl_enable[r];
+        read.compare[r] = ctrl_known[r] && run_state[r] != REFUSING;
       end
-      8'h04: begin
-        read.compare = 32'h0;
-        if (settled_on) begin
-          read.expected[0] = 1'b1;
-          read.expected[4] = 1'b0;
-          read.compare[0] = 1'b1;
-          read.compare[4] = 1'b1;
-        end
-        if (settled_off) begin
-          read.expected[0] = 1'b0;
-          read.expected[4] = 1'b0;
-          read.compare[0] = 1'b1;
-          read.compare[4] = 1'b1;
+    end else if (address == 8'h04) begin
+      read.compare = 32'h0;
+      if (quiet) begin
+        read.expected[4] = 1'b0;
+        read.compare[4] = 1'b1;
+      end
+      for (int r = 0; r < regions(); r++) begin
+        if (settled[r]) begin
+          read.expected[r] = run_state[r] == ON;
+          read.compare[r] = 1'b1;
         end
         if (core_in_reset && now >= core_assert_edge + 6) begin
-          read.expected[0] = 1'b0;
+          read.expected[r] = 1'b0;
           read.expected[4] = 1'b1;
-          read.compare[0] = 1'b1;
+          read.compare[r] = 1'b1;
           read.compare[4] = 1'b1;
         end
-        if (key_known && key_edge + CROSS <= now && !core_in_reset && now >= core_release_edge + 6) begin
-          read.expected[2] = key_flags == 4'hf;
-          read.compare[2] = 1'b1;
+        if (key_known[r] && key_edge[r] + CROSS <= now && !core_in_reset && now >= core_release_edge + 6) begin
+          read.expected[2+r] = key_flags[r] == 4'hf;
+          read.compare[2+r] = 1'b1;
         end
-        if (run_state == REFUSING) begin
-          read.expected[0] = 1'b0;
-          read.compare[0] = 1'b1;
+        if (run_state[r] == REFUSING) begin
+          read.expected[r] = 1'b0;
+          read.compare[r] = 1'b1;
         end
-        if (refused_known && run_state != REFUSING) begin
-          read.expected[6] = refused;
-          read.compare[6] = 1'b1;
+        if (refused_known[r] && run_state[r] != REFUSING) begin
+          read.expected[6+r] = refused[r];
+          read.compare[6+r] = 1'b1;
         end
       end
-      8'h08: begin
-        read.compare = 32'h0;
-        read.count_low = 0;
-        foreach (fault_events[i]) if (fault_events[i].kind == FAULT && fault_events[i].edge_at + CROSS <= now) read.count_low++;
-        read.count_high = faults_possible();
-      end
-      8'h10: begin read.expected = nonce_hi; read.compare = config_known[0] ? '1 : '0; end
-      8'h14: begin read.expected = nonce_lo; read.compare = config_known[1] ? '1 : '0; end
-      8'h18: begin read.expected = window_base; read.compare = config_known[2] ? '1 : '0; end
-      8'h1C: begin read.expected = {8'h00, window_mask}; read.compare = config_known[3] ? '1 : 32'hff00_0000; end
-      8'h20: begin read.expected = tag_base; read.compare = config_known[4] ? '1 : 32'h0000_001f; end
-      default: begin read.expected = 0; read.compare = '1; end
-    endcase
+    end else if (address == 8'h08) begin
+      read.compare = 32'h0;
+      read.count_low = 0;
+      foreach (fault_events[i]) if (fault_events[i].kind == FAULT && fault_events[i].edge_at + CROSS <= now) read.count_low++;
+      read.count_high = faults_possible();
+    end else if (region >= 0) begin
+      case (index)
+        0: begin read.expected = nonce_hi[region]; read.compare = config_known[region][0] ? '1 : '0; end
+        1: begin read.expected = nonce_lo[region]; read.compare = config_known[region][1] ? '1 : '0; end
+        2: begin read.expected = window_base[region]; read.compare = config_known[region][2] ? '1 : '0; end
+        3: begin read.expected = {8'h00, window_mask[region]}; read.compare = config_known[region][3] ? '1 : 32'hff00_0000; end
+        default: begin read.expected = tag_base[region]; read.compare = config_known[region][4] ? '1 : 32'h0000_001f; end
+      endcase
+    end
     return read;
   endfunction
 
@@ -1046,33 +1236,37 @@ module xip_scoreboard (
       bit seen = 0;
       for (int i = 0; i < 16; i++) if (alarm_history[i] === value[5]) seen = 1;
       if (!seen && !core_in_reset) fail("cfg read", $sformatf("STATUS.ALARM %b does not follow the alarm output", value[5]));
-      resolve_state(value, read.edge_at);
+      for (int r = 0; r < regions(); r++) resolve_state(r, value, read.edge_at);
     end
-    if (read.address == 8'h00 && run_state == REFUSING && value[0] == 1'b0) begin
-      ctrl_enable = 0;
-      ctrl_known = 1;
+    if (read.address == 8'h00) begin
+      for (int r = 0; r < regions(); r++) begin
+        if (run_state[r] == REFUSING && value[r] == 1'b0) begin
+          ctrl_enable[r] = 0;
+          ctrl_known[r] = 1;
+        end
+      end
     end
   endfunction
 
   // A status read settles what the bench could not know from the ports.
-  function automatic void resolve_state(bit [31:0] value, longint unsigned at);
-    bit running = value[0];
+  function automatic void resolve_state(int region, bit [31:0] value, longint unsigned at);
+    bit running = value[region];
     bit busy = value[4];
-    case (run_state)
-      STARTING: if (running) set_state(ON);
-      REFUSING: if (value[6] && !running) begin
-        refused = 1;
-        refused_known = 1;
-        ctrl_enable = 0;
-        ctrl_known = 1;
-        set_state(OFF);
+    case (run_state[region])
+      STARTING: if (running) set_state(region, ON);
+      REFUSING: if (value[6+region] && !running) begin
+        refused[region] = 1;
+        refused_known[region] = 1;
+        ctrl_enable[region] = 0;
+        ctrl_known[region] = 1;
+        set_state(region, OFF);
       end
-      STOPPING: if (!running && !busy && at >= stop_edge + CROSS && at >= core_release_edge + SWEEP_MARGIN) finish_stop();
-      UNKNOWN: if (!running && !busy && ctrl_known && !ctrl_enable && at >= ctrl_zero_edge + CROSS
-                   && at >= core_release_edge + SWEEP_MARGIN && at >= stop_edge + CROSS) begin
-        refused = value[6];
-        refused_known = 1;
-        finish_stop();
+      STOPPING: if (!running && !busy && at >= stop_edge[region] + CROSS && at >= core_release_edge + SWEEP_MARGIN) finish_stop(region);
+      UNKNOWN: if (!running && !busy && ctrl_known[region] && !ctrl_enable[region] && at >= ctrl_zero_edge[region] + CROSS
+                   && at >= core_release_edge + SWEEP_MARGIN && at >= stop_edge[region] + CROSS) begin
+        refused[region] = value[6+region];
+        refused_known[region] = 1;
+        finish_stop(region);
       end
       default: ;
     endcase
@@ -1081,11 +1275,13 @@ module xip_scoreboard (
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       if (!cfg_in_reset) begin
-        ctrl_enable = 0;
-        ctrl_known = 1;
-        refused = 0;
-        refused_known = 1;
-        config_known = '0;
+        for (int r = 0; r < 2; r++) begin
+          ctrl_enable[r] = 0;
+          ctrl_known[r] = 1;
+          refused[r] = 0;
+          refused_known[r] = 1;
+          config_known[r] = '0;
+        end
         keystream.delete();
       end
       cfg_in_reset = 1;
