@@ -15,11 +15,11 @@ ab-rtl:
 # REVISION AB FLOW
 # make ab-STAGE runs a stage of the base flow on the ab RTL, in its own build folder and with
 # the base's constraints. The ab block settings source the base's, so every stage after
-# synthesis also hashes the base's setup.tcl, the pin copy and the base's routed database
-# that placement copies the pins from.
+# synthesis also hashes the base's setup.tcl, the pin copy and the frozen pin file.
 AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
-FROZEN_PINS ?= build/nusakan_xip/final.odb
+FROZEN_PINS := flow/nusakan_xip/pins.txt
+BASE_DB ?= build/nusakan_xip/eco.odb
 AB_STAGES := synth floorplan pdn place cts route final eco feed-points
 
 # Read when a stage starts, after ab-rtl has written the files
@@ -27,8 +27,7 @@ AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
 
 AB_FLOW = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
 	RTL_FILES="$(AB_RTL_FILES)" FLOW_SDC="$(sort $(wildcard constraints/nusakan_xip_*.sdc))" \
-	FLOW_COMMON="flow/lib/common.tcl flow/nusakan_xip/setup.tcl flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)" \
-	FROZEN_PINS=$(FROZEN_PINS)
+	FLOW_COMMON="flow/lib/common.tcl flow/nusakan_xip/setup.tcl flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)"
 
 .PHONY: $(addprefix ab-,$(AB_STAGES))
 
@@ -39,8 +38,8 @@ $(addprefix ab-,$(AB_STAGES)): ab-%: ab-rtl
 # No sign-off check compares the supply grid of revision ab with the base's, so this one
 # compares the TopMetal1 straps of VDD and VSS and the feed points of both configurations.
 GRID_CHECK ?= build/grid_check
-GRID_BASE_DB ?= $(FROZEN_PINS)
-GRID_DB ?= $(AB_FLOW_BUILD)/final.odb
+GRID_BASE_DB ?= $(BASE_DB)
+GRID_DB ?= $(AB_FLOW_BUILD)/eco.odb
 GRID_BASE_CONFIG ?= signoff/nusakan_xip.toml
 GRID_CONFIG ?= signoff/$(AB_DESIGN).toml
 GRID_ENV = GRID_BASE_DB=$(GRID_BASE_DB) GRID_BASE_CONFIG=$(GRID_BASE_CONFIG) GRID_CONFIG=$(GRID_CONFIG)

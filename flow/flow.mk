@@ -14,7 +14,7 @@ FLOW_BLOCK := flow/$(DESIGN)
 FLOW_SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final eco feed-points check-floorplan check-floorplan-case flow_always
+.PHONY: synth floorplan pdn place cts route final eco feed-points frozen-pins check-floorplan check-floorplan-case flow_always
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage has a
@@ -57,7 +57,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash
 # PLACEMENT AND SCAN CHAINS
 place: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/pdn.odb flow_always
-	$(call stage_hash,$< $(FLOW_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/place.tcl $(FLOW_SDC))
+	$(call stage_hash,$< $(FLOW_COMMON) $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/frozen_pins.tcl $(wildcard $(FLOW_BLOCK)/pins.txt) $(FLOW_SDC))
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
 	$(call run_stage,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
 
@@ -94,6 +94,13 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/final.gds flow_always
 	$(call stage_hash,$< $(FLOW_BUILD)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_SDC) $(ECO_EDITS))
 $(FLOW_BUILD)/eco.gds: $(FLOW_BUILD)/eco.hash
 	$(call run_stage,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
+
+# FROZEN PINS
+# Rewrites the pin file that placement copies, from the routed layout named by PINS_DB. It
+# was written once, from the freeze run r06.
+PINS_DB ?= $(FLOW_BUILD)/final.odb
+frozen-pins:
+	PINS_DB=$(PINS_DB) PINS_FILE=$(FLOW_BLOCK)/pins.txt PINS_FROM="$(PINS_FROM)" $(OPENROAD) scripts/write_pins.tcl
 
 # CHIP GRID FEED POINTS
 # Rewrites the [power] sources of the sign-off configuration from the power grid.

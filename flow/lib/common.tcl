@@ -218,11 +218,11 @@ proc adopt_fenced_cells {{feed_channels 1}} {
 # (xor2_1, a221oi_1) would drive 100 fF of wire untouched, and the repair works to a tighter
 # limit of its own.
 proc repair_electrical {{parasitics -placement} {feed_channels 1}} {
-    global max_wire_length repair_max_slew
+    global max_wire_length repair_max_slew repair_margin
     set_max_transition $repair_max_slew [current_design]
     unset_case_analysis [get_ports {scan_en scan_mode}]
     if {$parasitics ne ""} { estimate_parasitics $parasitics }
-    repair_design -max_wire_length $max_wire_length
+    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     adopt_fenced_cells $feed_channels
 }

@@ -1,48 +1,41 @@
-# PIN SHAPES
-proc pin_shapes {bterm} {
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-        set boxes {}
-        foreach box [$bpin getBoxes] {
-            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        lappend shapes [list [$bpin getPlacementStatus] [lsort $boxes]]
-    }
-    return [lsort $shapes]
-}
-
-proc area_corners {box} {
-    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
 # PIN COPY
-# Every block pin takes the shapes, layers and placement status of its namesake in the
-# signed-off layout, which must have the same die, core and ports.
-proc copy_pins {db_file} {
-    if {![file exists $db_file]} { utl::error FLW 80 "no database $db_file to copy the pins from" }
-    set base_db [odb::dbDatabase_create]
-    odb::read_db $base_db $db_file
-    set base [[$base_db getChip] getBlock]
+# Every signal pin takes the shapes, layers and placement status that the pin file gives, and
+# the file must have the block's die, core and signal ports. The supply pins are the power
+# grid's.
+proc copy_pins {pin_file} {
+    if {![file exists $pin_file]} { utl::error FLW 80 "no pin file $pin_file" }
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-
-    # OUTLINE
-    if {[$base getDbUnitsPerMicron] != [$block getDbUnitsPerMicron]} {
-        utl::error FLW 81 "$db_file has [$base getDbUnitsPerMicron] units per micron, the block [$block getDbUnitsPerMicron]"
+    set shapes [dict create]
+    set file [open $pin_file]
+    while {[gets $file line] >= 0} {
+        if {[string match #* $line] || $line eq ""} continue
+        set fields $line
+        switch [lindex $fields 0] {
+            units {
+                if {[lindex $fields 1] != [$block getDbUnitsPerMicron]} {
+                    utl::error FLW 81 "$pin_file has [lindex $fields 1] units per micron, the block [$block getDbUnitsPerMicron]"
+                }
+            }
+            die - core {
+                set box [$block [expr {[lindex $fields 0] eq "die" ? "getDieArea" : "getCoreArea"}]]
+                set own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {$own ne [lrange $fields 1 4]} { utl::error FLW 82 "[lindex $fields 0] area $own differs from [lrange $fields 1 4] in $pin_file" }
+            }
+            pin { dict lappend shapes [lindex $fields 1] [lrange $fields 2 end] }
+            default { utl::error FLW 85 "$pin_file: cannot read '$line'" }
+        }
     }
-    foreach {name getter} {die getDieArea core getCoreArea} {
-        set frozen [area_corners [$base $getter]]
-        set own [area_corners [$block $getter]]
-        if {$frozen ne $own} { utl::error FLW 82 "$name area $own differs from $frozen in $db_file" }
-    }
+    close $file
 
     # PORTS
     set missing {}
     foreach bterm [$block getBTerms] {
-        if {[$base findBTerm [$bterm getName]] eq "NULL"} { lappend missing "[$bterm getName] (not in $db_file)" }
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $shapes [$bterm getName]]} { lappend missing "[$bterm getName] (not in $pin_file)" }
     }
-    foreach bterm [$base getBTerms] {
-        if {[$block findBTerm [$bterm getName]] eq "NULL"} { lappend missing "[$bterm getName] (not in the block)" }
+    dict for {name entries} $shapes {
+        if {[$block findBTerm $name] eq "NULL"} { lappend missing "$name (not in the block)" }
     }
     if {[llength $missing]} {
         puts [join [lrange $missing 0 19] \n]
@@ -50,21 +43,15 @@ proc copy_pins {db_file} {
     }
 
     # SHAPES
-    set changed 0
-    foreach bterm [$block getBTerms] {
-        set frozen [$base findBTerm [$bterm getName]]
-        if {[pin_shapes $bterm] ne [pin_shapes $frozen]} { incr changed }
+    dict for {name entries} $shapes {
+        set bterm [$block findBTerm $name]
         foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-        foreach bpin [$frozen getBPins] {
-            set copy [odb::dbBPin_create $bterm]
-            foreach box [$bpin getBoxes] {
-                set layer [$tech findLayer [[$box getTechLayer] getName]]
-                odb::dbBox_create $copy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-            $copy setPlacementStatus [$bpin getPlacementStatus]
+        foreach entry $entries {
+            lassign $entry layer x0 y0 x1 y1 status
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+            $bpin setPlacementStatus $status
         }
-        if {[pin_shapes $bterm] ne [pin_shapes $frozen]} { utl::error FLW 84 "[$bterm getName] differs from $db_file after the copy" }
     }
-    utl::report "pins copied from $db_file: [llength [$block getBTerms]] ports, $changed moved"
-    odb::dbDatabase_destroy $base_db
+    utl::report "pins copied from $pin_file: [dict size $shapes] ports"
 }

@@ -9,7 +9,7 @@ set_dont_use $repair_dont_use
 # PIN ORDER
 # The floorplan put each pin on its edge without cell positions. A first placement without
 # the pins lets the pin placer order them, within the edge spans that the floorplan stored.
-# A revision built inside a signed-off outline takes its pins from that layout instead.
+# Once the pins are frozen, every run copies them from the pin file instead.
 step pin_order
 global_placement -skip_io -density $place_density
 if {[info exists frozen_pins]} {
@@ -40,8 +40,14 @@ step global_placement
 global_placement -density $place_density -timing_driven -timing_driven_net_reweight_overflow {45 20} -keep_resize_below_overflow 0
 
 # SCAN CHAINS
+# The scan inputs had no loads when the ports were buffered, and a chain whose first flop lies
+# near its port would start without a buffer (scan_in[1] in run r08).
 step scan_stitch
 scan_stitch [stage_report scan_chains.txt]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell sg13g2_buf_2 -buffer_name scan_input -net_name scan_input_net
+}
 
 # WIRES AND SCAN NETS
 step repair_design

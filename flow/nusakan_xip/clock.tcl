@@ -17,10 +17,36 @@ clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size $cts_cluster_size \
+    -macro_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# CLOCK GATE OUTPUTS
+# sg13g2_slgcp_1 is a weak driver, and the tree builder puts the root buffer of a gate's
+# subtree in the middle of its registers, up to 400 um away along a channel. In run r08 such
+# wires gave 1.53 ns of slew at the root buffers of the tag ways' capture trees. A gate whose
+# output reaches further than one leaf cluster drives a tree buffer beside itself.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] located x y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] located load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {[microns $reach] <= $cts_cluster_diameter} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $cts_buffers 0] \
+        -location [list [microns $x] [microns $y]] -buffer_name gate_drive -net_name gate_drive_net
+    incr gate_buffers
+}
+utl::report "clock gates given a buffer: $gate_buffers"
 
 # SRAM CLOCK PINS
 # Each macro pair gets one buffer in its channel, between the two A_CLK pins, fed from the

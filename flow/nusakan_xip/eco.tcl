@@ -3,7 +3,7 @@
 # legalization that moves only new or resized cells, and routing of the nets that changed.
 # The outline, pins and grid are left as they are, so a round fits the frozen base.
 proc eco_round {edits} {
-    global build_dir setup_margin hold_margin hold_buffer_percent fill_cells
+    global build_dir eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
     global antenna_cell antenna_ratio_margin antenna_route_rounds route_end_iterations
     set block [ord::get_db_block]
     foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
@@ -19,10 +19,10 @@ proc eco_round {edits} {
     uplevel #0 $edits
     repair_electrical "" 0
     read_constraints func
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     read_constraints func
 
     # LEGALIZATION

@@ -170,6 +170,26 @@ dict for {hierarchy allowed} $fence_channels {
             dict set shared $name 1
         }
     }
+    # CLOCK GATES
+    # A gate's output net has more than 64 pins, so the walk reaches a gate only through its
+    # enable, which can come from another channel. In run r08 the tag ways' capture gates sat
+    # in C3 and their registers in C4, and the gated clocks crossed two macros with 1.5 ns of
+    # slew. Each gate whose registers are all in one channel joins that channel, and its
+    # enable reaches it by a feed buffer at the column's edge.
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]] || ![string match $hierarchy.* [$inst getName]]} continue
+        set sink_channels [dict create]
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [[$iterm getInst] getName]
+            dict set sink_channels [expr {[dict exists $assigned $name] ? [dict get $assigned $name] : "east"}] 1
+        }
+        set channel [lindex [dict keys $sink_channels] 0]
+        if {[dict size $sink_channels] != 1 || $channel eq "east"} continue
+        dict set assigned [$inst getName] $channel
+        dict unset shared [$inst getName]
+    }
+
     set counts [dict create east 0]
     foreach inst [$block getInsts] {
         set name [$inst getName]

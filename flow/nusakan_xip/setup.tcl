@@ -70,6 +70,8 @@ set macro_halo_y 1.0    ;# pin edges and back edges
 # The macros' NWell reaches their back edge, and the kit's NW.b1 wants 1.8 um of PWell
 # between NWells of different nets, so the back edges of neighbouring pairs keep a gap.
 set macro_pair_gap 3.0
+# Pins are frozen since the RTL freeze, and both revisions copy them from this file.
+set frozen_pins flow/nusakan_xip/pins.txt
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set track_pitch_x 0.48
@@ -91,6 +93,9 @@ set scan_sync_ports {rst_core_n rst_cfg_n}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.58
 set repair_max_slew 0.75   ;# a tenth of the clk_core period
+# The sign-off's extraction read SRAM input slews and a DOUT load up to 43% and 7% above the
+# flow's own in run r08, so repair keeps a margin on the Liberty limits.
+set repair_margin 20
 set max_wire_length 600
 set place_repair_timing 1
 set signal_layers {Metal2 Metal5}
@@ -108,6 +113,10 @@ set clock_plan_lead_tolerance 0.25
 set clock_plan_slew 0.15           ;# every clock pin, slow corner
 set setup_margin 0.0
 set hold_margin 0.05          ;# fast corner, against the extraction's spread
+# The ECO round times the flow's extraction, which read the worst setup path 0.22 ns and a
+# hold path 0.05 ns better than the sign-off's in run r08.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.1
 set hold_buffer_percent 20
 
 # ROUTING

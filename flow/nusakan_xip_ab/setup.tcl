@@ -10,12 +10,6 @@ if {[lsort $rtl_files] eq [lsort [glob -nocomplain rtl/*.v]]} {
 }
 if {![llength $rtl_files]} { error "no ab RTL: run make ab-rtl" }
 
-# PINS
-# The pins are copied from the base's routed layout, so revision ab keeps its place in the
-# chip's plan.
-set frozen_pins build/nusakan_xip/final.odb
-if {[info exists ::env(FROZEN_PINS)]} { set frozen_pins $::env(FROZEN_PINS) }
-
 # FLOORPLAN TARGETS
 # Revision ab adds 13% of cell area (517,702 against 457,687 um2 after synthesis) in the
 # base's outline, so its placed densities stand higher than the base's.
