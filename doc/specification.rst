@@ -822,9 +822,12 @@ neighbour reads as a net of its own and falls under NW.b1 (1.8 um between NWells
 different nets). Run r05, with gaps of 0.58 and 2.08 um, failed on 1,397 NW.b1 markers,
 and its well report holds 2,943 items: 1,395 in the 0.58 um gap and 1,548 between the
 strips of the six macros that had a neighbour within 3 um. Every macro placed alone is
-clean with the kit's deck. The rest of the core height gives the channels 90.72 um (C1,
-C2 and C4) and 105.84 um (C3, which also holds the tag stores' state and pseudo-LRU
-logic), against a minimum of 70 um. The east region is 1,612.80 - 784.48 = 828.32 um
+clean with the kit's deck. Run r08 also showed 518 such markers along the south edge,
+where a row of cells stood 2.2 um below the last macro, so the rows are shared out until
+less than a row is left below the column (the last macro's back edge is then 2.18 um above
+the core edge). The rest of the core height gives the channels 94.50 um (C1), 90.72 um (C2
+and C4) and 105.84 um (C3, which also holds the tag stores' state and pseudo-LRU logic),
+against a minimum of 70 um. The east region is 1,612.80 - 784.48 = 828.32 um
 wide, less the 10 um halo east of the column.
 
 The channels carry the four ways of 64-bit fill and read buses to the way select. Since

@@ -14,8 +14,8 @@ ab-rtl:
 
 # REVISION AB FLOW
 # make ab-STAGE runs a stage of the base flow on the ab RTL, in its own build folder and with
-# the base's constraints. The ab block settings source the base's, so every stage after
-# synthesis also hashes the base's setup.tcl, the pin copy and the frozen pin file.
+# the base's constraints. The ab block files source the base's, so every stage after
+# synthesis also hashes all of the base's block files, the pin copy and the frozen pin file.
 AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
@@ -27,7 +27,7 @@ AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
 
 AB_FLOW = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
 	RTL_FILES="$(AB_RTL_FILES)" FLOW_SDC="$(sort $(wildcard constraints/nusakan_xip_*.sdc))" \
-	FLOW_COMMON="flow/lib/common.tcl flow/nusakan_xip/setup.tcl flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)"
+	FLOW_COMMON="flow/lib/common.tcl $(wildcard flow/nusakan_xip/*.tcl) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)"
 
 .PHONY: $(addprefix ab-,$(AB_STAGES))
 

@@ -89,3 +89,25 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,506
      - 51.5%
      - :doc:`r06_route_frozen`
+   * - r07
+     - 45720e4
+     - clock tree; stopped at global routing
+     - -0.010 (placement estimate, after the tree)
+     - -0.01
+     - 0.195 (slow), 0.050 (fast)
+     - 251
+     - not routed
+     - 28,506
+     - 47.1% placed
+     - :doc:`r07_clock_tree`
+   * - r08
+     - 10623f6
+     - routed, filled, GDS, full sign-off (not recorded)
+     - -1.238
+     - -16.02
+     - -0.052 (slow), passes (fast)
+     - 5
+     - 0 from the router; 260 NW.b1 in the sign-off
+     - 28,506
+     - 51.7%
+     - :doc:`r08_clock_closed`

@@ -33,7 +33,7 @@ proc stack_column {channel_rows} {
         set cursor [expr {$lower_y - $macro_pair_gap}]
         incr index
     }
-    return [list $plan $cursor]
+    return [list $plan [expr {$cursor + $macro_pair_gap}]]
 }
 
 # Stack with empty channels first, then share the rows left over between the channels, with
@@ -47,6 +47,14 @@ foreach {channel pair} $column {
     incr index
 }
 lassign [stack_column $channel_rows] plan bottom
+
+# A whole row left below the column would hold cells within 3 um of the last macro's back
+# edge, which the sign-off reads as NW.b1 (518 markers along the south edge in run r08, where
+# the pair gap was counted twice), so C4 takes any such row.
+while {$bottom - $core_y0 >= $row_height - 1e-6} {
+    lset channel_rows 3 [expr {[lindex $channel_rows 3] + 1}]
+    lassign [stack_column $channel_rows] plan bottom
+}
 
 set macro_x1 0
 foreach {channel entry} $plan {
