@@ -1278,7 +1278,8 @@ Known gaps of the testbench:
   not bound.
 * The ``ab`` runs have passed on the ``ab`` RTL only, not yet on its netlist.
 
-Status. The latest results are in run r03 of the run records.
+Status. The latest results are in the run records, and the README gives what is closed
+and what is open.
 
 Final drop
 ==========

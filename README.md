@@ -8,52 +8,67 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout on the frozen outline, run r06](runs/pictures/r06_route.png)
+![Routed layout on the frozen outline, run r08](runs/pictures/r08_route.png)
 
 ## Status
 
-Nothing is signed off. RTL freeze is declared at commit 0c32673: the outline is frozen
-at a die of 1,632.96 x 1,266.30 um, or 2,067,817 um2 (core 1,612.80 x 1,243.62 um),
-computed from the routed cell area of run r05 for 51.5% utilization. The base revision
-has been routed twice to a filled layout and GDS:
+Nothing is signed off yet. The figures below come from run r08, the full sign-off run of
+commit 10623f6 on the frozen outline, unless a row names another run; its record is
+`runs/r08_clock_closed.rst`. RTL freeze stands at commit 0c32673: die 1,632.96 x
+1,266.30 um (2,067,817 um2), core 1,612.80 x 1,243.62 um, and since commit 50cbb51 the
+pins of the freeze run r06 are a committed pin file that both revisions copy.
 
-- r05 (commit 643bb1a, trial core of 1,556.64 x 1,198.26 um) with the full sign-off
-  run, which ends SIGNOFF FAIL on slack, electrical, clocks and drc;
-- r06 (commit 0c32673, the frozen outline, from an empty build folder), with the
-  layout and timing checks of the sign-off only (placement, routing, antenna, slack,
-  electrical, clocks, parasitics, corners); its drc, lvs, ir and the other checks have
-  not been run.
+Closed in r08: LVS, IR drop, power, gatesim on the final netlist, equiv, rtl, crossings,
+routing, antenna, placement, grid, macros, parasitics, corners, the outline goals, the
+bench, coverage and mutants, and the sign-off's clock checks (clock slew at the typical
+corner and port skew).
 
-Every miss is listed in `signoff/pending`. The figures below name their run.
+Open, each a row in `signoff/pending` with its figure and cause:
+
+- slack: setup -1.238 ns on the hit path from the fetch port's line tag to
+  `fetch_hrdata`, hold -0.052 ns on five endpoints;
+- electrical: 7 slew and 1 capacitance misses at SRAM pins;
+- drc: 260 NW.b1 markers along the south edge, from a row of cells 2.18 um below the last
+  macro;
+- the two surviving mutants, which show at no port.
+
+Run r09 carries the fixes for all of these (clock gates in their registers' channel, the
+last row below the column, repair margins, the scan input buffers and the ECO round as the
+last stage). Revision ab is built from the same commit (`make ab-eco`), and its sign-off
+has not been run. The hand-off views are built by `make views` and are not committed, and
+no release has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | WNS -1.223 ns, 156 endpoints miss (-3.026 ns in r05) | r06 |
-| hold | WNS >= 0 at slow and fast corners | -0.561 ns slow, -0.379 ns fast (-1.000 and -0.545 ns in r05) | r06 |
-| clock slew and port skew | sign-off's bars | 84 clock pins over 150 ps at typical; port skew 1.116 ns (bar 0.5) | r06 |
-| slew, capacitance, fanout | Liberty limits | 8, 2 and 5 pins over at the slow corner | r06 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r05, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r05, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r05, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; 98.7% and 97.2%; 28 of 30 and 20 of 20 | r05 |
-| planned size | about 29,000 cells | 28,506 after synthesis | r05, r06 |
-| utilization, base | 51.5% | 51.5% routed (east region 58.0%) | r06 |
-| static IR drop | 3% per rail | 0.08% on VDD, 0.13% on VSS, at 28.0 mW on the workload (typical corner) | r05 |
-| LVS | clean | passes | r05 |
-| routing, antennas | clean | pass | r05, r06 |
-| DRC | clean | 1,397 NW.b1 markers, all at the macros' back-to-back pairs and well boundaries | r05 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass (r05, r06); scan shift passes on r05's final netlist | r05, r06 |
-
-The two surviving mutants (a GHASH operand register clocked on the falling edge, and a
-slot flag without reset that the sweep clears) show at no port.
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | WNS -1.238 ns, 66 endpoints miss | r08 |
+| hold | WNS >= 0 at slow and fast corners | -0.052 ns slow (5 endpoints), passes at fast | r08 |
+| clock slew and port skew | sign-off's bars | pass | r08 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead 0.68 to 0.83 ns and clk_cfg within 0.035 ns pass; channel gated registers spread 1.47 ns and 1.53 ns of slew at two gated roots fail | r08 |
+| slew, capacitance, fanout | Liberty limits | 7, 1 and 0 pins over at the slow corner | r08 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r08, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r08, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r08, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; coverage passes; 28 of 30 and 20 of 20 | r08 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,506 after synthesis (ab 30,924) | r08 |
+| utilization, base | 51.5% | 51.7% routed (east region 57.0%) | r08 |
+| static IR drop | 3% per rail | passes, at 27.0 mW on the workload (typical corner) | r08 |
+| LVS | clean | passes | r08 |
+| routing, antennas | clean | pass | r08 |
+| DRC | clean | 260 NW.b1 markers along the south edge | r08 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass on r05 and r06; not run on r08 | r05, r06 |
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds the base from synthesis to the filled layout and GDS, runs the full `signoff run` and every check of the project, and fails unless all pass (hours; outside CI) |
-| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout with its GDS, and an ECO round on it |
+| `make signoff` | rebuilds the base from synthesis through the ECO round to the signed layout and GDS (`eco.odb`, `eco.gds`), runs the full `signoff run` and every check of the project, and fails unless all pass (hours; outside CI) |
+| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, which gives the layout that the sign-off reads |
+| `make ab-rtl`, `make ab-eco` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
+| `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
+| `make check-grid-frozen`, `make check-grid-frozen-bad` | revision ab's TopMetal1 straps and feed points against the base's, and its failure on a moved strap |
+| `make views` | the hand-off views of the base: GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist and SDC per mode, in `build/nusakan_xip/views` |
+| `make frozen-pins` | rewrites the pin file `flow/nusakan_xip/pins.txt` from a routed layout (it holds the pins of the freeze run r06) |
 | `make check-layout`, `make check-topmetal2` and their `-bad` cases | utilization, densities and routing layers of the routed database, and TopMetal2 (with TM2.bR) in the GDS |
 | `make bench` | the testbench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/nusakan_xip/` |
@@ -78,3 +93,4 @@ read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_R
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for the chip integrator
 - `runs/runs.rst`: the table of flow runs and their records
+- `runs/signoff.csv`: the figures of the last recorded sign-off run
