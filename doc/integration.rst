@@ -9,9 +9,9 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the routed database of run r06 and the hand-off views
-built from it, unless another run is named. The block is not yet signed off (section
-*Status*), so the figures will move.
+The layout figures below come from the routed database of run r09 (the final stage of
+commit 4a8d222) and the hand-off views built from it, unless another run is named. The
+block is not yet signed off (section *Status*), so the figures will move.
 
 Clocks
 ======
@@ -48,31 +48,35 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 2.649
-     - 3.934
-     - 4.596
-     - 4.329
-     - 4.407
-     - 4.515
+     - 1.204
+     - 2.350
+     - 2.694
+     - 2.152
+     - 2.390
+     - 2.305
    * - typical
-     - 1.739
-     - 2.506
-     - 2.938
-     - 2.731
-     - 2.783
-     - 2.856
+     - 0.806
+     - 1.500
+     - 1.813
+     - 1.360
+     - 1.513
+     - 1.458
    * - fast
-     - 1.194
-     - 1.728
-     - 2.049
-     - 1.889
-     - 1.926
-     - 1.979
+     - 0.581
+     - 1.018
+     - 1.323
+     - 0.938
+     - 1.043
+     - 1.011
 
-The ``clk_cfg`` registers clock 0.2 to 0.47 ns after the ``clk_core`` registers. That
-offset is inside the block and is part of its own timing, so the edges must still be
-aligned at the pins. The spread of ``clk_core`` (1.95 ns at the slow corner) is one of
-run r06's open items. The clock pins load the chip's tree with 0.132 to 0.135 pF
+The earliest and latest figures are the clock tree paths of the Liberty models, which
+include the SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates,
+and the means are those of the registers on the extracted layout (``make
+check-clock-plan``). The ``clk_cfg`` registers clock within 0.04 ns of the ``clk_core``
+mean. That offset is inside the block and is part of its own timing, so the edges must
+still be aligned at the pins. At the slow corner the ``clk_core`` registers spread from
+2.05 to 3.07 ns, against 0.6 ns in the plan, because one branch of the tree crosses the
+macros (run r09's record). The clock pins load the chip's tree with 0.132 to 0.135 pF
 (``clk_core``) and 0.010 to 0.011 pF (``clk_cfg``), wire included. The block's own
 sign-off drives each clock pin with an ``sg13g2_buf_4``.
 
@@ -318,8 +322,8 @@ Scan
 Every flip-flop is on one of eight full-scan chains, stitched in placement order. Chains
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those of run r06's chain report, and run r05 had the
-same.
+``scan_out[i]``. The lengths are those of run r09's chain report, and runs r05 and r06
+had the same. ``make check-scan`` shifted every chain of run r09's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -465,28 +469,25 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   helper, which finds the mean clock arrival in the loaded layout, so they are read with
   the block's netlist and SPEF.
 
-The LEF and the three Liberty files are also kept in the repository under ``views/``, and
-the sign-off checks that they equal the ones just built, which holds the pins to run
-r06's. The timing reports by mode and corner and the static IR drop report come from the
+The LEF and the three Liberty files are also kept in the repository under ``views/``,
+built from run r09, and the sign-off's rebuilt check compares them with a fresh build
+(``make signoff`` builds them ahead of the sign-off run). The timing reports by mode and corner and the static IR drop report come from the
 sign-off run and are not built by these targets.
 
 Status
 ======
 
-* The views above were built from the routed database of run r06 (commit 0c32673, the
-  frozen outline), which is not signed off. Its sign-off run misses setup by 1.223 ns at
-  the slow corner in ``func``, hold by 0.561 ns (slow) and 0.379 ns (fast), output hold on
-  two scan outputs, the clock slew and port skew bars and the electrical limits. DRC, LVS,
-  IR drop and power were not run on r06. Every view and figure here will be rebuilt from
-  the signed-off layout.
+* The views were built from the routed database of run r09 (the final stage of commit
+  4a8d222), which is not signed off. Its sign-off run misses setup by 1.111 ns at the slow
+  corner in ``func`` (83 endpoints, the hit path into ``fetch_hrdata``) and the slew and
+  capacitance limits at five SRAM pins. Hold, clock slew and port skew, DRC, LVS, IR drop
+  and the other checks pass there (run r09's record). The README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection
   points stay fixed for ``ab``.
-* The pin positions and layers are those of run r06. The floorplan stage places the pins
-  on every run, so a later layout must reproduce them.
-* The ``ab`` revision (second region) is not built. Its rules are in the specification,
+* The pins are frozen: both revisions copy them from ``flow/nusakan_xip/pins.txt``, which
+  ``make frozen-pins`` wrote from the routed layout of the freeze run r06.
+* The ``ab`` revision is built from the same commit (``make ab-final``) inside the frozen
+  outline with the same pins, and is not signed off. Its rules are in the specification,
   section *Final drop*.
-* The cycle figures come from the testbench on the RTL and on the routed netlist of run
-  r05. Static IR drop and power passed the sign-off on r05 only (0.08% on VDD and 0.13% on
-  VSS at the trial outline's 328 feed points).

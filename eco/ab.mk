@@ -19,7 +19,7 @@ ab-rtl:
 AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
-BASE_DB ?= build/nusakan_xip/eco.odb
+BASE_DB ?= build/nusakan_xip/final.odb
 AB_STAGES := synth floorplan pdn place cts route final eco feed-points
 
 # Read when a stage starts, after ab-rtl has written the files
@@ -39,7 +39,7 @@ $(addprefix ab-,$(AB_STAGES)): ab-%: ab-rtl
 # compares the TopMetal1 straps of VDD and VSS and the feed points of both configurations.
 GRID_CHECK ?= build/grid_check
 GRID_BASE_DB ?= $(BASE_DB)
-GRID_DB ?= $(AB_FLOW_BUILD)/eco.odb
+GRID_DB ?= $(AB_FLOW_BUILD)/final.odb
 GRID_BASE_CONFIG ?= signoff/nusakan_xip.toml
 GRID_CONFIG ?= signoff/$(AB_DESIGN).toml
 GRID_ENV = GRID_BASE_DB=$(GRID_BASE_DB) GRID_BASE_CONFIG=$(GRID_BASE_CONFIG) GRID_CONFIG=$(GRID_CONFIG)

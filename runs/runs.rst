@@ -111,3 +111,14 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,506
      - 51.7%
      - :doc:`r08_clock_closed`
+   * - r09
+     - 4a8d222
+     - routed, filled, GDS, full sign-off (recorded); two ECO rounds stopped in routing
+     - -1.111
+     - -16.92
+     - passes
+     - 0
+     - 0 from the router; clean in the sign-off
+     - 28,506
+     - 53.6%
+     - :doc:`r09_eco_closure`

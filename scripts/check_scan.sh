@@ -2,7 +2,7 @@
 set -uo pipefail
 
 DESIGN_BUILD=build/nusakan_xip
-if [ -f $DESIGN_BUILD/eco.odb ]; then ODB=$DESIGN_BUILD/eco.odb; else ODB=$DESIGN_BUILD/place.odb; fi
+if [ -f $DESIGN_BUILD/final.odb ]; then ODB=$DESIGN_BUILD/final.odb; else ODB=$DESIGN_BUILD/place.odb; fi
 ODB=${1:-$ODB}
 REPORT=${2:-$DESIGN_BUILD/reports/scan_chains.txt}
 OUT=${OUT:-build/scan_check}

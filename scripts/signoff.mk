@@ -1,7 +1,7 @@
 LAYOUT_CHECK ?= build/layout_check
-CHECK_DB ?= $(FLOW_BUILD)/eco.odb
-CHECK_GDS ?= $(FLOW_BUILD)/eco.gds
-CHECK_SPEF ?= $(FLOW_BUILD)/eco.spef
+CHECK_DB ?= $(FLOW_BUILD)/final.odb
+CHECK_GDS ?= $(FLOW_BUILD)/final.gds
+CHECK_SPEF ?= $(FLOW_BUILD)/final.spef
 KLAYOUT ?= klayout -b
 
 .PHONY: check-layout check-layout-bad check-topmetal2 check-topmetal2-bad check-clock-slew check-clock-plan check-clock-plan-bad
@@ -100,7 +100,8 @@ signoff:
 	@summary=(); failed=0; \
 	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
 	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
-	step eco $(STEP_MAKE) eco; \
+	step final $(STEP_MAKE) final; \
+	step views $(STEP_MAKE) views-lef views-lib; \
 	echo "=== signoff: signoff run $(CONFIG)"; \
 	signoff run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	status=$${PIPESTATUS[0]}; \

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# The views come from the ECO stage's database, netlist and GDS in VIEWS_SOURCE, which may
+# The views come from the final stage's database, netlist and GDS in VIEWS_SOURCE, which may
 # name a recorded run's folder instead of the build.
 VIEWS_SOURCE ?= $(FLOW_BUILD)
 VIEWS_DIR ?= $(VIEWS_SOURCE)/views
@@ -28,10 +28,10 @@ views-netlist: $(VIEWS_NETLIST)
 views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
 
-# The ECO stage writes its database and netlist ahead of the GDS, which stands for the
+# The final stage writes its database and netlist ahead of the GDS, which stands for the
 # stage in flow/flow.mk.
 ifeq ($(VIEWS_SOURCE),$(FLOW_BUILD))
-$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.gds
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.gds
 	@test -f $@
 endif
 
@@ -42,11 +42,11 @@ define run_view
 endef
 
 # COPIES
-$(VIEWS_GDS): $(VIEWS_SOURCE)/eco.gds
+$(VIEWS_GDS): $(VIEWS_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_NETLIST): $(VIEWS_SOURCE)/eco.v
+$(VIEWS_NETLIST): $(VIEWS_SOURCE)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -55,12 +55,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	cp $< $@
 
 # PARASITICS
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/eco.odb $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl
 	$(call run_view,extract_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/extract.tcl)
 
 # TIMING MODELS AND ABSTRACT
 # One OpenROAD session for each corner. The typical session writes the LEF abstract too.
-VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/eco.odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl constraints/$(DESIGN)_func.sdc
+VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl constraints/$(DESIGN)_func.sdc
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_INPUTS)
 	$(call run_view,model_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)

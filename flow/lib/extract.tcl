@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
-read_db $::env(VIEWS_SOURCE)/eco.odb
+read_db $::env(VIEWS_SOURCE)/final.odb
 
 # EXTRACTION
 # The kit's reference rules (IHP_rcx_patterns.rules, the set of the final stage) are

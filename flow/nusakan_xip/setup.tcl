@@ -113,10 +113,12 @@ set clock_plan_lead_tolerance 0.25
 set clock_plan_slew 0.15           ;# every clock pin, slow corner
 set setup_margin 0.0
 set hold_margin 0.05          ;# fast corner, against the extraction's spread
-# The ECO round times the flow's extraction, which read the worst setup path 0.22 ns and a
-# hold path 0.05 ns better than the sign-off's in run r08.
-set eco_setup_margin 0.3
-set eco_hold_margin 0.1
+# The ECO round times the flow's extraction, which read the worst setup path 0.22 ns (r08)
+# and 0.39 ns (r09) better than the sign-off's, while hold passed at the sign-off in r09.
+# In r09 a round with a hold margin of 0.1 ns changed 1,320 nets and detailed routing stopped
+# converging at about 100 violations, so hold is repaired without margin.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.0
 set hold_buffer_percent 20
 
 # ROUTING

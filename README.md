@@ -8,62 +8,70 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout on the frozen outline, run r08](runs/pictures/r08_route.png)
+![Routed layout on the frozen outline, run r09](runs/pictures/r09_route.png)
 
 ## Status
 
-Nothing is signed off yet. The figures below come from run r08, the full sign-off run of
-commit 10623f6 on the frozen outline, unless a row names another run; its record is
-`runs/r08_clock_closed.rst`. RTL freeze stands at commit 0c32673: die 1,632.96 x
-1,266.30 um (2,067,817 um2), core 1,612.80 x 1,243.62 um, and since commit 50cbb51 the
-pins of the freeze run r06 are a committed pin file that both revisions copy.
+Nothing is signed off. The figures below come from run r09, the full sign-off run on the
+final stage of commit 4a8d222 (`signoff run signoff/nusakan_xip.toml -D stage=final
+--record`, the default stage), recorded in `runs/signoff.csv` and described in
+`runs/r09_eco_closure.rst`, unless a row names another run. The commits after 4a8d222
+change the ECO margins, the sign-off configuration's stage, the views and the documents,
+not the stages that built r09. RTL freeze stands at commit 0c32673 (die 1,632.96 x
+1,266.30 um, 2,067,817 um2), and the pins of the freeze run r06 are a committed pin file
+that both revisions copy.
 
-Closed in r08: LVS, IR drop, power, gatesim on the final netlist, equiv, rtl, crossings,
-routing, antenna, placement, grid, macros, parasitics, corners, the outline goals, the
-bench, coverage and mutants, and the sign-off's clock checks (clock slew at the typical
-corner and port skew).
+Closed on r09: DRC (clean; the NW.b1 markers of r05 and r08 are gone), LVS, IR drop,
+power, hold at every corner and mode, the sign-off's clock checks (clock slew and port
+skew), placement, routing, antenna, grid, macros, parasitics, corners, equiv, rtl,
+crossings, structure, the outline goals, the bench with coverage and mutants, gatesim on
+the final netlist, and the project's scan shift, TopMetal2 and clock-slew checks. The
+committed LEF and Liberty views equal a fresh build (`signoff run --only rebuilt`).
 
-Open, each a row in `signoff/pending` with its figure and cause:
+Open, each a row in `signoff/pending` with its figure, cause and attempts:
 
-- slack: setup -1.238 ns on the hit path from the fetch port's line tag to
-  `fetch_hrdata`, hold -0.052 ns on five endpoints;
-- electrical: 7 slew and 1 capacitance misses at SRAM pins;
-- drc: 260 NW.b1 markers along the south edge, from a row of cells 2.18 um below the last
-  macro;
+- setup: -1.111 ns at the slow corner on 83 endpoints, the hit path from the channels'
+  capture registers through the tag compare and the way-select gates along the channels
+  to `fetch_hrdata`;
+- electrical: 4 slew and 1 capacitance misses at SRAM pins on long channel nets;
+- the floorplan's east-region density (59.7% against 59.0%, `make check-layout`);
+- the clock plan's spread and tree-slew budgets (`make check-clock-plan`): one branch of
+  the register tree crosses the macros;
+- the ECO round: its detailed routing did not converge in r08 (9 violations after 64
+  iterations) nor in two rounds on r09 (about 100 and 150 violations), so the final stage
+  is the layout that the sign-off reads;
 - the two surviving mutants, which show at no port.
 
-Run r09 carries the fixes for all of these (clock gates in their registers' channel, the
-last row below the column, repair margins, the scan input buffers and the ECO round as the
-last stage). Revision ab is built from the same commit (`make ab-eco`), and its sign-off
-has not been run. The hand-off views are built by `make views` and are not committed, and
-no release has been made.
+Revision ab is built from the same commit (`make ab-final`) inside the frozen outline and
+pins; its routed layout fills 61.7% (east region 69.7%), above the 56% that the
+requirements plan, and its sign-off run is described in the README section below. No
+release has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | WNS -1.238 ns, 66 endpoints miss | r08 |
-| hold | WNS >= 0 at slow and fast corners | -0.052 ns slow (5 endpoints), passes at fast | r08 |
-| clock slew and port skew | sign-off's bars | pass | r08 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead 0.68 to 0.83 ns and clk_cfg within 0.035 ns pass; channel gated registers spread 1.47 ns and 1.53 ns of slew at two gated roots fail | r08 |
-| slew, capacitance, fanout | Liberty limits | 7, 1 and 0 pins over at the slow corner | r08 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r08, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r08, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r08, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; coverage passes; 28 of 30 and 20 of 20 | r08 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,506 after synthesis (ab 30,924) | r08 |
-| utilization, base | 51.5% | 51.7% routed (east region 57.0%) | r08 |
-| static IR drop | 3% per rail | passes, at 27.0 mW on the workload (typical corner) | r08 |
-| LVS | clean | passes | r08 |
-| routing, antennas | clean | pass | r08 |
-| DRC | clean | 260 NW.b1 markers along the south edge | r08 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass on r05 and r06; not run on r08 | r05, r06 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | WNS -1.111 ns, 83 endpoints miss, TNS -16.92 ns | r09 |
+| hold | WNS >= 0 at slow and fast corners, both modes | passes | r09 |
+| clock slew and port skew | sign-off's bars | pass | r09 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead, clk_cfg alignment and gated trees pass; clk_core spread 1.02 ns (0.6) and 0.686 ns of slew at one leaf input (0.15) fail | r09 |
+| slew, capacitance, fanout | Liberty limits | 4, 1 and 0 pins over at the slow corner | r09 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r09, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r09, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r09, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; coverage passes; 28 of 30 and 20 of 20 | r09 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,506 after synthesis (ab 30,924) | r09 |
+| utilization, base | 51.5% | 53.6% routed (east region 59.7%) | r09 |
+| static IR drop | 3% per rail | 0.089% on VDD and on VSS (1.07 mV) at 28.0 mW on the workload, typical corner | r09 |
+| LVS, DRC | clean | pass | r09 |
+| routing, antennas | clean | pass | r09 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r09 |
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds the base from synthesis through the ECO round to the signed layout and GDS (`eco.odb`, `eco.gds`), runs the full `signoff run` and every check of the project, and fails unless all pass (hours; outside CI) |
-| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, which gives the layout that the sign-off reads |
+| `make signoff` | rebuilds the base from synthesis to the filled layout and GDS, builds the LEF and Liberty views, runs the full `signoff run` and every check of the project, and fails unless all pass (hours; outside CI) |
+| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout that the sign-off reads, and the ECO round on it (`-D stage=eco` for the sign-off; its routing does not converge yet) |
 | `make ab-rtl`, `make ab-eco` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
 | `make check-grid-frozen`, `make check-grid-frozen-bad` | revision ab's TopMetal1 straps and feed points against the base's, and its failure on a moved strap |
