@@ -49,36 +49,40 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` latest
    * - slow
      - 1.204
-     - 2.350
+     - 1.994
      - 2.694
      - 2.152
-     - 2.390
+     - 2.220
      - 2.305
    * - typical
      - 0.806
-     - 1.500
+     - 1.279
      - 1.813
      - 1.360
-     - 1.513
+     - 1.405
      - 1.458
    * - fast
      - 0.581
-     - 1.018
+     - 0.877
      - 1.323
      - 0.938
-     - 1.043
+     - 0.969
      - 1.011
 
-The earliest and latest figures are the clock tree paths of the Liberty models, which
-include the SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates,
-and the means are those of the registers on the extracted layout (``make
-check-clock-plan``). The ``clk_cfg`` registers clock within 0.04 ns of the ``clk_core``
-mean. That offset is inside the block and is part of its own timing, so the edges must
-still be aligned at the pins. At the slow corner the ``clk_core`` registers spread from
-2.05 to 3.07 ns, against 0.6 ns in the plan, because one branch of the tree crosses the
-macros (run r09's record). The clock pins load the chip's tree with 0.132 to 0.135 pF
-(``clk_core``) and 0.010 to 0.011 pF (``clk_cfg``), wire included. The block's own
-sign-off drives each clock pin with an ``sg13g2_buf_4``.
+The figures are those of run r09's views. The earliest and latest clock pins include the
+SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
+model, the means count from the clock pin without a driving cell. The ``clk_cfg``
+registers clock 0.09 to 0.23 ns after the ``clk_core`` registers. That offset is inside
+the block and is part of its own timing, so the edges must still be aligned at the pins.
+
+The clock plan check (``make check-clock-plan``) reads the same layout with the
+``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
+arrivals are later than the table's. At the slow corner it finds the ``clk_core``
+registers between 2.05 and 3.07 ns, a spread of 1.02 ns against 0.6 ns in the plan,
+because one branch of the tree crosses the macros (run r09's record). The clock pins
+load the chip's tree with 0.118 to 0.121 pF (``clk_core``) and 0.010 to 0.012 pF
+(``clk_cfg``) in run r09's views, wire included. The block's own sign-off drives each
+clock pin with an ``sg13g2_buf_4``.
 
 Resets
 ======
@@ -442,15 +446,15 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the final stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 5.135 um and covers the rest of the outline,
-  so the chip routes over the block on TopMetal2 alone.
+  block's bounding box, which starts at x = 0.335 um in run r09 and covers the rest of
+  the outline, so the chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
-  With the slow and fast corners loaded in one session, the fast model's clock-to-output
-  arcs came out at 3.78 to 6.19 ns, the slow corner's figures, against 1.71 to 2.70 ns
-  from a session of its own. The constraints are read without their driving cells, because
-  the model adds a port's driver into every arc of that port: on ``clk_core`` the
-  ``sg13g2_buf_4`` added 0.146 ns at the typical corner.
+  With the slow and fast corners loaded in one session, run r06's fast model had
+  clock-to-output arcs of 3.78 to 6.19 ns, the slow corner's figures, against 1.71 to
+  2.70 ns from a session of its own. The constraints are read without their driving
+  cells, because the model adds a port's driver into every arc of that port: on
+  ``clk_core`` the ``sg13g2_buf_4`` added 0.146 ns at the typical corner (run r06).
 * A model holds setup and hold checks on 200 inputs (145 on ``clk_core``, 55 on
   ``clk_cfg``), clock-to-output arcs on 171 outputs (133 and 38), and the clock tree paths
   of both clocks. ``scan_en`` and ``scan_mode`` have no arcs, since ``func`` holds them at
@@ -461,18 +465,19 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The kit's reference extraction rules are nominal only. The three SPEF files are
   therefore extracted with the same rules and carry the same nominal parasitics, and the
   corners differ only in their libraries. The kit's open-source min, nom and max rule sets
-  gave 3.2, 2.9 and 2.6 times the reference set's 522 pF of wire capacitance on this block,
+  gave 3.2, 2.9 and 2.6 times the reference set's 522 pF of wire capacitance on run r06,
   so they are not used. The block's sign-off times the slow corner with capacitance about
   11% above nominal and the fast corner about 11% below, so the views read setup at the
   slow corner and hold at the fast corner slightly better than the sign-off does.
 * The SDC files are the block's own constraints. They source the sign-off's port-budget
-  helper, which finds the mean clock arrival in the loaded layout, so they are read with
+  procedure, which finds the mean clock arrival in the loaded layout, so they are read with
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files are also kept in the repository under ``views/``,
 built from run r09, and the sign-off's rebuilt check compares them with a fresh build
-(``make signoff`` builds them ahead of the sign-off run). The timing reports by mode and corner and the static IR drop report come from the
-sign-off run and are not built by these targets.
+(``make signoff`` builds them ahead of the sign-off run). The timing reports by mode and
+corner and the static IR drop report come from the sign-off run and are not built by
+these targets.
 
 Status
 ======

@@ -1425,7 +1425,9 @@ the ``ab`` cells take about 780,900 um2, or 58.0% of the area outside the macros
 the 55.7% of section *Floorplan*, which scaled by the cell count. Placed on the frozen
 outline with the pins of run r06 (``make ab-place``), ``ab`` fills 54.4% before the clock
 tree and repair, with 61.6% in the east region, so its own floorplan targets are 58% and
-64% (``flow/nusakan_xip_ab/setup.tcl``).
+64% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
+the east region, over both targets and the requirements' 56%, because the ``base``
+itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
 
 * With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
   runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,

@@ -122,3 +122,14 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,506
      - 53.6%
      - :doc:`r09_eco_closure`
+   * - ab01
+     - 4a8d222
+     - revision ab routed, filled, GDS, full sign-off (recorded); ECO round stopped
+     - -0.524 (flow's extraction)
+     - -5.61
+     - 0.064 (slow), -0.031 (fast), flow's extraction
+     - 0
+     - 0 from the router
+     - 30,924
+     - 61.7%
+     - :doc:`ab01_route`

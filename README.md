@@ -43,9 +43,8 @@ Open, each a row in `signoff/pending` with its figure, cause and attempts:
 - the two surviving mutants, which show at no port.
 
 Revision ab is built from the same commit (`make ab-final`) inside the frozen outline and
-pins; its routed layout fills 61.7% (east region 69.7%), above the 56% that the
-requirements plan, and its sign-off run is described in the README section below. No
-release has been made.
+pins; its routed layout fills 61.7% (east region 70.4%), above the 56% that the
+requirements plan (section *Revision ab* below). No release has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,6 +63,27 @@ release has been made.
 | LVS, DRC | clean | pass | r09 |
 | routing, antennas | clean | pass | r09 |
 | TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r09 |
+
+## Revision ab
+
+Revision ab adds region 1, the customer's A/B update image, with its own key, nonce,
+flash window and tag base, and the fault quota of review finding S3. Its RTL is
+`eco/ab/rtl.patch` on a copy of the frozen RTL (`make ab-rtl`), so both revisions build
+from one commit, and its flow is the base's with the pins copied from the same pin file
+(`make ab-final`). Its sign-off configuration is `signoff/nusakan_xip_ab.toml`, with the
+same locked limits and a `[frozen]` check of pins, pin order and outline against the
+base's layout.
+
+| figure | ab | run |
+|---|---|---|
+| cells after synthesis | 30,924 (planned about 31,500) | ab01 |
+| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | see the sign-off run | ab01 |
+| routed utilization, east region | 61.7%, 70.4% (own targets 58% and 64%) | ab01 |
+| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab01 against r09 |
+| setup, flow's extraction | -0.524 ns at the slow corner | ab01 |
+
+The ab sign-off run and its verdict are in `runs/ab01_route.rst`. Revision ab is not
+signed off, its ECO round did not route, and it overfills the outline.
 
 ## Use
 
