@@ -81,7 +81,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Replacement never evicts a faulted entry, a miss to a fully faulted set gets
        ERROR, and a disable sweeps only its own region.
      - faults, and in ``ab`` also ab_sweep and ab_faults
-     - passes (run r09), and in ``ab`` on its RTL
+     - passes (run r09), and in ``ab`` on its RTL and final netlist (run ab01)
    * - R8
      - If ``base`` defines region-1 writes as ignored, the ``base`` testbench checks it
        and fails on the ``ab`` netlist.
@@ -90,7 +90,7 @@ models, with their tests, are in the specification, section *Protocol models*.
        undefined.
      - all base runs, which never touch region 1, on the ``ab`` netlist (not yet built),
        and on the ``ab`` RTL within ``tb/runs_ab.txt``, ahead of its ``ab_`` tests
-     - passes (run r09), and on the ``ab`` RTL
+     - passes (run r09), and on the ``ab`` RTL and final netlist (run ab01)
    * - R9
      - Without fences the channels hold about 48,500 um2 of cells, which puts the east
        region at 61% in ``base`` and 67% in ``ab``.
@@ -116,7 +116,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - A loaded flag per key word. The enable is refused until all four are set, and
        STATUS.REFUSED0 shows the refusal.
      - enable, and ab_keys for region 1
-     - passes (run r09), and in ``ab`` on its RTL
+     - passes (run r09), and in ``ab`` on its RTL and final netlist (run ab01)
    * - S2
      - Next-line prefetch past the end of the image reads erased flash, which raises a
        false tamper alarm, and it can leave the window.
@@ -132,7 +132,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - For ``ab``, not built yet: at most two faulted ways per region per set, counting
        fills in flight. Beyond that only that region's own misses to the set get ERROR.
      - ab_limit and ab_faults (``ab`` only)
-     - passes on the ``ab`` RTL, not yet on its netlist
+     - passes on the ``ab`` RTL and on its final netlist (run ab01)
    * - S4
      - A disable in mid-line leaves the core waiting for a release that never comes.
      - high

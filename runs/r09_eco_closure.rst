@@ -72,7 +72,15 @@ congestion map.
 Sign-off
 ========
 
-The sign-off reads the worst setup path 0.39 ns slower than the flow's extraction
+::
+
+    SIGNOFF OPEN nusakan_xip (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2517 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+The run started before the views were listed under ``[[rebuilt]]``, so rebuilt is N/A
+here; ``signoff run --only rebuilt -D stage=final`` then passed on the committed views
+(4 of 4 items). The sign-off reads the worst setup path 0.39 ns slower than the flow's extraction
 (-1.111 ns against -0.719 ns). Its failing lines on the final stage::
 
     fail slew/func/slow_1p08V_125C: 4 pins over; worst u_line_cache.g_way[3].u_sram.u_macro/A_DIN[29] 1.222 ns (at most 0.5952)

@@ -12,8 +12,9 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-Nothing is signed off. The figures below come from run r09, the full sign-off run on the
-final stage of commit 4a8d222 (`signoff run signoff/nusakan_xip.toml -D stage=final
+Nothing is signed off. Run r09 ends `SIGNOFF OPEN nusakan_xip (not signed off): 27
+passed; open: slack, electrical`. The figures below come from run r09, the full sign-off
+run on the final stage of commit 4a8d222 (`signoff run signoff/nusakan_xip.toml -D stage=final
 --record`, the default stage), recorded in `runs/signoff.csv` and described in
 `runs/r09_eco_closure.rst`, unless a row names another run. The commits after 4a8d222
 change the ECO margins, the sign-off configuration's stage, the views and the documents,
