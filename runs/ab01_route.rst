@@ -6,7 +6,7 @@ This run is ``make ab-eco`` on commit 4a8d222 (with the ab stages hashing all of
 base's block files, as committed in 4a8d222): the ab RTL from ``make ab-rtl``, the base's
 flow and settings with ab's own floorplan targets, and the pins copied from the frozen pin
 file. Its ECO round was stopped in detailed routing, like the base's in r09, and the
-sign-off ran on the final stage (``signoff run signoff/nusakan_xip_ab.toml --record``).
+sign-off ran on the final stage (``signoff run signoff/nusakan_xip_ab.toml -j 5 --record``).
 
 Result
 ======
@@ -22,7 +22,16 @@ settings)::
     PASS density_C3: 68.0% of 77083 um2 of rows
     PASS signal_routing: 51490 of 51490 connected nets have routed wires
 
-The timing lines are the final stage's own extraction. Global routing left no overflow
+The timing lines are the final stage's own extraction. The sign-off run ends::
+
+    SIGNOFF FAIL nusakan_xip_ab (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.7534 ns (at least 0), u_line_cache.state_capture[17]$_DFF_P_/Q to u_fetch_port.fetch_hrdata[7]$_DFF_P_/D; 71 of 11090 endpoints miss, by 14.93 ns in all
+
+DRC, LVS, IR drop, power (28.8 mW on the workload), electrical, hold, the clock checks,
+the frozen pins, pin order and outline against r09, the bench on the RTL and on the
+final netlist, equiv and rtl pass, and the figures are in ``runs/signoff.csv``. The
+pending row for ab's setup was written while the run was going, so it counts as a
+failure here rather than an open item. Global routing left no overflow
 and detailed routing no violation. The grid check (``make check-grid-frozen``) finds ab's
 21 VDD and 22 VSS TopMetal1 straps and its 189 and 176 feed points equal to r09's.
 
@@ -54,5 +63,4 @@ cells, since most of them are flip-flops (the second region's H, H^2, L * H and 
 Not run or not done
 ===================
 
-* The ECO round (stopped in detailed routing), the clock plan check, the views of ab and
-  the base testbench on ab's final netlist outside the sign-off's gatesim.
+* The ECO round (stopped in detailed routing), the clock plan check and the views of ab.

@@ -78,13 +78,18 @@ base's layout.
 | figure | ab | run |
 |---|---|---|
 | cells after synthesis | 30,924 (planned about 31,500) | ab01 |
-| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | see the sign-off run | ab01 |
+| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the final netlist | ab01 |
 | routed utilization, east region | 61.7%, 70.4% (own targets 58% and 64%) | ab01 |
 | TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab01 against r09 |
 | setup, flow's extraction | -0.524 ns at the slow corner | ab01 |
 
-The ab sign-off run and its verdict are in `runs/ab01_route.rst`. Revision ab is not
-signed off, its ECO round did not route, and it overfills the outline.
+Its sign-off run (`signoff run signoff/nusakan_xip_ab.toml --record` on the final stage)
+ends `SIGNOFF FAIL nusakan_xip_ab (not signed off): 29 passed; failed: slack`, with setup
+at -0.753 ns on 71 endpoints (the base's hit path). DRC, LVS, IR drop, electrical, hold,
+the clock checks, the frozen pins and outline, the bench with the ab tests on the RTL and
+on the final netlist (gatesim), equiv and rtl pass. Its pending row for setup was written
+while the run was going, so the run reads it as a failure rather than an open item.
+Revision ab is not signed off, its ECO round did not route, and it overfills the outline.
 
 ## Use
 
