@@ -93,8 +93,9 @@ set scan_sync_ports {rst_core_n rst_cfg_n}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.58
 set repair_max_slew 0.75   ;# a tenth of the clk_core period
-# The sign-off's extraction read SRAM input slews and a DOUT load up to 43% and 7% above the
-# flow's own in run r08, so repair keeps a margin on the Liberty limits.
+# The last repair works on global-route parasitics, and in run r08 the sign-off read SRAM
+# input slews up to 11% above the flow's own extraction, so repair keeps a margin on the
+# Liberty limits.
 set repair_margin 20
 set max_wire_length 600
 set place_repair_timing 1
