@@ -19,15 +19,16 @@ ab-rtl:
 AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
-BASE_DB ?= build/nusakan_xip/final.odb
-AB_STAGES := synth floorplan pdn place cts route final eco feed-points
+BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
+AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib
 
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
 
 AB_FLOW = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
 	RTL_FILES="$(AB_RTL_FILES)" FLOW_SDC="$(sort $(wildcard constraints/nusakan_xip_*.sdc))" \
-	FLOW_COMMON="flow/lib/common.tcl $(wildcard flow/nusakan_xip/*.tcl) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)"
+	FLOW_COMMON="flow/lib/common.tcl $(wildcard flow/nusakan_xip/*.tcl) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)" \
+	VIEWS_SDC_FROM=constraints/nusakan_xip
 
 .PHONY: $(addprefix ab-,$(AB_STAGES))
 
@@ -39,7 +40,7 @@ $(addprefix ab-,$(AB_STAGES)): ab-%: ab-rtl
 # compares the TopMetal1 straps of VDD and VSS and the feed points of both configurations.
 GRID_CHECK ?= build/grid_check
 GRID_BASE_DB ?= $(BASE_DB)
-GRID_DB ?= $(AB_FLOW_BUILD)/final.odb
+GRID_DB ?= $(AB_FLOW_BUILD)/$(SIGNOFF_STAGE).odb
 GRID_BASE_CONFIG ?= signoff/nusakan_xip.toml
 GRID_CONFIG ?= signoff/$(AB_DESIGN).toml
 GRID_ENV = GRID_BASE_DB=$(GRID_BASE_DB) GRID_BASE_CONFIG=$(GRID_BASE_CONFIG) GRID_CONFIG=$(GRID_CONFIG)
@@ -64,3 +65,34 @@ check-grid-frozen-bad:
 	grep -q -E "^GRID FROZEN FAIL 2$$" $(GRID_CHECK)/bad/grid.log
 	! $(GRID_ENV) GRID_DB=$(GRID_CHECK)/bad/missing.odb $(OPENROAD) scripts/check_grid_frozen.tcl > $(GRID_CHECK)/bad/missing.log 2>&1
 	grep -q -E "^FAIL database: no file" $(GRID_CHECK)/bad/missing.log
+
+# REVISION AB SIGN-OFF
+# As make signoff for the base, on ab's signed stage: its views, the full signoff run and the
+# project's checks, with the frozen grid against the base's layout of the same stage, which
+# must be built first.
+AB_CONFIG := signoff/$(AB_DESIGN).toml
+AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
+AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
+	LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab
+
+.PHONY: ab-signoff
+
+ab-signoff:
+	@mkdir -p $(AB_SIGNOFF_LOGS)
+	@summary=(); failed=0; \
+	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
+	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
+	step base-$(SIGNOFF_STAGE) $(STEP_MAKE) $(SIGNOFF_STAGE); \
+	step ab-$(SIGNOFF_STAGE) $(STEP_MAKE) ab-$(SIGNOFF_STAGE); \
+	step ab-views $(STEP_MAKE) ab-views-lef ab-views-lib; \
+	echo "=== signoff: signoff run $(AB_CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
+	signoff run $(AB_CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(AB_SIGNOFF_LOGS)/signoff.log; \
+	status=$${PIPESTATUS[0]}; \
+	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(AB_SIGNOFF_LOGS)/signoff.log | tail -n 1); \
+	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \
+	step check-grid-frozen $(STEP_MAKE) check-grid-frozen; \
+	for target in check-clock-plan check-layout check-topmetal2; do \
+		step $$target $(AB_CHECK) $$target; \
+	done; \
+	line=$$(IFS=,; echo "$${summary[*]}" | sed 's/,/, /g'); \
+	if [ $$failed -eq 0 ]; then echo "MAKE AB-SIGNOFF PASS: $$line"; else echo "MAKE AB-SIGNOFF FAIL $$failed: $$line"; exit 1; fi

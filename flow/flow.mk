@@ -8,6 +8,11 @@ export DESIGN FLOW_BUILD RTL_FILES ROUTE_TRIAL
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD ?= openroad -no_init -threads 4 -exit
+
+# SIGNED STAGE
+# The stage whose layout the sign-off reads and the views come from: final, or eco for the
+# ECO round on the final stage.
+SIGNOFF_STAGE ?= eco
 YOSYS ?= yosys
 FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(DESIGN)

@@ -1,7 +1,7 @@
 LAYOUT_CHECK ?= build/layout_check
-CHECK_DB ?= $(FLOW_BUILD)/final.odb
-CHECK_GDS ?= $(FLOW_BUILD)/final.gds
-CHECK_SPEF ?= $(FLOW_BUILD)/final.spef
+CHECK_DB ?= $(FLOW_BUILD)/$(SIGNOFF_STAGE).odb
+CHECK_GDS ?= $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds
+CHECK_SPEF ?= $(FLOW_BUILD)/$(SIGNOFF_STAGE).spef
 KLAYOUT ?= klayout -b
 
 .PHONY: check-layout check-layout-bad check-topmetal2 check-topmetal2-bad check-clock-slew check-clock-plan check-clock-plan-bad
@@ -87,12 +87,14 @@ check-clock-plan-bad:
 	grep -q -E "^FAIL input: no file" $(CLOCK_PLAN_CHECK)/bad/missing.log
 
 # SIGN-OFF
-# Every step runs even after one fails, and the summary names each. The signoff command
+# Every step runs even after one fails, and the summary names each. SIGNOFF_ARGS passes
+# options to the signoff command (--release for a release). The signoff command
 # exits 0 on PASS, OPEN and PARTIAL, and its verdict word stands in the summary. Only SIGNOFF
 # PASS is signed off, so an OPEN verdict fails this target too.
 # The steps call make through STEP_MAKE because a recipe line that names MAKE runs even
 # under make -n, which would start the whole sign-off on a dry run.
 SIGNOFF_LOGS ?= build/signoff_steps
+SIGNOFF_ARGS ?=
 STEP_MAKE = $(MAKE) --no-print-directory
 
 signoff:
@@ -100,10 +102,10 @@ signoff:
 	@summary=(); failed=0; \
 	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
 	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
-	step final $(STEP_MAKE) final; \
-	step views $(STEP_MAKE) views-lef views-lib; \
-	echo "=== signoff: signoff run $(CONFIG)"; \
-	signoff run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	step $(SIGNOFF_STAGE) $(STEP_MAKE) $(SIGNOFF_STAGE); \
+	step views $(STEP_MAKE) views-lef views-lib VIEWS_STAGE=$(SIGNOFF_STAGE); \
+	echo "=== signoff: signoff run $(CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
+	signoff run $(CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \

@@ -1,11 +1,14 @@
 # HAND-OFF VIEWS
-# The views come from the final stage's database, netlist and GDS in VIEWS_SOURCE, which may
-# name a recorded run's folder instead of the build.
+# The views come from the signed stage's database, netlist and GDS (VIEWS_STAGE: final, or eco
+# once the ECO round is the one signed off) in VIEWS_SOURCE, which may name a recorded run's
+# folder instead of the build.
 VIEWS_SOURCE ?= $(FLOW_BUILD)
+VIEWS_STAGE ?= $(SIGNOFF_STAGE)
+VIEWS_SDC_FROM ?= constraints/$(DESIGN)
 VIEWS_DIR ?= $(VIEWS_SOURCE)/views
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
-VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_RUN = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DIR=$(VIEWS_DIR)
 
 VIEWS_GDS := $(VIEWS_DIR)/$(DESIGN).gds
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
@@ -28,10 +31,10 @@ views-netlist: $(VIEWS_NETLIST)
 views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
 
-# The final stage writes its database and netlist ahead of the GDS, which stands for the
-# stage in flow/flow.mk.
+# The final and ECO stages write their database and netlist ahead of the GDS, which stands
+# for the stage in flow/flow.mk.
 ifeq ($(VIEWS_SOURCE),$(FLOW_BUILD))
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/$(VIEWS_STAGE).odb $(FLOW_BUILD)/$(VIEWS_STAGE).v: $(FLOW_BUILD)/$(VIEWS_STAGE).gds
 	@test -f $@
 endif
 
@@ -42,25 +45,25 @@ define run_view
 endef
 
 # COPIES
-$(VIEWS_GDS): $(VIEWS_SOURCE)/final.gds
+$(VIEWS_GDS): $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_NETLIST): $(VIEWS_SOURCE)/final.v
+$(VIEWS_NETLIST): $(VIEWS_SOURCE)/$(VIEWS_STAGE).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_SDC_FROM)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # PARASITICS
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/extract.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(FLOW_COMMON) $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/extract.tcl
 	$(call run_view,extract_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/extract.tcl)
 
 # TIMING MODELS AND ABSTRACT
 # One OpenROAD session for each corner. The typical session writes the LEF abstract too.
-VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl constraints/$(DESIGN)_func.sdc
+VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(FLOW_COMMON) $(FLOW_LIB)/views.tcl $(VIEWS_SDC_FROM)_func.sdc
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_INPUTS)
 	$(call run_view,model_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)

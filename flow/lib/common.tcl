@@ -333,3 +333,70 @@ proc microns {value} {
 proc database_units {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# ROUTING
+# The router writes its congestion report only when some gcell overflows.
+proc check_overflow {report} {
+    global route_overflow_max route_trial
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] { incr overflow $count }
+        close $file
+    }
+    utl::report "global routing overflow: $overflow"
+    if {$overflow > $route_overflow_max && !$route_trial} {
+        utl::error FLW 50 "global routing left $overflow gcells of overflow, above $route_overflow_max"
+    }
+}
+
+# ANTENNAS AFTER ROUTING
+# A diode added here costs another pass of the router over its neighbourhood. The repair
+# reroutes its nets globally, and without -allow_congestion their guides are marked
+# congested and the detailed router refuses them (DRT-0352). Legalizing the diodes moves
+# routed cells, and in run r08 a wire buffer left its routes behind and the router stopped
+# on the loose wires (DRT-0206). The repair moves cells itself, so they cannot be locked:
+# every routed cell that moved loses the wires of its nets instead, and the router draws
+# them again.
+proc hold_routed_cells {} {
+    global held_cells
+    set held_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set held_cells [$inst getName] [list $inst [$inst getLocation]]
+    }
+}
+
+proc release_routed_cells {} {
+    global held_cells
+    set moved 0
+    dict for {name entry} $held_cells {
+        lassign $entry inst location
+        if {[[ord::get_db_block] findInst $name] eq "NULL" || [$inst getLocation] eq $location} continue
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    utl::report "routed cells moved by the diodes: $moved"
+}
+
+# NET NAMES
+# insert_buffer numbers its cells and nets from one counter, so a net can take the name of
+# an instance (channel_feed11173), which Verilog does not allow in one module. Such nets
+# get a suffix.
+proc rename_nets_apart {} {
+    set renamed 0
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new_name ${name}_net
+        while {[$block findNet $new_name] ne "NULL"} { append new_name _ }
+        $net rename $new_name
+        incr renamed
+    }
+    utl::report "nets renamed apart from instances: $renamed"
+}

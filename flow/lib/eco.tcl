@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints func
 set_parasitic_estimate
 set_dont_use $repair_dont_use
+set_thread_count $route_threads
 dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 # ECO ROUND
@@ -19,12 +20,14 @@ eco_round $edits
 
 # DATABASE, NETLIST AND TIMING
 step reports
+rename_nets_apart
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 write_verilog -remove_cells $fill_cells $build_dir/eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco.spef }
+extract_corners $build_dir/eco
+report_timing_summary eco_timing
 report_corner_timing eco_corners
+report_clock_latencies eco_latency
+report_densities eco_density
+save_layout_image eco
 stream_gds eco

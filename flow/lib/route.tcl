@@ -10,6 +10,7 @@ read_corner_stage [expr {$restart eq "detailed" ? "route_detailed" : "cts"}]
 set ::clock_tree_built 1
 read_constraints func
 set_parasitic_estimate
+set_signoff_estimate
 set_dont_use $repair_dont_use
 set_thread_count $route_threads
 
@@ -22,21 +23,6 @@ set antenna_rounds $antenna_route_rounds
 if {$route_trial} {
     set end_iterations $route_trial_iterations
     set antenna_rounds 1
-}
-
-# The router writes its congestion report only when some gcell overflows.
-proc check_overflow {report} {
-    global route_overflow_max route_trial
-    set overflow 0
-    if {[file exists $report]} {
-        set file [open $report]
-        foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] { incr overflow $count }
-        close $file
-    }
-    utl::report "global routing overflow: $overflow"
-    if {$overflow > $route_overflow_max && !$route_trial} {
-        utl::error FLW 50 "global routing left $overflow gcells of overflow, above $route_overflow_max"
-    }
 }
 
 if {$restart eq ""} {
@@ -103,38 +89,9 @@ if {$restart eq ""} {
 }
 
 # ANTENNAS AFTER ROUTING
-# A diode added here costs another pass of the router over its neighbourhood. The repair
-# reroutes its nets globally, and without -allow_congestion their guides are marked
-# congested and the detailed router refuses them (DRT-0352). Legalizing the diodes moves
-# routed cells, and in run r08 a wire buffer left its routes behind and the router stopped
-# on the loose wires (DRT-0206). The repair moves cells itself, so they cannot be locked:
-# every routed cell that moved loses the wires of its nets instead, and the router draws
-# them again.
-proc hold_routed_cells {} {
-    global held_cells
-    set held_cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set held_cells [$inst getName] [list $inst [$inst getLocation]]
-    }
-}
-
-proc release_routed_cells {} {
-    global held_cells
-    set moved 0
-    dict for {name entry} $held_cells {
-        lassign $entry inst location
-        if {[[ord::get_db_block] findInst $name] eq "NULL" || [$inst getLocation] eq $location} continue
-        incr moved
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
-    utl::report "routed cells moved by the diodes: $moved"
-}
-
+# Diodes are added round by round, and the routed cells that they move lose their wires
+# (hold_routed_cells and release_routed_cells, in the common procedures, which the ECO round
+# shares).
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {
     step antenna_round_$round

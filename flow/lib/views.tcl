@@ -18,7 +18,7 @@ proc write_generated {file target comment {comment_end ""}} {
 # several corners loaded, the fast view takes the slow corner's clock-to-output delays.
 step read_$corner
 read_libraries $corner
-read_db $::env(VIEWS_SOURCE)/final.odb
+read_db $::env(VIEWS_SOURCE)/$::env(VIEWS_STAGE).odb
 read_spef $views_dir/${design}_$corner.spef
 
 # CONSTRAINTS

@@ -1,29 +1,63 @@
 # ECO ROUND
-# One incremental round on the routed database: the given edits and a timing repair, then
-# legalization that moves only new or resized cells, and routing of the nets that changed.
-# The outline, pins and grid are left as they are, so a round fits the frozen base.
+# One round on the routed database: the given edits and a repair on parasitics extracted as
+# the sign-off extracts them, then legalization that moves only new or resized cells, and a
+# new routing of every signal net on the same cells. The outline, pins and grid are left as
+# they are, so a round fits the frozen base.
+#
+# Routing: rounds that rerouted only the changed nets (r08: 786 nets, r09: 1,320) stopped
+# converging in detailed routing with 9 to 150 violations left, most of them Metal4 shorts
+# beside wires that were kept. Every signal wire is therefore drawn again from a fresh global
+# routing with the route stage's settings and antenna rounds, which in the route stage ends
+# with no violation.
+# WIRE BUFFERS ON FAILING PATHS
+# repair_design buffers a long net along its route at the time, and a driver that moved later
+# keeps the chain: in r09 the worst path ran from a way merge at x = 805 um through nine wire
+# buffers out to x = 359 um in channel C2 and back to the HRDATA register at x = 906 um. The
+# long-wire buffers on the failing paths are taken out, and the repair buffers the nets again
+# from where their pins are now. Fanout buffers are kept.
+proc remove_wire_buffers {max_paths} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path_end points] {
+            set inst [get_cells -of_objects [get_property $point pin]]
+            set name [get_full_name $inst]
+            if {[regexp {^wire[0-9]+$} $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    utl::report "wire buffers removed from failing paths: [llength $names]"
+    if {[llength $names]} { remove_buffers {*}$names }
+}
+
 proc eco_round {edits} {
     global build_dir eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
-    global antenna_cell antenna_ratio_margin antenna_route_rounds route_end_iterations
+    global antenna_cell antenna_ratio_margin antenna_iterations antenna_route_rounds route_end_iterations
+    global route_layer_adjustments route_congestion_iterations eco_wire_buffer_paths
     set block [ord::get_db_block]
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.spef }
+    step eco_extraction
+    extract_corners $build_dir/eco_input
+    set_signoff_estimate
+    report_corner_timing eco_input_corners
     remove_fillers
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     }
-    global_route -start_incremental
 
     # EDITS AND REPAIR
     # Scan shift paths need hold repair too, so the scan enable and mode are left free for it.
+    step eco_repair
     uplevel #0 $edits
+    remove_wire_buffers $eco_wire_buffer_paths
     repair_electrical "" 0
     read_constraints func
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     read_constraints func
+    report_corner_timing eco_repaired_corners
 
     # LEGALIZATION
     set held {}
@@ -37,37 +71,56 @@ proc eco_round {edits} {
     adopt_fenced_cells 0
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
-
-    # CHANGED NETS
-    # The router keeps the wires of a net whose pins did not move, so every net on a new,
-    # resized or moved cell loses its wires first.
-    set changed [dict create]
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
+            incr changed
         }
     }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    utl::report "ECO nets rerouted: [dict size $changed]"
+    utl::report "ECO cells new, resized or moved: $changed"
 
     # ROUTING
-    global_route -end_incremental -allow_congestion
+    step eco_global_route
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+    }
+    utl::report "ECO nets rerouted: $rerouted"
+    file delete [stage_report eco_congestion.rpt]
+    dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    global_route -congestion_report_file [stage_report eco_congestion.rpt] -verbose \
+        -allow_congestion -congestion_iterations $route_congestion_iterations
+    check_overflow [stage_report eco_congestion.rpt]
+    repair_antennas_in_fences $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+    detailed_placement
+    check_placement -verbose
+    step eco_detailed_route
+    detailed_route \
+        -output_drc [stage_report eco_drc.rpt] \
+        -droute_end_iter $route_end_iterations \
+        -verbose 1
     set round 0
-    while {1} {
+    while {[check_antennas] && $round < $antenna_route_rounds} {
+        step eco_antenna_round_$round
+        hold_routed_cells
+        repair_antennas_in_fences $antenna_cell -ratio_margin $antenna_ratio_margin -allow_congestion
+        detailed_placement
+        release_routed_cells
+        check_placement -verbose
         detailed_route \
             -output_drc [stage_report eco_drc.rpt] \
             -droute_end_iter $route_end_iterations \
             -verbose 1
-        if {![check_antennas] || $round >= $antenna_route_rounds} break
-        repair_antennas_in_fences $antenna_cell -ratio_margin $antenna_ratio_margin -allow_congestion
         incr round
     }
+    check_antennas -report_file [stage_report eco_antennas.rpt]
+    set drc_file [open [stage_report eco_drc.rpt]]
+    set markers [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    utl::report "ECO router DRC markers: $markers"
     filler_placement $fill_cells
     global_connect
     check_supplies

@@ -114,13 +114,27 @@ set clock_plan_lead_tolerance 0.25
 set clock_plan_slew 0.15           ;# every clock pin, slow corner
 set setup_margin 0.0
 set hold_margin 0.05          ;# fast corner, against the extraction's spread
-# The ECO round times the flow's extraction, which read the worst setup path 0.22 ns (r08)
-# and 0.39 ns (r09) better than the sign-off's, while hold passed at the sign-off in r09.
-# In r09 a round with a hold margin of 0.1 ns changed 1,320 nets and detailed routing stopped
-# converging at about 100 violations, so hold is repaired without margin.
-set eco_setup_margin 0.4
+# The ECO round times parasitics extracted as the sign-off extracts them (corners.tcl), so
+# its setup margin only covers the routing's changes after the repair. In r09 a round with a
+# hold margin of 0.1 ns changed 1,320 nets, so hold is repaired without margin; hold passed at
+# the sign-off in r09.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.0
+set eco_wire_buffer_paths 500   ;# failing paths whose long-wire buffers are drawn again
 set hold_buffer_percent 20
+
+# WIRE ESTIMATE
+# The platform's values (setRC.tcl) put Metal5 at 0.086 fF/um and Metal2 at 2.5 ohm/um. Fitted
+# to run r09's routed wires and the sign-off's typical extraction (scripts/fit_layer_rc.py
+# over the 14,404 nets longer than 50 um), every layer has about 0.44 ohm/um and Metal5
+# 0.199 fF/um. With the platform's values the route stage's estimate read -0.006 ns where
+# the extraction read -0.719 ns. The global-route repair and the ECO round use the fitted
+# values (kohm/um and pF/um, typical corner).
+set layer_rc [dict create \
+    Metal2 {0.44e-3 1.574e-4} \
+    Metal3 {0.44e-3 1.900e-4} \
+    Metal4 {0.44e-3 1.674e-4} \
+    Metal5 {0.44e-3 1.989e-4}]
 
 # ROUTING
 set route_threads 8   ;# detailed routing is most of the run, and its result follows the thread count
