@@ -876,6 +876,45 @@ grid script, not over the whole of every pin. Strap widths and pitches follow fr
 budget and from the Metal5 tracks that signals need over the macros. Power comes from the
 activity of the workload run and is to be measured.
 
+Parasitics
+==========
+
+The sign-off extracts the routed layout with the kit's reference rules, gives every cut
+its own resistance and scales the capacitance by 1.12 at the slow corner and by 0.88 at
+the fast one. The flow extracts the same way, so that its last repair and its reports
+read the slack that the sign-off will read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - platform estimate
+     - flow and sign-off
+   * - Cont, Via1 to Via4
+     - 2 ohm a cut
+     - 22 and 20 ohm a cut
+   * - TopVia1, TopVia2
+     - 0.4 and 0.22 ohm a cut
+     - 4 and 2.2 ohm a cut
+   * - Metal2 to Metal5 wire resistance
+     - 2.5, 1.5, 0.63 and 0.68 ohm/um
+     - 0.44 ohm/um (fitted)
+   * - Metal2 to Metal5 wire capacitance, typical
+     - 0.169, 0.183, 0.166 and 0.086 fF/um
+     - 0.157, 0.190, 0.167 and 0.199 fF/um (fitted)
+
+The wire values are a least-squares fit of each net's extracted resistance and
+capacitance to its routed length on each layer, over the 14,404 nets of run r09 longer than
+50 um (``scripts/fit_layer_rc.py``). With the platform's values the route stage's estimate
+read -0.006 ns in run r09, where the flow's extraction read -0.719 ns and the sign-off
+-1.111 ns. The long channel nets run on Metal5, whose capacitance the platform puts at
+less than half the extracted value. The ECO round repairs on the aligned extraction and
+estimates its new nets with the fitted values. Placement, the clock tree and the route
+stage keep the platform's values. For the route stage this is a measured choice: with the fitted values its repair added 680
+buffers on r09's tree and still read -0.310 ns after them, and detailed routing left 14 to
+28 shorts of a net that its global route took across line way 3. The ECO round's global
+routing is kept off Metal2 and Metal4 over the macros for that reason.
+
 Protocol models
 ===============
 
@@ -909,9 +948,23 @@ compiles their C with ``-O2 -mcx16``, runs it on four threads and fails a run th
      - 229,078
      - 474,958
      - 8 s
+   * - ``xip_messages_ab.m``
+     - The messages of ``xip_messages.m`` with the two regions of ``ab``: enable, start,
+       drain and sweep per region, the shared engine states, the fault quota and tags of
+       both regions in one tag set.
+     - 1,614,464
+     - 5,460,185
+     - 63 s
+   * - ``xip_pipeline_ab.m``
+     - ``xip_pipeline.m`` with the region in every compare, the fault quota at allocation
+       and a region's three-cycle sweep beside the other region's hits.
+     - 1,210,046
+     - 2,305,780
+     - 70 s
 
-The figures are from ``make model`` at commit 48f9ba7 with Rumur 2025.02.02, and both
-models report no error. The messages model spends about 22 s exploring and the rest on the
+The figures are from ``make model`` at commit 48f9ba7 and ``make model-ab`` at commit
+e430bdf (with the ab models added), with Rumur 2025.02.02, and every model reports no
+error. The messages model spends about 22 s exploring and the rest on the
 liveness check.
 
 The models check ownership, data, order and deadlock:
@@ -925,6 +978,14 @@ The models check ownership, data, order and deadlock:
   valid way holds its line, no poisoned beat after its line's release, a hit takes two
   wait states plus one per collision, a lookup stalls at most five times, and the liveness
   property that every fetch is answered and every poisoned beat released.
+* ``xip_messages_ab.m`` and ``xip_pipeline_ab.m`` carry the region in the line and tag
+  entries, slots, bursts and fetches. Besides the base properties they check that no line
+  or tag of one region answers a fetch of the other, that a region holds at most its quota
+  of faulted or filling ways in a set, that a region under its quota is never refused
+  because of the other region's faults, and that a region's sweep leaves the other
+  region's entries as they were. ``make model-ab-bad`` runs both on a copy whose hit check
+  ignores the region (``tests/cases/murphi_ab_cross_region_hit.patch``) and requires each
+  to fail on the cross-region invariant.
 
 What the models leave out
 -------------------------
@@ -944,6 +1005,14 @@ The models were cut down to run within five minutes.
   last beat is written, earlier than in the chip), no disable or reset, and no AR channel
   (a beat may arrive at the edge after allocation). ERROR is a one-cycle answer, and one
   line has a wrong tag.
+* The ``ab`` models have 2 ways with a quota of 1 per region in place of 4 ways with a
+  quota of 2, so one faulted way beside one fill in flight of the same region is not
+  covered. Every 4-way set-up tried ran past the five minutes (over 50 million states
+  after 15 minutes). The messages model has no prefetch and one tag group per region, so
+  the eviction of the other region's valid tag is never reached. A fetch names its region
+  directly, so overlapping windows are left to the testbench, and the pipeline model
+  starts with both regions running, stops only with the pipeline empty and has no tag
+  cache.
 * The Python reference model is untimed. Every miss completes before the next fetch, so
   it gives one legal order of bursts and releases and none of the races.
 

@@ -10,7 +10,6 @@ read_corner_stage [expr {$restart eq "detailed" ? "route_detailed" : "cts"}]
 set ::clock_tree_built 1
 read_constraints func
 set_parasitic_estimate
-set_signoff_estimate
 set_dont_use $repair_dont_use
 set_thread_count $route_threads
 

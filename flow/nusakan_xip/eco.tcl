@@ -30,6 +30,26 @@ proc remove_wire_buffers {max_paths} {
     if {[llength $names]} { remove_buffers {*}$names }
 }
 
+# MACRO CROSSINGS
+# The SRAM views leave Metal2 and Metal4 tracks open between their obstruction strips, so the
+# global router can take a net straight across a macro, where the detailed router finds no
+# legal path past the macro's supply pins and the Metal5 straps. On r09's tree a route stage
+# with more repair buffers took a net from C2 across line way 3 so, and it kept 11 to 14
+# shorts after 64 iterations and again after a reroute of the net. The ECO's global routing
+# gets no capacity on those layers over the macros, two gcells in from their edges so that
+# the pins keep theirs.
+proc close_macro_crossings {} {
+    set inset [expr {2 * 7.2}]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        set area [list [expr {[microns [$box xMin]] + $inset}] [expr {[microns [$box yMin]] + $inset}] \
+            [expr {[microns [$box xMax]] - $inset}] [expr {[microns [$box yMax]] - $inset}]]
+        foreach layer {Metal2 Metal4} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 proc eco_round {edits} {
     global build_dir eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
     global antenna_cell antenna_ratio_margin antenna_iterations antenna_route_rounds route_end_iterations
@@ -91,6 +111,7 @@ proc eco_round {edits} {
     utl::report "ECO nets rerouted: $rerouted"
     file delete [stage_report eco_congestion.rpt]
     dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    close_macro_crossings
     global_route -congestion_report_file [stage_report eco_congestion.rpt] -verbose \
         -allow_congestion -congestion_iterations $route_congestion_iterations
     check_overflow [stage_report eco_congestion.rpt]
