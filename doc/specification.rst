@@ -960,10 +960,10 @@ compiles their C with ``-O2 -mcx16``, runs it on four threads and fails a run th
        and a region's three-cycle sweep beside the other region's hits.
      - 1,210,046
      - 2,305,780
-     - 70 s
+     - 76 s
 
 The figures are from ``make model`` at commit 48f9ba7 and ``make model-ab`` at commit
-e430bdf (with the ab models added), with Rumur 2025.02.02, and every model reports no
+5b9baa3, with Rumur 2025.02.02, and every model reports no
 error. The messages model spends about 22 s exploring and the rest on the
 liveness check.
 

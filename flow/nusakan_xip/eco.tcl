@@ -12,21 +12,23 @@
 # WIRE BUFFERS ON FAILING PATHS
 # repair_design buffers a long net along its route at the time, and a driver that moved later
 # keeps the chain: in r09 the worst path ran from a way merge at x = 805 um through nine wire
-# buffers out to x = 359 um in channel C2 and back to the HRDATA register at x = 906 um. The
-# long-wire buffers on the failing paths are taken out, and the repair buffers the nets again
-# from where their pins are now. Fanout buffers are kept.
+# buffers out to x = 359 um in channel C2 and back to the HRDATA register at x = 906 um.
+# repair_timing can also leave a string of rebuffer cells on a path (ab01: 40 in a row on a
+# region 1 tag burst address). The long-wire and rebuffer cells on the failing paths are
+# taken out, and the repair buffers the nets again from where their pins are now. Fanout
+# buffers are kept.
 proc remove_wire_buffers {max_paths} {
     set names {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0.0] {
         foreach point [get_property $path_end points] {
             set inst [get_cells -of_objects [get_property $point pin]]
             set name [get_full_name $inst]
-            if {[regexp {^wire[0-9]+$} $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names} {
+            if {[regexp {^(wire|rebuffer)[0-9]+$} $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names} {
                 lappend names $name
             }
         }
     }
-    utl::report "wire buffers removed from failing paths: [llength $names]"
+    utl::report "wire and rebuffer cells removed from failing paths: [llength $names]"
     if {[llength $names]} { remove_buffers {*}$names }
 }
 
