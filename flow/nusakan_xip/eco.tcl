@@ -1,7 +1,7 @@
 # ECO ROUND
-# One round on the routed database: the given edits and a repair on parasitics extracted as
-# the sign-off extracts them, then legalization that moves only new or resized cells, and a
-# new routing of every signal net on the same cells. The outline, pins and grid are left as
+# One round on the routed database: the failing paths read on parasitics extracted as the
+# sign-off extracts them, the given edits and a repair on global routes, then legalization
+# that moves only new or resized cells, and a new routing of every signal net. The outline, pins and grid are left as
 # they are, so a round fits the frozen base.
 #
 # Routing: rounds that rerouted only the changed nets (r08: 786 nets, r09: 1,320) stopped
@@ -68,11 +68,29 @@ proc eco_round {edits} {
     }
 
     # EDITS AND REPAIR
-    # Scan shift paths need hold repair too, so the scan enable and mode are left free for it.
+    # The failing paths are read on the extraction. Once their buffers are out, a merged net
+    # keeps the extracted parasitics of one of its old pieces and a new net has none, so a
+    # repair on the extraction sees short wires: on r09 it read +0.078 ns, and the routed
+    # round -4.178 ns. The repair therefore works on a fresh global route with the fitted
+    # wire values, after every signal wire is taken up (the global router takes a net with
+    # wires for routed and leaves its pins without a route). Scan shift paths need hold repair
+    # too, so the scan enable and mode are left free for it.
     step eco_repair
     uplevel #0 $edits
     remove_wire_buffers $eco_wire_buffer_paths
-    repair_electrical "" 0
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+    }
+    utl::report "ECO nets rerouted: $rerouted"
+    dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    close_macro_crossings
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+    estimate_parasitics -global_routing
+    report_corner_timing eco_global_corners
+    repair_electrical -global_routing 0
     read_constraints func
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_case_analysis [get_ports scan_en]
@@ -82,6 +100,7 @@ proc eco_round {edits} {
     report_corner_timing eco_repaired_corners
 
     # LEGALIZATION
+    global_route -start_incremental
     set held {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -104,17 +123,8 @@ proc eco_round {edits} {
 
     # ROUTING
     step eco_global_route
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
-    }
-    utl::report "ECO nets rerouted: $rerouted"
     file delete [stage_report eco_congestion.rpt]
-    dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-    close_macro_crossings
-    global_route -congestion_report_file [stage_report eco_congestion.rpt] -verbose \
+    global_route -end_incremental -congestion_report_file [stage_report eco_congestion.rpt] \
         -allow_congestion -congestion_iterations $route_congestion_iterations
     check_overflow [stage_report eco_congestion.rpt]
     repair_antennas_in_fences $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
