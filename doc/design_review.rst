@@ -129,9 +129,10 @@ models, with their tests, are in the specification, section *Protocol models*.
      - In ``ab``, faulted lines of a bad update image fill every way of a set and lock the
        good image out of it.
      - high
-     - For ``ab``, not built yet: at most two faulted ways per region per set, counting
-       fills in flight. Beyond that only that region's own misses to the set get ERROR.
-     - ab_limit and ab_faults (``ab`` only)
+     - For ``ab``: at most two faulted ways per region per set, counting fills in flight.
+       Beyond that only that region's own misses to the set get ERROR.
+     - ab_limit and ab_faults (``ab`` only), and the ``ab`` protocol models
+       (``make model-ab``, cut to a quota of one in two ways)
      - passes on the ``ab`` RTL and on its final netlist (run ab01)
    * - S4
      - A disable in mid-line leaves the core waiting for a release that never comes.

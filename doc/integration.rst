@@ -402,10 +402,12 @@ grid's own drop must be budgeted on top of it.
 Hand-off views
 ==============
 
-``make views`` builds every view into ``build/nusakan_xip/views/`` from the final stage's
-database, netlist and GDS. Each view also has a target of its own. ``VIEWS_SOURCE`` can
-name another folder holding ``final.odb``, ``final.v`` and ``final.gds``, such as a
-recorded run, and the views then go to its ``views/`` folder.
+``make views`` builds every view into ``build/nusakan_xip/views/`` from the signed stage's
+database, netlist and GDS (the ECO round's, ``eco.odb``, ``eco.v`` and ``eco.gds``), and
+``make ab-views`` builds revision ab's into ``build/nusakan_xip_ab/views/``. Each view also
+has a target of its own. ``VIEWS_SOURCE`` can name another folder holding the stage's
+files, such as a recorded run, and ``VIEWS_STAGE`` another stage; the views then go to the
+folder's ``views/`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,7 @@ recorded run, and the views then go to its ``views/`` folder.
 The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, and fast
 1.32 V and -40 C (-55 C for the SRAMs).
 
-* The GDS is the final stage's, with filler cells and the SRAMs merged.
+* The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
   block's bounding box, which starts at x = 0.335 um in run r09 and covers the rest of
@@ -461,14 +463,13 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   0, and nor do the nine unread inputs and the nine constant outputs that the sign-off
   configuration lists. VDD and VSS are pg_pin groups. Derates, port delays and loads are
   not in the model, so the chip applies its own.
-* The netlist is the final stage's Verilog, without filler cells and without supply ports.
-* The kit's reference extraction rules are nominal only. The three SPEF files are
-  therefore extracted with the same rules and carry the same nominal parasitics, and the
-  corners differ only in their libraries. The kit's open-source min, nom and max rule sets
-  gave 3.2, 2.9 and 2.6 times the reference set's 522 pF of wire capacitance on run r06,
-  so they are not used. The block's sign-off times the slow corner with capacitance about
-  11% above nominal and the fast corner about 11% below, so the views read setup at the
-  slow corner and hold at the fast corner slightly better than the sign-off does.
+* The netlist is the signed stage's Verilog, without filler cells and without supply ports.
+* The three SPEF files are extracted as the block's sign-off extracts (the specification,
+  section *Parasitics*): the kit's reference rules, which are nominal only, with the cut
+  resistances of the sign-off, and the capacitance unit of each file scaled by 1.12 (slow),
+  1.0 (typical) and 0.88 (fast). The kit's open-source min, nom and max rule sets gave 3.2,
+  2.9 and 2.6 times the reference set's 522 pF of wire capacitance on run r06, so they are
+  not used.
 * The SDC files are the block's own constraints. They source the sign-off's port-budget
   procedure, which finds the mean clock arrival in the loaded layout, so they are read with
   the block's netlist and SPEF.

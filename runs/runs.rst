@@ -133,3 +133,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,924
      - 61.7%
      - :doc:`ab01_route`
+   * - r10
+     - e430bdf to 89369c9
+     - the ECO round and the route stage tried on r09's layout and tree (x1 to x4), not
+       signed off
+     - x3: +0.078 before routing and -4.178 routed; x4: +0.019 on global routes
+     - see record
+     - see record
+     - x2: 0
+     - x2: 14 to 28 shorts; x3: 0
+     - 28,506
+     - 53.4% (x3)
+     - :doc:`r10_eco_experiments`
