@@ -2,18 +2,18 @@ name,figure,value
 nusakan_xip,bench_beat_latency_cycles,2
 nusakan_xip,bench_line_cycles,36
 nusakan_xip,bench_release_latency_cycles,9
-nusakan_xip,cell_area_um2,720634
+nusakan_xip,cell_area_um2,724368
 nusakan_xip,core_area_um2,2.00571e+06
 nusakan_xip,die_area_um2,2.06782e+06
 nusakan_xip,excepted_endpoints,0
 nusakan_xip,exceptions,4
-nusakan_xip,hold_slack_ns,0.012106
+nusakan_xip,hold_slack_ns,0.036496
 nusakan_xip,period_ns,7.5
-nusakan_xip,power_mw,28.0394
-nusakan_xip,setup_slack_ns,-1.11083
+nusakan_xip,power_mw,28.1477
+nusakan_xip,setup_slack_ns,0.026894
 nusakan_xip,synth_cells,28498
 nusakan_xip,timed_endpoints,20460
-nusakan_xip,wire_length_um,3.05407e+06
+nusakan_xip,wire_length_um,3.01126e+06
 nusakan_xip_ab,bench_beat_latency_cycles,2
 nusakan_xip_ab,bench_line_cycles,36
 nusakan_xip_ab,bench_release_latency_cycles,9
