@@ -60,6 +60,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_SDC_FROM)_%.sdc
 # PARASITICS
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(FLOW_COMMON) $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/extract.tcl
 	$(call run_view,extract_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/extract.tcl)
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 # TIMING MODELS AND ABSTRACT
 # One OpenROAD session for each corner. The typical session writes the LEF abstract too.
@@ -67,6 +68,8 @@ VIEWS_MODEL_INPUTS = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(FLOW_COMMON) $(FLOW_LI
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_INPUTS)
 	$(call run_view,model_$*,VIEWS_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
 $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_typical.lib &: $(VIEWS_DIR)/$(DESIGN)_typical.spef $(VIEWS_MODEL_INPUTS)
 	$(call run_view,model_typical,VIEWS_CORNER=typical VIEWS_LEF=$(VIEWS_LEF) $(OPENROAD) $(FLOW_LIB)/views.tcl)
+	@for file in $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_typical.lib; do test -f $$file || { echo "$$file was not written"; exit 1; }; done

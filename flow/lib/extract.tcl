@@ -11,7 +11,7 @@ read_db $::env(VIEWS_SOURCE)/$::env(VIEWS_STAGE).odb
 # they are not used.
 source flow/lib/corners.tcl
 step extraction_$corner
-set nominal $views_dir/${design}_${corner}_nominal
+set nominal $views_dir/${design_name}_${corner}_nominal
 extract_corners $nominal [list $corner] 0
-file rename -force ${nominal}_$corner.spef $views_dir/${design}_$corner.spef
+file rename -force ${nominal}_$corner.spef $views_dir/${design_name}_$corner.spef
 file delete $nominal.spef

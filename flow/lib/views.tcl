@@ -19,7 +19,7 @@ proc write_generated {file target comment {comment_end ""}} {
 step read_$corner
 read_libraries $corner
 read_db $::env(VIEWS_SOURCE)/$::env(VIEWS_STAGE).odb
-read_spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/${design_name}_$corner.spef
 
 # CONSTRAINTS
 # The functional constraints are read with set_driving_cell made a no-op, because
@@ -40,8 +40,8 @@ foreach clock {clk_core clk_cfg} {
 
 # TIMING MODEL
 step timing_model_$corner
-set model $views_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model.part
+set model $views_dir/${design_name}_$corner.lib
+write_timing_model -library_name ${design_name}_$corner -cell_name $design $model.part
 
 # SUPPLY PINS AND AREA
 # The model writes VDD and VSS as signal inputs. They become pg_pin groups, as in the kit's
