@@ -17,15 +17,15 @@ nusakan_xip,wire_length_um,3.01126e+06
 nusakan_xip_ab,bench_beat_latency_cycles,2
 nusakan_xip_ab,bench_line_cycles,36
 nusakan_xip_ab,bench_release_latency_cycles,9
-nusakan_xip_ab,cell_area_um2,830779
+nusakan_xip_ab,cell_area_um2,835562
 nusakan_xip_ab,core_area_um2,2.00571e+06
 nusakan_xip_ab,die_area_um2,2.06782e+06
 nusakan_xip_ab,excepted_endpoints,0
 nusakan_xip_ab,exceptions,4
-nusakan_xip_ab,hold_slack_ns,0.016229
+nusakan_xip_ab,hold_slack_ns,0.057941
 nusakan_xip_ab,period_ns,7.5
-nusakan_xip_ab,power_mw,28.7689
-nusakan_xip_ab,setup_slack_ns,-0.753395
+nusakan_xip_ab,power_mw,28.9062
+nusakan_xip_ab,setup_slack_ns,-0.374216
 nusakan_xip_ab,synth_cells,30916
 nusakan_xip_ab,timed_endpoints,24650
-nusakan_xip_ab,wire_length_um,3.38944e+06
+nusakan_xip_ab,wire_length_um,3.36675e+06
