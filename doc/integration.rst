@@ -9,9 +9,10 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the routed database of run r09 (the final stage of
-commit 4a8d222) and the hand-off views built from it, unless another run is named. The
-block is not yet signed off (section *Status*), so the figures will move.
+The layout figures below come from the routed database of run r11 (the ECO stage of the
+release build) and the hand-off views built from it, and those of revision ``ab`` from run
+ab02 of the same build, unless another run is named. Neither revision is signed off yet
+(section *Status*).
 
 Clocks
 ======
@@ -48,40 +49,76 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.204
-     - 1.994
-     - 2.694
-     - 2.152
-     - 2.220
-     - 2.305
+     - 1.185
+     - 2.035
+     - 2.602
+     - 2.165
+     - 2.234
+     - 2.320
    * - typical
-     - 0.806
-     - 1.279
-     - 1.813
+     - 0.761
+     - 1.268
+     - 1.638
      - 1.360
-     - 1.405
-     - 1.458
+     - 1.404
+     - 1.459
    * - fast
-     - 0.581
-     - 0.877
-     - 1.323
-     - 0.938
-     - 0.969
-     - 1.011
+     - 0.524
+     - 0.844
+     - 1.106
+     - 0.935
+     - 0.963
+     - 1.006
 
-The figures are those of run r09's views. The earliest and latest clock pins include the
+In ``ab`` (run ab02's views), in the same order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - corner
+     - ``clk_core`` earliest
+     - ``clk_core`` mean
+     - ``clk_core`` latest
+     - ``clk_cfg`` earliest
+     - ``clk_cfg`` mean
+     - ``clk_cfg`` latest
+   * - slow
+     - 1.047
+     - 1.978
+     - 2.410
+     - 2.166
+     - 2.242
+     - 2.343
+   * - typical
+     - 0.664
+     - 1.233
+     - 1.540
+     - 1.357
+     - 1.406
+     - 1.473
+   * - fast
+     - 0.451
+     - 0.821
+     - 1.060
+     - 0.925
+     - 0.958
+     - 1.005
+
+The first table's figures are those of run r11's views. The chip's tree is balanced to the
+revision that it carries. The earliest and latest clock pins include the
 SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
 model, the means count from the clock pin without a driving cell. The ``clk_cfg``
-registers clock 0.09 to 0.23 ns after the ``clk_core`` registers. That offset is inside
+registers clock about 0.1 to 0.2 ns after the ``clk_core`` registers (the table's means). That offset is inside
 the block and is part of its own timing, so the edges must still be aligned at the pins.
 
 The clock plan check (``make check-clock-plan``) reads the same layout with the
 ``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
 arrivals are later than the table's. At the slow corner it finds the ``clk_core``
-registers between 2.05 and 3.07 ns, a spread of 1.02 ns against 0.6 ns in the plan,
-because one branch of the tree crosses the macros (run r09's record). The clock pins
-load the chip's tree with 0.118 to 0.121 pF (``clk_core``) and 0.010 to 0.012 pF
-(``clk_cfg``) in run r09's views, wire included. The block's own sign-off drives each
+registers between 2.076 and 2.888 ns, a spread of 0.812 ns against 0.6 ns in the plan,
+because one branch of the tree crosses the macros (run r11's record). The clock pins
+load the chip's tree with 0.116 to 0.139 pF (``clk_core``) and 0.010 to 0.011 pF
+(``clk_cfg``) in run r11's views, wire included. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
 Resets
@@ -326,8 +363,9 @@ Scan
 Every flip-flop is on one of eight full-scan chains, stitched in placement order. Chains
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those of run r09's chain report, and runs r05 and r06
-had the same. ``make check-scan`` shifted every chain of run r09's final netlist.
+``scan_out[i]``. The lengths are those of the release build's chain reports (run r11 for
+``base``, the same as runs r05, r06 and r09, and run ab02 for ``ab``). ``make check-scan``
+shifted every chain of run r11's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +373,24 @@ had the same. ``make check-scan`` shifted every chain of run r09's final netlist
 
    * - chains
      - clock
-     - flip-flops each
-     - total
+     - flip-flops each, ``base``
+     - flip-flops each, ``ab``
    * - 0 to 5
      - ``clk_core``
      - 583
-     - 3,498
+     - 688
    * - 6
      - ``clk_core``
      - 582
-     - 582
+     - 684
    * - 7
      - ``clk_cfg``
      - 191
-     - 191
+     - 342
 
 * Shift: ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks from the tester at 25 MHz in
-  phase, both resets held inactive. A full load takes 583 shift cycles, 23.3 us.
+  phase, both resets held inactive. A full load takes 583 shift cycles, 23.3 us (688 and
+  27.5 us in ``ab``), and the totals are 4,271 flip-flops (``ab`` 5,154).
 * ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the
   two reset synchronizers to their ports.
 * In the ``func`` mode the chip must hold ``scan_en`` and ``scan_mode`` at 0. The block's
@@ -448,7 +487,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 0.335 um in run r09 and covers the rest of
+  block's bounding box, which starts at x = 3.215 um in run r11 and covers the rest of
   the outline, so the chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
@@ -474,26 +513,29 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   procedure, which finds the mean clock arrival in the loaded layout, so they are read with
   the block's netlist and SPEF.
 
-The LEF and the three Liberty files are also kept in the repository under ``views/``,
-built from run r09, and the sign-off's rebuilt check compares them with a fresh build
-(``make signoff`` builds them ahead of the sign-off run). The timing reports by mode and
+The LEF and the three Liberty files of each revision are also kept in the repository under
+``views/``, built from runs r11 and ab02, and the sign-off's rebuilt check compares them
+with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
+sign-off run). The timing reports by mode and
 corner and the static IR drop report come from the sign-off run and are not built by
 these targets.
 
 Status
 ======
 
-* The views were built from the routed database of run r09 (the final stage of commit
-  4a8d222), which is not signed off. Its sign-off run misses setup by 1.111 ns at the slow
-  corner in ``func`` (83 endpoints, the hit path into ``fetch_hrdata``) and the slew and
-  capacitance limits at five SRAM pins. Hold, clock slew and port skew, DRC, LVS, IR drop
-  and the other checks pass there (run r09's record). The README gives what is open.
+* The ``base`` views were built from the ECO stage of run r11 (release 1.0), which is not
+  signed off. Its sign-off passes setup (+0.027 ns) and hold (+0.036 ns) at every corner
+  and mode, and misses the slew limit at one SRAM data input (A_DIN[13] of line way 2,
+  0.758 ns against 0.595 ns at the slow corner) and the clock-pin slew at one register
+  (172 ps against 150 ps at the typical corner). The README gives what is open.
+* The ``ab`` views were built from the ECO stage of run ab02 (release 1.0), which is not
+  signed off either. Its sign-off misses setup by 0.374 ns at the slow corner in ``func``
+  (19 endpoints, the AES state select) and the slew limit at A_DIN[44] of both tag-cache
+  ways (1.156 ns against 0.595 ns), and passes hold, the clock checks and the frozen pins
+  and outline. The README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection
-  points stay fixed for ``ab``.
+  points are the same in ``ab``.
 * The pins are frozen: both revisions copy them from ``flow/nusakan_xip/pins.txt``, which
   ``make frozen-pins`` wrote from the routed layout of the freeze run r06.
-* The ``ab`` revision is built from the same commit (``make ab-final``) inside the frozen
-  outline with the same pins, and is not signed off. Its rules are in the specification,
-  section *Final drop*.

@@ -908,8 +908,9 @@ capacitance to its routed length on each layer, over the 14,404 nets of run r09 
 50 um (``scripts/fit_layer_rc.py``). With the platform's values the route stage's estimate
 read -0.006 ns in run r09, where the flow's extraction read -0.719 ns and the sign-off
 -1.111 ns. The long channel nets run on Metal5, whose capacitance the platform puts at
-less than half the extracted value. The ECO round repairs on the aligned extraction and
-estimates its new nets with the fitted values. Placement, the clock tree and the route
+less than half the extracted value. The ECO round finds its failing paths on the aligned
+extraction and repairs them on a fresh global route with the fitted values; in the release
+build r11 the flow then read -0.096 ns on the routed round and the sign-off +0.027 ns. Placement, the clock tree and the route
 stage keep the platform's values. For the route stage this is a measured choice: with the fitted values its repair added 680
 buffers on r09's tree and still read -0.310 ns after them, and detailed routing left 14 to
 28 shorts of a net that its global route took across line way 3. The ECO round's global

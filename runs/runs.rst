@@ -145,3 +145,26 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,506
      - 53.4% (x3)
      - :doc:`r10_eco_experiments`
+   * - r11
+     - cc2b887, ECO stage 89369c9
+     - release build of the base from an empty folder: routed, ECO round, GDS, views,
+       release sign-off
+     - +0.027 (sign-off)
+     - 0.00
+     - +0.036 (sign-off)
+     - 0
+     - 0 from the router; clean in the sign-off
+     - 28,498
+     - 53.8%
+     - :doc:`r11_release_base`
+   * - ab02
+     - cc2b887, ECO stage 89369c9
+     - release build of revision ab: routed, ECO round, GDS, views, release sign-off
+     - -0.374 (sign-off)
+     - -2.904
+     - +0.058 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - 62.1%
+     - :doc:`ab02_release`

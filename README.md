@@ -8,62 +8,62 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout on the frozen outline, run r09](runs/pictures/r09_route.png)
+![Routed layout of the base after the ECO round, run r11](runs/pictures/r11_route.png)
 
 ## Status
 
-Nothing is signed off. Run r09 ends `SIGNOFF OPEN nusakan_xip (not signed off): 27
-passed; open: slack, electrical`. The figures below come from run r09, the full sign-off
-run on the final stage of commit 4a8d222 (`signoff run signoff/nusakan_xip.toml -D stage=final
---record`, the default stage), recorded in `runs/signoff.csv` and described in
-`runs/r09_eco_closure.rst`, unless a row names another run. The commits after 4a8d222
-change the ECO margins, the sign-off configuration's stage, the views and the documents,
-not the stages that built r09. RTL freeze stands at commit 0c32673 (die 1,632.96 x
-1,266.30 um, 2,067,817 um2), and the pins of the freeze run r06 are a committed pin file
-that both revisions copy.
+Nothing is signed off yet. Release 1.0 is commit fa1de4e (section *Release 1.0*), and its
+release runs end SIGNOFF FAIL on items that are all on the pending list.
+The base's figures below come from run r11, the release build of both revisions from a
+clean checkout (`make eco` and `make ab-eco`; commit cc2b887, moved to 89369c9 before the
+ECO stage, as `runs/r11_release_base.rst` describes), and its sign-off runs on the ECO
+stage, which is now the layout signed off. Revision ab's come from run ab02 of the same
+build. RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2),
+and the pins of the freeze run r06 are a committed pin file that both revisions copy.
 
-Closed on r09: DRC (clean; the NW.b1 markers of r05 and r08 are gone), LVS, IR drop,
-power, hold at every corner and mode, the sign-off's clock checks (clock slew and port
-skew), placement, routing, antenna, grid, macros, parasitics, corners, equiv, rtl,
-crossings, structure, the outline goals, the bench with coverage and mutants, gatesim on
-the final netlist, and the project's scan shift, TopMetal2 and clock-slew checks. The
-committed LEF and Liberty views equal a fresh build (`signoff run --only rebuilt`).
+What changed since r09: the flow now extracts as the sign-off does (20 ohm a cut, 1.12 and
+0.88 capacitance scale), and the ECO round takes out the long-wire and rebuffer cells of
+the failing paths, repairs on a fresh global route with wire values fitted to the
+extraction, and routes every net again with global routing kept off Metal2 and Metal4 over
+the macros (run record r10). Setup went from -1.111 ns to +0.027 ns at the sign-off.
 
-Open, each a row in `signoff/pending` with its figure, cause and attempts:
+Closed on r11, base, in its release run: setup and hold at every corner and mode, DRC
+(clean), LVS, static IR drop (0.095%, 1.14 mV), placement, routing (no router violation),
+antenna, grid, macros, power (28.15 mW), parasitics, corners, sdc, constraints and
+exceptions, the bench with coverage and mutants, gatesim on the ECO stage's netlist,
+equiv, rtl, structure, crossings, size, the outline goals, the committed views against a
+fresh build, and the figures of `runs/signoff.csv`; and the project's scan shift,
+TopMetal2, clock-slew, floorplan and four-state reset checks with their bad cases.
 
-- setup: -1.111 ns at the slow corner on 83 endpoints, the hit path from the channels'
-  capture registers through the tag compare and the way-select gates along the channels
-  to `fetch_hrdata`;
-- electrical: 4 slew and 1 capacitance misses at SRAM pins on long channel nets;
-- the floorplan's east-region density (59.7% against 59.0%, `make check-layout`);
-- the clock plan's spread and tree-slew budgets (`make check-clock-plan`): one branch of
-  the register tree crosses the macros;
-- the ECO round: its detailed routing did not converge in r08 (9 violations after 64
-  iterations) nor in two rounds on r09 (about 100 and 150 violations), so the final stage
-  is the layout that the sign-off reads;
+Open on r11, base, each a row in `signoff/pending` with its figure and cause:
+
+- electrical: 1 slew miss at the slow corner, A_DIN[13] of line way 2 at 0.758 ns against
+  0.595 ns (r09: 4 slew and 1 capacitance misses);
+- clocks: one register clock pin at 172 ps of slew against 150 ps at the typical corner,
+  first seen here, because the ECO round routes the clock nets again;
+- the floorplan's east-region density (60.0% against 59.0%, `make check-layout`);
+- the clock plan's spread and tree-slew budgets (0.812 ns against 0.6 ns and 0.444 ns
+  against 0.15 ns, `make check-clock-plan`): one branch of the register tree crosses the
+  macros;
 - the two surviving mutants, which show at no port.
-
-Revision ab is built from the same commit (`make ab-final`) inside the frozen outline and
-pins; its routed layout fills 61.7% (east region 70.4%), above the 56% that the
-requirements plan (section *Revision ab* below). No release has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | WNS -1.111 ns, 83 endpoints miss, TNS -16.92 ns | r09 |
-| hold | WNS >= 0 at slow and fast corners, both modes | passes | r09 |
-| clock slew and port skew | sign-off's bars | pass | r09 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead, clk_cfg alignment and gated trees pass; clk_core spread 1.02 ns (0.6) and 0.686 ns of slew at one leaf input (0.15) fail | r09 |
-| slew, capacitance, fanout | Liberty limits | 4, 1 and 0 pins over at the slow corner | r09 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r09, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r09, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r09, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the final netlist; coverage passes; 28 of 30 and 20 of 20 | r09 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,506 after synthesis (ab 30,924) | r09 |
-| utilization, base | 51.5% | 53.6% routed (east region 59.7%) | r09 |
-| static IR drop | 3% per rail | 0.089% on VDD and on VSS (1.07 mV) at 28.0 mW on the workload, typical corner | r09 |
-| LVS, DRC | clean | pass | r09 |
-| routing, antennas | clean | pass | r09 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r09 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.027 ns | r11 |
+| hold | WNS >= 0 at every corner and mode | +0.036 ns | r11 |
+| clock slew and port skew | sign-off's bars | port skew passes; 1 of 4,271 clock pins at 172 ps (150) at the typical corner | r11 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead, clk_cfg alignment and gated trees pass; clk_core spread 0.812 ns (0.6) and 0.444 ns of slew (0.15) fail | r11 |
+| slew, capacitance, fanout | Liberty limits | 1, 0 and 0 pins over at the slow corner | r11 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r11, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r11, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r11, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r11 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r11 |
+| utilization, base | 51.5% | 53.8% routed (east region 60.0%) | r11 |
+| static IR drop | 3% per rail | 0.095% (1.14 mV) at 28.15 mW on the workload, typical corner | r11 |
+| power, workload, typical corner | to be measured | 28.15 mW | r11 |
+| LVS, DRC | clean | pass | r11 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r11 |
 
 ## Revision ab
 
@@ -71,42 +71,80 @@ Revision ab adds region 1, the customer's A/B update image, with its own key, no
 flash window and tag base, and the fault quota of review finding S3. Its RTL is
 `eco/ab/rtl.patch` on a copy of the frozen RTL (`make ab-rtl`), so both revisions build
 from one commit, and its flow is the base's with the pins copied from the same pin file
-(`make ab-final`). Its sign-off configuration is `signoff/nusakan_xip_ab.toml`, with the
+(`make ab-eco`). Its sign-off configuration is `signoff/nusakan_xip_ab.toml`, with the
 same locked limits and a `[frozen]` check of pins, pin order and outline against the
-base's layout.
+base's layout of the same stage. The Murphi models of both regions (`make model-ab`) and
+their bad case (`make model-ab-bad`) are described in the specification, section
+*Protocol models*.
 
 | figure | ab | run |
 |---|---|---|
-| cells after synthesis | 30,924 (planned about 31,500) | ab01 |
-| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the final netlist | ab01 |
-| routed utilization, east region | 61.7%, 70.4% (own targets 58% and 64%) | ab01 |
-| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab01 against r09 |
-| setup, flow's extraction | -0.524 ns at the slow corner | ab01 |
+| cells after synthesis | 30,916 (planned about 31,500) | ab02 |
+| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the ECO stage's netlist | ab02 |
+| setup at the slow corner | -0.374 ns, 19 endpoints (the AES state select); ab01: -0.753 ns | ab02 |
+| hold | +0.058 ns | ab02 |
+| slew misses | 2 (A_DIN[44] of both tag ways, 1.156 ns against 0.595 ns) | ab02 |
+| routed utilization, east region (`make check-layout`) | 62.1%, 70.9% (own targets 58% and 64%) | ab02 |
+| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab02 against r11 |
+| power, workload, typical corner | 28.91 mW | ab02 |
 
-Its sign-off run (`signoff run signoff/nusakan_xip_ab.toml --record` on the final stage)
-ends `SIGNOFF FAIL nusakan_xip_ab (not signed off): 29 passed; failed: slack`, with setup
-at -0.753 ns on 71 endpoints (the base's hit path). DRC, LVS, IR drop, electrical, hold,
-the clock checks, the frozen pins and outline, the bench with the ab tests on the RTL and
-on the final netlist (gatesim), equiv and rtl pass. Its pending row for setup was written
-while the run was going, so the run reads it as a failure rather than an open item.
-Revision ab is not signed off, its ECO round did not route, and it overfills the outline.
+Its release run passes 30 checks, among them DRC, LVS, IR drop (0.079%, 0.95 mV), hold,
+the clock checks, the frozen pins, pin order and outline against the base's ECO stage,
+the bench with the ab tests, and gatesim, which runs the base testbench unchanged with the
+ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of lines and 98.1% of
+branches, and 27 of 30 mutants and 19 of 20 in control logic are caught.
+
+Open on ab02, each a row in `signoff/pending`: setup (-0.374 ns), electrical (2 slew
+misses at the tag ways' data input 44), the utilization of the outline (62.1% and 70.9%
+in the east region against the requirements' plan of about 56%), and the two mutants.
+
+## Release 1.0
+
+Release 1.0 is commit fa1de4e. Both revisions were built from one clean checkout with an
+empty build folder (runs r11 and ab02: `make eco` and `make ab-eco` from commit cc2b887,
+with the checkout moved to 89369c9 before the ECO stage, and no input of synthesis to the
+final stage different between the two). Their views were then built and committed, and
+both release runs read that checkout at fa1de4e (the ab run was started at 5b3d61f, which
+differs only in the base configuration's `[[rebuilt]]` entries).
+
+| revision | command | verdict | main figures | run |
+|---|---|---|---|---|
+| base | `signoff run signoff/nusakan_xip.toml --release` | `SIGNOFF FAIL nusakan_xip (not signed off): 29 passed; failed: clocks, electrical; not applicable: frozen, levels, faults` | setup +0.027 ns, hold +0.036 ns, 1 slew miss, 1 clock pin at 172 ps (150), DRC clean, IR 0.095% | r11 |
+| ab | `signoff run signoff/nusakan_xip_ab.toml --release` | `SIGNOFF FAIL nusakan_xip_ab (not signed off): 30 passed; failed: slack, electrical; not applicable: levels, faults` | setup -0.374 ns (19 endpoints), hold +0.058 ns, 2 slew misses, DRC clean, IR 0.079% | ab02 |
+
+The same checkout's ordinary sign-off runs, which read the pending list, end
+`SIGNOFF OPEN nusakan_xip (not signed off): 29 passed; open: clocks, electrical; not
+applicable: frozen, levels, faults` and `SIGNOFF OPEN nusakan_xip_ab (not signed off): 30
+passed; open: slack, electrical; not applicable: levels, faults` (`signoff run
+signoff/NAME.toml`, with their own output folders).
+
+A release run applies the release bars, under which an item on the pending list fails
+too, so a release run of a block with open items ends SIGNOFF FAIL. The figures that a
+release run compares are those of `runs/signoff.csv`, written by a run of their own
+(`--record`) on the same layouts.
+
+To rebuild a revision and its views from a clean checkout: `make eco views` for the base,
+and `make ab-eco ab-views` for ab (about three hours each on eight threads), then
+`make signoff SIGNOFF_ARGS=--release` and `make ab-signoff SIGNOFF_ARGS=--release`.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds the base from synthesis to the filled layout and GDS, builds the LEF and Liberty views, runs the full `signoff run` and every check of the project, and fails unless all pass (hours; outside CI) |
-| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout that the sign-off reads, and the ECO round on it (`-D stage=eco` for the sign-off; its routing does not converge yet) |
-| `make ab-rtl`, `make ab-eco` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
+| `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
+| `make ab-signoff` | the same for revision ab, with the frozen-grid check against the base's layout (which it builds first) |
+| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the one signed off |
+| `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
 | `make check-grid-frozen`, `make check-grid-frozen-bad` | revision ab's TopMetal1 straps and feed points against the base's, and its failure on a moved strap |
-| `make views` | the hand-off views of the base: GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, netlist and SDC per mode, in `build/nusakan_xip/views` |
+| `make views`, `make ab-views` | the hand-off views of each revision from its signed stage: GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners (one OpenROAD session a corner), netlist and SDC per mode, in `build/nusakan_xip/views` and `build/nusakan_xip_ab/views` |
+| `scripts/fit_layer_rc.py ROUTED.def EXTRACTED.spef` | fits wire resistance and capacitance per layer to an extracted layout (the `layer_rc` values of the flow's setup come from r09) |
 | `make frozen-pins` | rewrites the pin file `flow/nusakan_xip/pins.txt` from a routed layout (it holds the pins of the freeze run r06) |
 | `make check-layout`, `make check-topmetal2` and their `-bad` cases | utilization, densities and routing layers of the routed database, and TopMetal2 (with TM2.bR) in the GDS |
 | `make bench` | the testbench runs under `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/nusakan_xip/` |
-| `make model` | the Murphi protocol models (needs the Debian package rumur; not run in CI) |
+| `make model`, `make model-ab`, `make model-ab-bad` | the Murphi protocol models of the base and of revision ab's two regions, and the ab models' failure on a copy whose hit check ignores the region (needs the Debian package rumur; not run in CI) |
 | `make reset-x`, `make reset-x-bad` | the four-state reset check, and its failure on a design with a missing reset |
 | `make check-scan`, `make check-scan-bad` | the scan shift simulation through every chain, and its failure on a database with crossed chains |
 | `make check-floorplan`, `make check-floorplan-case` | the floorplan and scan-target check on the placed design, and its failure on a bad case |
