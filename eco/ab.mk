@@ -15,19 +15,24 @@ ab-rtl:
 # REVISION AB FLOW
 # make ab-STAGE runs a stage of the base flow on the ab RTL, in its own build folder and with
 # the base's constraints. The ab block files source the base's, so every stage after
-# synthesis also hashes all of the base's block files, the pin copy and the frozen pin file.
+# synthesis also hashes the base's block files, the pin copy and the frozen pin file. The
+# base's ECO round is hashed by the ECO stage alone, as in the base flow.
 AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
 AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib
 
+# Edits of revision ab's ECO round, in the base's round
+AB_ECO_EDITS ?= eco/ab/eco_edits.tcl
+
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
 
 AB_FLOW = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
 	RTL_FILES="$(AB_RTL_FILES)" FLOW_SDC="$(sort $(wildcard constraints/nusakan_xip_*.sdc))" \
-	FLOW_COMMON="flow/lib/common.tcl $(wildcard flow/nusakan_xip/*.tcl) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)" \
+	FLOW_COMMON="flow/lib/common.tcl $(filter-out flow/nusakan_xip/eco.tcl,$(wildcard flow/nusakan_xip/*.tcl)) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)" \
+	ECO_SOURCES=flow/nusakan_xip/eco.tcl ECO_EDITS=$(AB_ECO_EDITS) \
 	VIEWS_SDC_FROM=constraints/nusakan_xip
 
 .PHONY: $(addprefix ab-,$(AB_STAGES))

@@ -93,10 +93,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash
 # A repair round on the extracted, routed database, with the edits of the Tcl file ECO_EDITS
 # if given. It writes eco.odb and eco.gds beside the final ones.
 ECO_EDITS ?=
+ECO_SOURCES ?=
 export ECO_EDITS
 eco: $(FLOW_BUILD)/eco.gds
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/final.gds flow_always
-	$(call stage_hash,$< $(FLOW_BUILD)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(FLOW_SDC) $(ECO_EDITS))
+	$(call stage_hash,$< $(FLOW_BUILD)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(ECO_SOURCES) $(FLOW_SDC) $(ECO_EDITS))
 $(FLOW_BUILD)/eco.gds: $(FLOW_BUILD)/eco.hash
 	$(call run_stage,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
 

@@ -32,6 +32,68 @@ proc remove_wire_buffers {max_paths} {
     if {[llength $names]} { remove_buffers {*}$names }
 }
 
+# REBUFFER CHAINS
+# repair_timing on global routes can string buffers in series at one spot: in ab02 the worst
+# path ran through 19 rebuffer cells within 30 um (2.4 ns at the slow corner), all inserted by
+# the round's own repair. A rebuffer cell on a failing path whose input comes from another
+# rebuffer cell alone adds delay and isolates nothing, so it is taken out, and a second
+# repair without buffering sizes the path again.
+proc remove_rebuffer_chains {max_paths} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0.0] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {$name eq $previous} continue
+            if {[regexp {^rebuffer[0-9]+$} $name] && [regexp {^rebuffer[0-9]+$} $previous]
+                && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names
+                && [llength [get_pins -of_objects [get_nets -of_objects $pin]]] == 2} {
+                lappend names $name
+            }
+            set previous $name
+        }
+    }
+    utl::report "chained rebuffer cells removed from failing paths: [llength $names]"
+    if {[llength $names]} { remove_buffers {*}$names }
+}
+
+# CLOCK DRIVERS
+# The round routes the clock nets again too. In r11 a register-tree net that reaches a leaf
+# buffer across the macro column, with a register of its own near the driver, came out longer
+# than in the route stage, and that register's clock pin read 172 ps of slew at the typical
+# corner against 150. A clock buffer whose register or SRAM clock pins read more than
+# max_slew at the slow corner on the extraction is sized up once (on r11's extraction,
+# buf_16 in place of buf_8 took that pin from 0.307 to 0.149 ns and its subtree 95 ps
+# earlier). The sizing comes ahead of the new global routing, because the estimate on
+# global routes stops (EST-0104) once a cell has been replaced after it.
+set eco_clock_slew_max 0.20   ;# slow corner, about 110 ps at typical
+
+proc size_up_clock_drivers {max_slew} {
+    set sized {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { utl::error FLW 62 "clock sink $name not found in the timing graph" }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $max_slew} {
+            set inst [$driver getInst]
+            lappend sized [format "%s %.3f" [$inst getName] $worst]
+            replace_cell [$inst getName] sg13g2_buf_16
+        }
+    }
+    utl::report "clock buffers sized up: [llength $sized] ([join $sized {, }])"
+}
+
 # MACRO CROSSINGS
 # The SRAM views leave Metal2 and Metal4 tracks open between their obstruction strips, so the
 # global router can take a net straight across a macro, where the detailed router finds no
@@ -55,7 +117,7 @@ proc close_macro_crossings {} {
 proc eco_round {edits} {
     global build_dir eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
     global antenna_cell antenna_ratio_margin antenna_iterations antenna_route_rounds route_end_iterations
-    global route_layer_adjustments route_congestion_iterations eco_wire_buffer_paths
+    global route_layer_adjustments route_congestion_iterations eco_wire_buffer_paths eco_clock_slew_max
     set block [ord::get_db_block]
     step eco_extraction
     extract_corners $build_dir/eco_input
@@ -77,6 +139,7 @@ proc eco_round {edits} {
     # too, so the scan enable and mode are left free for it.
     step eco_repair
     uplevel #0 $edits
+    size_up_clock_drivers $eco_clock_slew_max
     remove_wire_buffers $eco_wire_buffer_paths
     set rerouted 0
     foreach net [$block getNets] {
@@ -93,6 +156,16 @@ proc eco_round {edits} {
     repair_electrical -global_routing 0
     read_constraints func
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    remove_rebuffer_chains $eco_wire_buffer_paths
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+
+    # SLEW AFTER THE TIMING REPAIR
+    # In ab02 the round left a fanout buffer of the smallest size on a fill-data net that runs
+    # across C4 to both tag ways, whose SRAM inputs then read 1.16 ns of slew against 0.595.
+    # Setup repair sizes drivers down and takes buffers out, so the electrical repair runs
+    # again after it.
+    repair_electrical "" 0
+    read_constraints func
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
