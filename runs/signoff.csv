@@ -2,30 +2,30 @@ name,figure,value
 nusakan_xip,bench_beat_latency_cycles,2
 nusakan_xip,bench_line_cycles,36
 nusakan_xip,bench_release_latency_cycles,9
-nusakan_xip,cell_area_um2,724368
+nusakan_xip,cell_area_um2,724822
 nusakan_xip,core_area_um2,2.00571e+06
 nusakan_xip,die_area_um2,2.06782e+06
 nusakan_xip,excepted_endpoints,0
 nusakan_xip,exceptions,4
-nusakan_xip,hold_slack_ns,0.036496
+nusakan_xip,hold_slack_ns,0.034667
 nusakan_xip,period_ns,7.5
-nusakan_xip,power_mw,28.1477
-nusakan_xip,setup_slack_ns,0.026894
+nusakan_xip,power_mw,28.1653
+nusakan_xip,setup_slack_ns,0.071971
 nusakan_xip,synth_cells,28498
 nusakan_xip,timed_endpoints,20460
-nusakan_xip,wire_length_um,3.01126e+06
+nusakan_xip,wire_length_um,3.01649e+06
 nusakan_xip_ab,bench_beat_latency_cycles,2
 nusakan_xip_ab,bench_line_cycles,36
 nusakan_xip_ab,bench_release_latency_cycles,9
-nusakan_xip_ab,cell_area_um2,835562
+nusakan_xip_ab,cell_area_um2,836212
 nusakan_xip_ab,core_area_um2,2.00571e+06
 nusakan_xip_ab,die_area_um2,2.06782e+06
 nusakan_xip_ab,excepted_endpoints,0
 nusakan_xip_ab,exceptions,4
-nusakan_xip_ab,hold_slack_ns,0.057941
+nusakan_xip_ab,hold_slack_ns,0.041383
 nusakan_xip_ab,period_ns,7.5
-nusakan_xip_ab,power_mw,28.9062
-nusakan_xip_ab,setup_slack_ns,-0.374216
+nusakan_xip_ab,power_mw,28.98
+nusakan_xip_ab,setup_slack_ns,-0.169937
 nusakan_xip_ab,synth_cells,30916
 nusakan_xip_ab,timed_endpoints,24650
-nusakan_xip_ab,wire_length_um,3.36675e+06
+nusakan_xip_ab,wire_length_um,3.37231e+06
