@@ -9,10 +9,10 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the routed database of run r11 (the ECO stage of the
-release build) and the hand-off views built from it, and those of revision ``ab`` from run
-ab02 of the same build, unless another run is named. Neither revision is signed off yet
-(section *Status*).
+The layout figures below come from the routed database of run r12 (the ECO stage, on the
+release build's final stage) and the hand-off views built from it, and those of revision
+``ab`` from run ab04, unless another run is named. The ``base`` is signed off on run r12,
+and ``ab`` is not (section *Status*).
 
 Clocks
 ======
@@ -49,28 +49,28 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.185
-     - 2.035
-     - 2.602
-     - 2.165
-     - 2.234
-     - 2.320
+     - 1.229
+     - 2.018
+     - 2.629
+     - 2.162
+     - 2.232
+     - 2.322
    * - typical
-     - 0.761
-     - 1.268
-     - 1.638
-     - 1.360
-     - 1.404
-     - 1.459
+     - 0.785
+     - 1.259
+     - 1.658
+     - 1.359
+     - 1.403
+     - 1.460
    * - fast
-     - 0.524
-     - 0.844
-     - 1.106
-     - 0.935
+     - 0.538
+     - 0.839
+     - 1.121
+     - 0.934
      - 0.963
-     - 1.006
+     - 1.007
 
-In ``ab`` (run ab02's views), in the same order:
+In ``ab`` (run ab04's views), in the same order:
 
 .. list-table::
    :header-rows: 1
@@ -84,28 +84,28 @@ In ``ab`` (run ab02's views), in the same order:
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.047
-     - 1.978
-     - 2.410
-     - 2.166
-     - 2.242
-     - 2.343
+     - 1.061
+     - 2.005
+     - 2.351
+     - 2.168
+     - 2.253
+     - 2.348
    * - typical
-     - 0.664
-     - 1.233
-     - 1.540
+     - 0.676
+     - 1.252
+     - 1.498
      - 1.357
-     - 1.406
-     - 1.473
+     - 1.412
+     - 1.475
    * - fast
-     - 0.451
-     - 0.821
-     - 1.060
+     - 0.463
+     - 0.834
+     - 1.027
      - 0.925
-     - 0.958
-     - 1.005
+     - 0.961
+     - 1.007
 
-The first table's figures are those of run r11's views. The chip's tree is balanced to the
+The first table's figures are those of run r12's views. The chip's tree is balanced to the
 revision that it carries. The earliest and latest clock pins include the
 SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
 model, the means count from the clock pin without a driving cell. The ``clk_cfg``
@@ -115,10 +115,11 @@ the block and is part of its own timing, so the edges must still be aligned at t
 The clock plan check (``make check-clock-plan``) reads the same layout with the
 ``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
 arrivals are later than the table's. At the slow corner it finds the ``clk_core``
-registers between 2.076 and 2.888 ns, a spread of 0.812 ns against 0.6 ns in the plan,
-because one branch of the tree crosses the macros (run r11's record). The clock pins
-load the chip's tree with 0.116 to 0.139 pF (``clk_core``) and 0.010 to 0.011 pF
-(``clk_cfg``) in run r11's views, wire included. The block's own sign-off drives each
+registers between 2.059 and 2.908 ns in run r12, a spread of 0.849 ns against 0.6 ns in
+the plan, because one branch of the tree crosses the macros (run r11's record). The clock
+pins load the chip's tree with 0.113 to 0.135 pF (``clk_core``) and 0.010 to 0.011 pF
+(``clk_cfg``) in run r12's views, wire included, and with 0.119 to 0.143 pF and 0.011 pF
+in ab04's. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
 Resets
@@ -364,8 +365,8 @@ Every flip-flop is on one of eight full-scan chains, stitched in placement order
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. The lengths are those of the release build's chain reports (run r11 for
-``base``, the same as runs r05, r06 and r09, and run ab02 for ``ab``). ``make check-scan``
-shifted every chain of run r11's netlist.
+``base``, the same as runs r05, r06 and r09, and run ab02 for ``ab``), which the ECO runs
+r12 and ab04 keep. ``make check-scan`` shifted every chain of run r12's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.215 um in run r11 and covers the rest of
+  block's bounding box, which starts at x = 3.695 um in run r12 (5.135 um in ab04) and covers the rest of
   the outline, so the chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
@@ -514,7 +515,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from runs r11 and ab02, and the sign-off's rebuilt check compares them
+``views/``, built from runs r12 and ab04, and the sign-off's rebuilt check compares them
 with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
 sign-off run). The timing reports by mode and
 corner and the static IR drop report come from the sign-off run and are not built by
@@ -523,16 +524,17 @@ these targets.
 Status
 ======
 
-* The ``base`` views were built from the ECO stage of run r11 (release 1.0), which is not
-  signed off. Its sign-off passes setup (+0.027 ns) and hold (+0.036 ns) at every corner
-  and mode, and misses the slew limit at one SRAM data input (A_DIN[13] of line way 2,
-  0.758 ns against 0.595 ns at the slow corner) and the clock-pin slew at one register
-  (172 ps against 150 ps at the typical corner). The README gives what is open.
-* The ``ab`` views were built from the ECO stage of run ab02 (release 1.0), which is not
-  signed off either. Its sign-off misses setup by 0.374 ns at the slow corner in ``func``
-  (19 endpoints, the AES state select) and the slew limit at A_DIN[44] of both tag-cache
-  ways (1.156 ns against 0.595 ns), and passes hold, the clock checks and the frozen pins
-  and outline. The README gives what is open.
+* The ``base`` views were built from the ECO stage of run r12, which is signed off
+  (SIGNOFF PASS): setup +0.072 ns and hold +0.035 ns at every corner and mode, no slew,
+  capacitance or fanout miss, and 108 ps of clock-pin slew at the typical corner. Release
+  1.0 (run r11) had one SRAM input slew miss and one clock-pin slew miss, which r12 closes.
+  The README gives what is open.
+* The ``ab`` views were built from the ECO stage of run ab04, which is not signed off. Its
+  sign-off misses setup by 0.170 ns at the slow corner in ``func`` (10 endpoints, the
+  fetch port's address and enable paths into the line ways and line tags), and passes
+  hold, electrical, the clock checks and the frozen pins and outline. Its AES state
+  registers are clocked about 0.3 ns after the register tree by three buffers ahead of
+  their clock gate. The README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

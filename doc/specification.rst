@@ -910,7 +910,12 @@ read -0.006 ns in run r09, where the flow's extraction read -0.719 ns and the si
 -1.111 ns. The long channel nets run on Metal5, whose capacitance the platform puts at
 less than half the extracted value. The ECO round finds its failing paths on the aligned
 extraction and repairs them on a fresh global route with the fitted values; in the release
-build r11 the flow then read -0.096 ns on the routed round and the sign-off +0.027 ns. Placement, the clock tree and the route
+build r11 the flow then read -0.096 ns on the routed round and the sign-off +0.027 ns, and
+in run r12, whose round also sizes clock buffers whose clock pins read slow on the
+extraction, +0.026 ns and +0.072 ns. Global routes are not equally wrong everywhere. On
+revision ab's layout (run ab04) they read the long nets from the fetch port to the line
+ways 0.07 to 0.13 ns better than the extraction, and the AES state paths 0.35 to 0.43 ns
+worse. Placement, the clock tree and the route
 stage keep the platform's values. For the route stage this is a measured choice: with the fitted values its repair added 680
 buffers on r09's tree and still read -0.310 ns after them, and detailed routing left 14 to
 28 shorts of a net that its global route took across line way 3. The ECO round's global

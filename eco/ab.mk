@@ -78,7 +78,7 @@ check-grid-frozen-bad:
 AB_CONFIG := signoff/$(AB_DESIGN).toml
 AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
 AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
-	LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab
+	RTL_FILES="$(AB_RTL_FILES)" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab
 
 .PHONY: ab-signoff
 

@@ -94,3 +94,28 @@ paths on their extraction.
      - +0.058 ns
      - +0.033 ns
      - +0.041 ns
+
+Sign-off of ab04
+================
+
+``make ab-signoff SIGNOFF_ARGS="-j 6"`` on commit e4e5e38 (the ECO stage and views up to
+date), after a record run of its own::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed, 1000 s
+    PASS  gatesim      24 of 24 items passed, 1036 s
+    PASS  frozen       3 of 3 items passed, 322 s
+    PASS  electrical   19 of 19 items passed, 325 s
+    OPEN  slack        41 of 42 items passed, 328 s
+    SIGNOFF OPEN nusakan_xip_ab (not signed off): 31 passed; open: slack; not applicable: levels, faults
+    MAKE AB-SIGNOFF FAIL 3: base-eco PASS, ab-eco PASS, ab-views PASS, signoff OPEN, check-grid-frozen PASS, check-clock-plan FAIL, check-layout FAIL, check-topmetal2 PASS
+
+Static IR drop is 0.079% (0.95 mV), power 28.98 mW on the workload. In that run
+``check-clock-plan`` and ``check-layout`` failed before measuring anything, because the
+target passed no RTL list and ab's flow settings refuse the base's; the target now passes
+ab's list, and both checks were run again with it on the same layout:
+
+- ``check-layout``: utilization 62.1% against ab's 58%, east region 70.9% against 64%,
+  channels from 26.4% to 68.2%;
+- ``check-clock-plan``: the ``clk_core`` registers spread from 2.082 to 2.641 ns (0.559
+  ns, passes), and the worst clock-tree slew is 0.454 ns against 0.15 ns.

@@ -91,3 +91,31 @@ their pending rows had nothing left to cover, and the rows were removed::
    * - cell area (sign-off), wire length, power
      - 724,370 um2, 3,011,300 um, 28.15 mW
      - 724,820 um2, 3,016,500 um, 28.17 mW
+
+``make signoff SIGNOFF_ARGS="-j 7"`` on commit 70e6324 with the rebuilt views in place
+(the ECO stage and the views were found up to date) ran the full sign-off and the
+project's checks::
+
+    PASS  drc          3 of 3 items passed, 2544 s
+    PASS  lvs          11 of 11 items passed, 1052 s
+    PASS  ir           2 of 2 items passed, 1051 s
+    PASS  gatesim      24 of 24 items passed, 767 s
+    PASS  clocks       16 of 16 items passed, 619 s
+    PASS  electrical   19 of 19 items passed, 255 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults
+    MAKE SIGNOFF FAIL 2: eco PASS, views PASS, signoff PASS, check-clock-slew PASS, check-clock-plan FAIL, check-scan PASS, check-floorplan PASS, check-layout FAIL, check-topmetal2 PASS, reset-x PASS, check-scan-bad PASS, reset-x-bad PASS, check-floorplan-case PASS, check-clock-plan-bad PASS, check-layout-bad PASS, check-topmetal2-bad PASS
+
+Static IR drop is 0.092% (1.10 mV) on VSS and 0.08% on VDD, and the bench passes on the
+RTL and on the ECO stage's netlist, with 98.7% of lines and 97.2% of branches covered and
+28 of 30 mutants caught. The two project checks that fail are the planning budgets that
+stay open in ``signoff/pending``, with r12's figures:
+
+- ``check-layout``: utilization 53.9%, east region 60.0% against the floorplan's 59.0%;
+- ``check-clock-plan``: ``clk_core`` registers from 2.059 to 2.908 ns at the slow corner
+  (spread 0.849 ns against 0.6 ns) and a worst tree slew of 0.446 ns against 0.15 ns; the
+  ``clk_cfg`` spread (0.124 ns) and alignment (0.067 ns) pass.
+
+No release run (``--release``) was made on r12. Its stages up to final are those of the
+release-1.0 build; a clean build from this commit has not been run.

@@ -168,3 +168,37 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - 62.1%
      - :doc:`ab02_release`
+   * - r12
+     - 70e6324 (ECO stage; earlier stages are r11's)
+     - the ECO round again on r11's final stage, with clock-driver sizing and a second
+       slew repair: routed, GDS, views, sign-off
+     - +0.072 (sign-off)
+     - 0.00
+     - +0.035 (sign-off)
+     - 0
+     - 0 from the router; clean in the sign-off
+     - 28,498
+     - 53.9%
+     - :doc:`r12_eco_clock_slew`
+   * - ab03
+     - 70e6324 without the ab edit file (ECO stage; earlier stages are ab02's)
+     - revision ab's ECO round with the rebuffer-chain removal and the second slew repair
+     - -0.353 (sign-off)
+     - see record
+     - +0.033 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - see record
+     - :doc:`ab04_eco_state_clock`
+   * - ab04
+     - 70e6324 (ECO stage; earlier stages are ab02's)
+     - ab03 with the AES state clock delayed by three buffers: routed, GDS, views, sign-off
+     - -0.170 (sign-off)
+     - -0.946
+     - +0.041 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - see record
+     - :doc:`ab04_eco_state_clock`

@@ -8,62 +8,60 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout of the base after the ECO round, run r11](runs/pictures/r11_route.png)
+![Routed layout of the base after the ECO round, run r12](runs/pictures/r12_route.png)
 
 ## Status
 
-Nothing is signed off yet. Release 1.0 is commit fa1de4e (section *Release 1.0*), and its
-release runs end SIGNOFF FAIL on items that are all on the pending list.
-The base's figures below come from run r11, the release build of both revisions from a
-clean checkout (`make eco` and `make ab-eco`; commit cc2b887, moved to 89369c9 before the
-ECO stage, as `runs/r11_release_base.rst` describes), and its sign-off runs on the ECO
-stage, which is now the layout signed off. Revision ab's come from run ab02 of the same
-build. RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2),
-and the pins of the freeze run r06 are a committed pin file that both revisions copy.
+The base is signed off: `make signoff` on commit 70e6324 ends `SIGNOFF PASS nusakan_xip:
+31 passed; not applicable: frozen, levels, faults` (run r12). Its figures below come
+from r12, the ECO stage run again with the round of that commit on the final stage of the
+release-1.0 build (run r11; no input of the earlier stages changed). Two of the project's
+own planning checks still fail on it, and revision ab is not signed off (section
+*Revision ab*). Release 1.0 is commit fa1de4e (section *Release 1.0*); no release run has
+been made since. RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um,
+2,067,817 um2), and the pins of the freeze run r06 are a committed pin file that both
+revisions copy.
 
-What changed since r09: the flow now extracts as the sign-off does (20 ohm a cut, 1.12 and
-0.88 capacitance scale), and the ECO round takes out the long-wire and rebuffer cells of
-the failing paths, repairs on a fresh global route with wire values fitted to the
-extraction, and routes every net again with global routing kept off Metal2 and Metal4 over
-the macros (run record r10). Setup went from -1.111 ns to +0.027 ns at the sign-off.
+What changed since r11: the ECO round sizes a clock buffer from buf_8 to buf_16 where its
+clock pins read more than 0.20 ns at the slow corner, takes out chained rebuffer cells
+after its setup repair, and repairs slew again after the setup repair (run record r12).
+The clock-pin slew went from 172 ps to 108 ps at the typical corner, the SRAM input slew
+miss is gone, and setup went from +0.027 ns to +0.072 ns.
 
-Closed on r11, base, in its release run: setup and hold at every corner and mode, DRC
-(clean), LVS, static IR drop (0.095%, 1.14 mV), placement, routing (no router violation),
-antenna, grid, macros, power (28.15 mW), parasitics, corners, sdc, constraints and
-exceptions, the bench with coverage and mutants, gatesim on the ECO stage's netlist,
-equiv, rtl, structure, crossings, size, the outline goals, the committed views against a
-fresh build, and the figures of `runs/signoff.csv`; and the project's scan shift,
-TopMetal2, clock-slew, floorplan and four-state reset checks with their bad cases.
+Closed on r12, base, in its sign-off run: setup and hold at every corner and mode, clock
+slew and port skew, slew, capacitance and fanout, DRC (clean), LVS, static IR drop
+(0.092%, 1.10 mV), placement, routing (no router violation), antenna, grid, macros, power
+(28.17 mW), parasitics, corners, sdc, constraints and exceptions, the bench with coverage
+and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure, crossings, size,
+the outline goals, the committed views against a fresh build, and the figures of
+`runs/signoff.csv`; and the project's scan shift, TopMetal2, clock-slew, floorplan and
+four-state reset checks with their bad cases.
 
-Open on r11, base, each a row in `signoff/pending` with its figure and cause:
+Open on r12, base, each a row in `signoff/pending` with its figure and cause:
 
-- electrical: 1 slew miss at the slow corner, A_DIN[13] of line way 2 at 0.758 ns against
-  0.595 ns (r09: 4 slew and 1 capacitance misses);
-- clocks: one register clock pin at 172 ps of slew against 150 ps at the typical corner,
-  first seen here, because the ECO round routes the clock nets again;
 - the floorplan's east-region density (60.0% against 59.0%, `make check-layout`);
-- the clock plan's spread and tree-slew budgets (0.812 ns against 0.6 ns and 0.444 ns
+- the clock plan's spread and tree-slew budgets (0.849 ns against 0.6 ns and 0.446 ns
   against 0.15 ns, `make check-clock-plan`): one branch of the register tree crosses the
   macros;
 - the two surviving mutants, which show at no port.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.027 ns | r11 |
-| hold | WNS >= 0 at every corner and mode | +0.036 ns | r11 |
-| clock slew and port skew | sign-off's bars | port skew passes; 1 of 4,271 clock pins at 172 ps (150) at the typical corner | r11 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | SRAM lead, clk_cfg alignment and gated trees pass; clk_core spread 0.812 ns (0.6) and 0.444 ns of slew (0.15) fail | r11 |
-| slew, capacitance, fanout | Liberty limits | 1, 0 and 0 pins over at the slow corner | r11 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r11, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r11, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r11, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r11 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r11 |
-| utilization, base | 51.5% | 53.8% routed (east region 60.0%) | r11 |
-| static IR drop | 3% per rail | 0.095% (1.14 mV) at 28.15 mW on the workload, typical corner | r11 |
-| power, workload, typical corner | to be measured | 28.15 mW | r11 |
-| LVS, DRC | clean | pass | r11 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r11 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.072 ns | r12 |
+| hold | WNS >= 0 at every corner and mode | +0.035 ns | r12 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 108 ps (150) at the typical corner | r12 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | clk_cfg spread and alignment pass; clk_core spread 0.849 ns (0.6) and 0.446 ns of slew (0.15) fail | r12 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.526 ns (0.595) at the slow corner | r12 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r12, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r12, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r12, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r12 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r12 |
+| utilization, base | 51.5% | 53.9% routed (east region 60.0%) | r12 |
+| static IR drop | 3% per rail | 0.092% (1.10 mV) at 28.17 mW on the workload, typical corner | r12 |
+| power, workload, typical corner | to be measured | 28.17 mW | r12 |
+| LVS, DRC | clean | pass | r12 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r12 |
 
 ## Revision ab
 
@@ -79,24 +77,29 @@ their bad case (`make model-ab-bad`) are described in the specification, section
 
 | figure | ab | run |
 |---|---|---|
-| cells after synthesis | 30,916 (planned about 31,500) | ab02 |
-| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the ECO stage's netlist | ab02 |
-| setup at the slow corner | -0.374 ns, 19 endpoints (the AES state select); ab01: -0.753 ns | ab02 |
-| hold | +0.058 ns | ab02 |
-| slew misses | 2 (A_DIN[44] of both tag ways, 1.156 ns against 0.595 ns) | ab02 |
-| routed utilization, east region (`make check-layout`) | 62.1%, 70.9% (own targets 58% and 64%) | ab02 |
-| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab02 against r11 |
-| power, workload, typical corner | 28.91 mW | ab02 |
+| cells after synthesis | 30,916 (planned about 31,500) | ab04 |
+| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the ECO stage's netlist | ab04 |
+| setup at the slow corner | -0.170 ns, 10 endpoints (the fetch address into the line ways); ab02: -0.374 ns | ab04 |
+| hold | +0.041 ns | ab04 |
+| slew, capacitance, fanout | 0 pins over (ab02: 2 slew misses at the tag ways) | ab04 |
+| clock slew and port skew | pass; worst clock pin 112 ps (150) at the typical corner | ab04 |
+| routed utilization, east region (`make check-layout`) | 62.1%, 70.9% (own targets 58% and 64%) | ab04 |
+| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab04 against r12 |
+| static IR drop, power (workload, typical corner) | 0.079% (0.95 mV), 28.98 mW | ab04 |
 
-Its release run passes 30 checks, among them DRC, LVS, IR drop (0.079%, 0.95 mV), hold,
-the clock checks, the frozen pins, pin order and outline against the base's ECO stage,
-the bench with the ab tests, and gatesim, which runs the base testbench unchanged with the
-ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of lines and 98.1% of
-branches, and 27 of 30 mutants and 19 of 20 in control logic are caught.
+`make ab-signoff` on ab04 ends `SIGNOFF OPEN nusakan_xip_ab (not signed off): 31 passed;
+open: slack; not applicable: levels, faults`. It passes DRC, LVS, IR drop, hold,
+electrical, the clock checks, the frozen pins, pin order and outline against the base's
+ECO stage, the bench with the ab tests, and gatesim, which runs the base testbench
+unchanged with the ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of
+lines and 98.1% of branches, and 27 of 30 mutants and 19 of 20 in control logic are
+caught. Its ECO round also takes `eco/ab/eco_edits.tcl`, which clocks the AES state
+registers about 0.3 ns later (run record ab04).
 
-Open on ab02, each a row in `signoff/pending`: setup (-0.374 ns), electrical (2 slew
-misses at the tag ways' data input 44), the utilization of the outline (62.1% and 70.9%
-in the east region against the requirements' plan of about 56%), and the two mutants.
+Open on ab04, each a row in `signoff/pending`: setup (-0.170 ns, the fetch port's address
+paths into the line ways, with five attempts), the utilization of the outline (62.1% and
+70.9% in the east region against the requirements' plan of about 56%), the clock plan's
+tree slew (0.454 ns against 0.15 ns), and the two mutants.
 
 ## Release 1.0
 
