@@ -98,7 +98,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Cache-side logic that serves one channel's macros is fenced into that channel, the
        floorplan and layout checks report the east-region density, and the outline is set
        at RTL freeze from the routed cell area.
-     - the run records r01 to r12 and ab01 to ab04 under ``runs/``
+     - the run records r01 to r12 and ab01 to ab05 under ``runs/``
      - open: run r12 routed at 53.9% with 60.0% in the east region, above the floorplan's
        59.0%, and at most 68.0% in a channel (C3); ``ab`` (run ab04) at 62.1% with 70.9%
        in the east region; the layout check fails on both

@@ -1,9 +1,9 @@
-=======================================================
-ab03 and ab04: revision ab's ECO round, AES state clock
-=======================================================
+===========================================================
+ab03 to ab05: revision ab's ECO round, AES state clock
+===========================================================
 
 Run ab02 left revision ab at -0.374 ns of setup and two slew misses at A_DIN[44] of the tag
-ways. Both runs here repeat only the ECO stage on ab02's final stage (the release build of
+ways. The runs here repeat only the ECO stage on ab02's final stage (the release build of
 commit 89369c9, whose earlier stages did not change), with the round of run r12. Run ab04
 also has the edit file ``eco/ab/eco_edits.tcl``, which ``make ab-eco`` now passes to the
 round. Run ab03 ran through ``make ab-eco``; run ab04 ran the ECO stage script with the
@@ -119,3 +119,38 @@ ab's list, and both checks were run again with it on the same layout:
   channels from 26.4% to 68.2%;
 - ``check-clock-plan``: the ``clk_core`` registers spread from 2.082 to 2.641 ns (0.559
   ns, passes), and the worst clock-tree slew is 0.454 ns against 0.15 ns.
+
+ab05: SRAM clocks of channels C1 to C3 (not kept)
+=================================================
+
+On ab04's extraction the line ways' read paths leave at least 2.10 ns and hold into their
+address pins at least 0.62 ns, against -0.168 ns of setup into those pins, so three more
+buf_8 cells each were put ahead of the SRAM clock buffers of channels C1, C2 and C3 (line
+ways, line tags and tag tags), with ab04's edit kept. The edit file of this try was not
+committed. It read::
+
+    source eco/ab/eco_edits.tcl
+    foreach channel {C1 C2 C3} {
+        foreach index {0 1 2} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins sram_clock_$channel/A] \
+                -buffer_name sram_clock_${channel}_delay_$index -net_name sram_clock_${channel}_delay_net_$index
+        }
+    }
+
+From the stage log::
+
+    wire and rebuffer cells removed from failing paths: 544
+    slow: wns -0.145 ns, tns -0.65 ns, hold wns 0.038 ns, hold tns 0.00 ns
+    ECO router DRC markers: 0
+    slow: wns -0.320 ns, tns -0.97 ns, hold wns 0.005 ns, hold tns 0.00 ns
+
+``signoff run -D stage=ab05/eco --only slack,electrical,clocks``::
+
+    fail setup/func/slow_1p08V_125C: -0.20866 ns (at least 0), u_line_cache.state_capture[22]$_DFF_P_/Q to u_fetch_port.fetch_hrdata[6]$_DFF_P_/D; 4 of 11090 endpoints miss, by 0.5427 ns in all
+    hold/func/fast_1p32V_m40C 0.001193 ns (at least 0), u_sequencer.tag_request_value[30]$_SDFF_PP0_/Q to u_tag_cache.u_tag_tags.u_macro/A_DIN[62]
+
+The port paths improved (line way 1 at -0.114 ns, 2 of the 4 endpoints), but the round's
+repair left a hit path into ``fetch_hrdata`` with a NAND2 driving 295 fF (1.04 ns, 1.44 ns
+of slew, inside its Liberty limit) and a path out of the AES state at -0.156 ns, and the
+tag tags' data inputs kept 1 ps of hold. The worst slack is below ab04's, so ab04 stays
+the signed layout of ab.

@@ -202,3 +202,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - see record
      - :doc:`ab04_eco_state_clock`
+   * - ab05
+     - 486ea08 with an edit file that was not committed (ECO stage; earlier stages are ab02's)
+     - ab04 with the SRAM clocks of channels C1 to C3 delayed too: routed, checked for
+       slack, electrical and clocks, not kept
+     - -0.209 (sign-off)
+     - -0.543
+     - +0.001 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - see record
+     - :doc:`ab04_eco_state_clock`

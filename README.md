@@ -97,7 +97,7 @@ caught. Its ECO round also takes `eco/ab/eco_edits.tcl`, which clocks the AES st
 registers about 0.3 ns later (run record ab04).
 
 Open on ab04, each a row in `signoff/pending`: setup (-0.170 ns, the fetch port's address
-paths into the line ways, with five attempts), the utilization of the outline (62.1% and
+paths into the line ways, with six attempts, the last of which, ab05, read -0.209 ns and was not kept), the utilization of the outline (62.1% and
 70.9% in the east region against the requirements' plan of about 56%), the clock plan's
 tree slew (0.454 ns against 0.15 ns), and the two mutants.
 
