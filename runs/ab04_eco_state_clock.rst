@@ -98,8 +98,8 @@ paths on their extraction.
 Sign-off of ab04
 ================
 
-``make ab-signoff SIGNOFF_ARGS="-j 6"`` on commit e4e5e38 (the ECO stage and views up to
-date), after a record run of its own::
+``make ab-signoff SIGNOFF_ARGS="-j 6"`` on the content of commit e4e5e38 (the ECO stage
+and views up to date), after a record run of its own::
 
     PASS  drc          3 of 3 items passed
     PASS  lvs          11 of 11 items passed, 1000 s

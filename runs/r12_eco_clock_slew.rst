@@ -92,8 +92,9 @@ their pending rows had nothing left to cover, and the rows were removed::
      - 724,370 um2, 3,011,300 um, 28.15 mW
      - 724,820 um2, 3,016,500 um, 28.17 mW
 
-``make signoff SIGNOFF_ARGS="-j 7"`` on commit 70e6324 with the rebuilt views in place
-(the ECO stage and the views were found up to date) ran the full sign-off and the
+``make signoff SIGNOFF_ARGS="-j 7"`` on the content of commit 2ec5301, which is commit
+70e6324 with r12's views and pending rows (the ECO stage and the views were found up to
+date), ran the full sign-off and the
 project's checks::
 
     PASS  drc          3 of 3 items passed, 2544 s

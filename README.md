@@ -12,9 +12,10 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-The base is signed off: `make signoff` on commit 70e6324 ends `SIGNOFF PASS nusakan_xip:
+The base is signed off: `make signoff` on the content of commit 2ec5301 (the flow of
+70e6324 with r12's views committed) ends `SIGNOFF PASS nusakan_xip:
 31 passed; not applicable: frozen, levels, faults` (run r12). Its figures below come
-from r12, the ECO stage run again with the round of that commit on the final stage of the
+from r12, the ECO stage run again with the round of commit 70e6324 on the final stage of the
 release-1.0 build (run r11; no input of the earlier stages changed). Two of the project's
 own planning checks still fail on it, and revision ab is not signed off (section
 *Revision ab*). Release 1.0 is commit fa1de4e (section *Release 1.0*); no release run has
@@ -97,9 +98,10 @@ caught. Its ECO round also takes `eco/ab/eco_edits.tcl`, which clocks the AES st
 registers about 0.3 ns later (run record ab04).
 
 Open on ab04, each a row in `signoff/pending`: setup (-0.170 ns, the fetch port's address
-paths into the line ways, with six attempts, the last of which, ab05, read -0.209 ns and was not kept), the utilization of the outline (62.1% and
-70.9% in the east region against the requirements' plan of about 56%), the clock plan's
-tree slew (0.454 ns against 0.15 ns), and the two mutants.
+paths into the line ways, with six attempts; the last, ab05, read -0.209 ns and was not
+kept), the utilization of the outline (62.1% and 70.9% in the east region against the
+requirements' plan of about 56%), the clock plan's tree slew (0.454 ns against 0.15 ns),
+and the two mutants.
 
 ## Release 1.0
 
