@@ -118,5 +118,12 @@ stay open in ``signoff/pending``, with r12's figures:
   (spread 0.849 ns against 0.6 ns) and a worst tree slew of 0.446 ns against 0.15 ns; the
   ``clk_cfg`` spread (0.124 ns) and alignment (0.067 ns) pass.
 
-No release run (``--release``) was made on r12. Its stages up to final are those of the
-release-1.0 build; a clean build from this commit has not been run.
+``signoff run signoff/nusakan_xip.toml -D stage=eco --release -j 12`` on the checkout of
+commit 8a2f545 and r12's build folder applies the release bars::
+
+    PASS  drc          3 of 3 items passed, 830 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults
+
+r12's stages up to final are those of the release-1.0 build and its ECO stage was run in a
+build folder that was not empty, so this run is no release.

@@ -18,8 +18,10 @@ The base is signed off: `make signoff` on the content of commit 2ec5301 (the flo
 from r12, the ECO stage run again with the round of commit 70e6324 on the final stage of the
 release-1.0 build (run r11; no input of the earlier stages changed). Two of the project's
 own planning checks still fail on it, and revision ab is not signed off (section
-*Revision ab*). Release 1.0 is commit fa1de4e (section *Release 1.0*); no release run has
-been made since. RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um,
+*Revision ab*). `signoff run signoff/nusakan_xip.toml --release` on r12's build and the
+checkout of commit 8a2f545 also ends `SIGNOFF PASS nusakan_xip: 31 passed`, but that
+build is not a clean one, so it is no release. Release 1.0 is commit fa1de4e (section
+*Release 1.0*). RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um,
 2,067,817 um2), and the pins of the freeze run r06 are a committed pin file that both
 revisions copy.
 
