@@ -526,8 +526,15 @@ would leave 1.4 ns. The lead also covers the macros' input hold time: at the slo
 an address or data pin holds for up to 0.85 ns after ``A_CLK``, and a register clocked at
 L drives it no earlier than L + 0.33 ns, which is 0.8 + 0.33 - 0.85 - 0.05 = 0.23 ns after
 the hold window closes. At the fast corner the tree and the hold time both roughly halve
-(0.4 ns of lead against 0.34 ns of hold). The address and data paths into the macros keep
-over 5 ns of slack, so the lead costs them nothing that matters.
+(0.4 ns of lead against 0.34 ns of hold). Address and data paths from registers into the
+macros keep over 5 ns of slack, so the lead costs them nothing that matters. The fetch
+port's address and select paths into the line ways are the exception: they start at the
+port's input budget and cross the die to the macros' pins, and they are the worst paths
+of the signed layouts (+0.072 ns in run r12, from ``fetch_hready`` to ``A_MEN`` of line way
+1, and -0.170 ns in ``ab`` run ab04, from ``fetch_haddr[10]`` to ``A_ADDR[7]`` of line way
+2). On ab04's extraction the line ways' read paths leave at least 2.10 ns, so a shorter
+lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C3 by about
+0.3 ns (run ab05) lost more on other paths than it gained.
 
 .. list-table:: ``clk_core``, function mode (7.5 ns)
    :header-rows: 1
@@ -1504,6 +1511,12 @@ tree and repair, with 61.6% in the east region, so its own floorplan targets are
 the east region, over both targets and the requirements' 56%, because the ``base``
 itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
 
+The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
+that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths
+from the sequencer into the state missed setup. ``ab``'s ECO round therefore takes
+``eco/ab/eco_edits.tcl``, three ``sg13g2_buf_8`` ahead of the state's clock gate, which
+clock the state about 0.3 ns later (run ab04). The ``base`` has no such edit.
+
 * With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
   runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,
   ``beat_latency_cycles`` 2 and ``release_latency_cycles`` 9. The four-state reset check
@@ -1512,5 +1525,7 @@ itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
   ``ab_faults``, ``ab_limit``, ``ab_random`` and ``ab_overlap``) and the two-region
   reference model are in the testbench, chained onto the base runs in ``tb/runs_ab.txt``
   and run only by the ``ab`` configuration (section *Verification*). They pass on the
-  ``ab`` RTL and have not yet been run on an ``ab`` netlist.
-* The protocol models cover one region.
+  ``ab`` RTL, and on the ECO stage's netlist of run ab04 in the gatesim check of its
+  sign-off run.
+* The protocol models of both regions (``make model-ab``) are described in section
+  *Protocol models*.
