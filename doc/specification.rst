@@ -496,26 +496,46 @@ Every register bank with a load enable and 8 bits or more is clocked through
 Clock tree
 ----------
 
-Each clock has one tree from its port, built by the tree builder with leaf clusters of at
-most eight sinks within 60 um (the kit's fanout limit of 8 holds on clock nets too) and a
-buffer every 100 um on the trunk. The buffers are ``sg13g2_buf_8``, ``_4`` and ``_2``,
-with ``sg13g2_buf_8`` at the root. Clock wires are estimated and routed on Metal2 to Metal5
-without a non-default rule, because repair after the tree stops on a tree that has one
-(ODB-0445). Every figure below is at the slow corner, where the tree is built and timed.
+The clock trees are laid out from the floorplan, and the tree builder fills in the subtrees.
+No clock net runs over the macro column: the macros block Metal1 to Metal4, so such a net
+would run over them on Metal5, and in run r12, where the builder was given the whole
+``clk_core`` net, a branch buffer that legalization had moved into channel C3 drove a leaf
+buffer in C1, 310 um away across the column (0.446 ns of slew at the leaf's input, register
+arrivals spread over 0.849 ns).
 
-* Registers, gated or not, in the channels or east of the column, get one insertion delay.
-  The builder balances each clock gate's subtree against the ungated registers with delay
-  buffers ahead of the gate, so a gate sits about one gate delay and one or two buffer
-  levels ahead of its own registers and is placed beside them by the placer.
+* The loads of each clock port are sorted by region, each channel fence (found by query)
+  and the east region, and by kind, clock gates and registers. Each group gets a tap, one
+  ``sg13g2_buf_8``. A channel's taps stand at its east mouth, just east of the column and
+  its halo; the east region's taps stand at the column's edge between the mouths of C2 and
+  C3; the ``clk_cfg`` taps stand beside its port.
+* A trunk of ``sg13g2_buf_8`` runs north from the ``clk_core`` port along the column's east
+  edge, with a buffer at each mouth and at the east taps and none more than 150 um apart,
+  and feeds the taps at each station.
+* The tree builder builds a subtree below each tap and below each clock gate, and nothing
+  above them: leaf clusters of at most eight sinks within 60 um (the kit's fanout limit of 8
+  holds on clock nets too) and a buffer every 100 um, with ``sg13g2_buf_8``, ``_4`` and
+  ``_2``. The taps are held in place while it runs, since it would move each to the middle
+  of its loads. Clock wires are estimated and routed on Metal2 to Metal5 without a
+  non-default rule, because repair after the tree stops on a tree that has one (ODB-0445).
+* The builder balances nothing across the nets that it is given, so the flow balances the
+  groups: each gate's registers and each register tap's registers form a group, and a group
+  whose mean arrival lies more than 0.15 ns ahead of its clock's latest group gets a chain
+  ahead of its gate or tap, ``sg13g2_dlygate4sd3_1`` delay cells (about 0.6 ns each at the
+  slow corner, a third of the area of buffers for the same delay) for the bulk of the gap
+  and ``sg13g2_buf_2`` for the rest. A delay cell drives only the next cell of its chain,
+  since its output slew reaches 0.177 ns at 23 fF.
 * The SRAM clock pins are kept out of the tree builder, which would balance them with the
-  registers. After the tree, each macro pair gets one ``sg13g2_buf_8`` in its channel
-  between the two ``A_CLK`` pins, fed from the net of the ungated ``clk_core`` tree whose
-  arrival best matches a lead of 0.8 ns over the registers' mean.
-* ``clk_cfg`` has a few hundred registers and a shallow tree. A chain of tree buffers at
-  its root brings its mean arrival to that of ``clk_core``, so that the single-cycle paths
-  between the two clocks need no hold delay.
+  registers. Each macro pair gets one ``sg13g2_buf_8`` in its channel between the two
+  ``A_CLK`` pins, fed from the trunk at the channel's mouth through one ``sg13g2_buf_8``
+  there and a chain beside the pair's buffer, sized so that the pins arrive 0.8 ns ahead of
+  the registers' mean.
+* ``clk_cfg`` has a few hundred registers and a shallow tree. A chain at its root, a tree
+  buffer that drives the taps and delay cells and tree buffers ahead of it, brings its mean
+  arrival to that of ``clk_core``, so that the single-cycle paths between the two clocks
+  need no hold delay.
 * The nets of a channel's gated capture trees are never given a channel feed buffer, since
   the tree builder skips a net that already has one and leaves its loads on one wire.
+* Every figure below is at the slow corner, where the tree is built and timed.
 
 The lead of the SRAM clock pins follows from the read path. With the registers at mean
 insertion delay L, the macro is clocked at L - 0.8 ns and DOUT is valid 5.2 ns later, or
@@ -598,12 +618,19 @@ lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C
      - L
      - spread 0.6 ns, mean within 0.15 ns of the ``clk_core`` mean
 
-The tree is built for L of about 2.2 ns. Every clock pin (buffers, gates and sinks) keeps
-its slew within 150 ps at the slow corner, which the sign-off asks at the typical corner.
-``make check-clock-plan`` measures the plan on the routed database with its extracted
-parasitics: for each group the insertion delay and spread, the lead of each SRAM clock
-pin, the ``clk_cfg`` alignment and the slew at every clock pin, with the budgets above at
-the slow corner and the typical and fast corners reported.
+Balanced to its latest group, the tree comes to an L of about 2.8 ns at the slow corner
+(run r13's tree stage, on placement parasitics), against about 2.3 ns for the gated
+registers of run r12, whose tree was not balanced across its gates. The port budgets count
+from the registers' mean arrival, so L itself costs the port paths nothing. Every clock pin
+(buffers, delay cells, gates and sinks) keeps its slew within 150 ps at the slow corner,
+which the sign-off asks at the typical corner. ``make check-clock-plan`` measures the plan
+on the routed database with its extracted parasitics: for each group the insertion delay
+and spread, the lead of each SRAM clock pin, the ``clk_cfg`` alignment, the slew at every
+clock pin and the clock nets that would cross the macro column (a pin over a macro, pins in
+two channels, or a channel pin with a pin east of the column outside the channel's rows and
+none at its mouth), with the budgets above at the slow corner and the typical and fast
+corners reported. A failing budget names its pins: the earliest and latest register for a
+spread, the worst pin for slew, and each crossing net.
 
 Resets
 ------

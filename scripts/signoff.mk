@@ -72,8 +72,9 @@ check-clock-plan:
 		grep -q "^CLOCK PLAN PASS$$" $(CLOCK_PLAN_CHECK)/$$corner.log || failed=1; \
 	done; exit $$failed
 
-# The check must fail on a finished layout whose C1 macro pair is fed from a register leaf
-# and whose spread budget is lowered to 10 ps, and on a database that does not exist.
+# The check must fail on a finished layout whose C1 macro pair is fed from a register leaf,
+# with a C3 register clocked from a C1 net and the spread budget lowered to 10 ps, and on a
+# database that does not exist.
 check-clock-plan-bad:
 	rm -rf $(CLOCK_PLAN_CHECK)/bad
 	mkdir -p $(CLOCK_PLAN_CHECK)/bad
@@ -81,7 +82,9 @@ check-clock-plan-bad:
 	grep -E "^(PASS|FAIL|CLOCK)" $(CLOCK_PLAN_CHECK)/bad/plan.log
 	test $$(grep -c "^FAIL sram_lead: u_line_cache.g_way" $(CLOCK_PLAN_CHECK)/bad/plan.log) -eq 2
 	test $$(grep -c "^FAIL sram_lead" $(CLOCK_PLAN_CHECK)/bad/plan.log) -eq 2
-	grep -q -E "^FAIL core_spread: .*, limit 0\.01 ns$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	grep -q -E "^FAIL core_spread: .*\(earliest .*, latest .*\), limit 0\.01 ns$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	grep -q -E "^FAIL column: [1-9][0-9]* of [0-9]+ clock nets cross the macro column, first .*, limit none$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
+	grep -q -E "^clock net over the column: .* \(C1 C3( east)?\)$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
 	grep -q -E "^CLOCK PLAN FAIL [0-9]+$$" $(CLOCK_PLAN_CHECK)/bad/plan.log
 	! CHECK_DB=$(CLOCK_PLAN_CHECK)/bad/missing.odb $(OPENROAD) scripts/check_clock_plan.tcl > $(CLOCK_PLAN_CHECK)/bad/missing.log 2>&1
 	grep -q -E "^FAIL input: no file" $(CLOCK_PLAN_CHECK)/bad/missing.log

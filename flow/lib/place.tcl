@@ -79,6 +79,66 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::report "buffers on macro pin rows: $row_buffers"
 
+# SHARED TIE CELLS
+# repair_tie_fanout gives every tied pin a tie cell of its own. Every flop of the kit has a
+# reset pin, and one without a reset gets a tie: in run r12 that made 5,073 tie cells of
+# 7.26 um2 each, one load apiece, 21,969 um2 of them in the east region (2.2 points of its
+# density). The pins carry constants, so a tie cell serves up to tie_fanout_max loads
+# within tie_share_radius of it, in the same fence, and the others are taken out before
+# legalization.
+step tie_sharing
+proc share_ties {} {
+    global tie_high tie_low tie_fanout_max tie_share_radius
+    set block [ord::get_db_block]
+    set radius [database_units $tie_share_radius]
+    set removed 0
+    set kept 0
+    foreach tie [list $tie_high $tie_low] {
+        lassign $tie master_name port
+        set ties {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set net [[$inst findITerm $port] getNet]
+            if {$net eq "NULL"} continue
+            lassign [location $inst] x y
+            lappend ties [list [$inst getName] $inst $net $x $y]
+        }
+        set ties [lsort -integer -index 3 $ties]
+        set done [dict create]
+        set count [llength $ties]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $ties $i] name inst net x y
+            if {[dict exists $done $name]} continue
+            dict set done $name 1
+            incr kept
+            set group [$inst getGroup]
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            for {set j [expr {$i + 1}]} {$j < $count && $loads < $tie_fanout_max} {incr j} {
+                # a cell taken out earlier is known by its name alone
+                lassign [lindex $ties $j] other_name other other_net ox oy
+                if {$ox - $x > $radius} break
+                if {[dict exists $done $other_name] || abs($oy - $y) > $radius || [$other getGroup] ne $group} continue
+                set other_loads [lmap iterm [$other_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                if {$loads + [llength $other_loads] > $tie_fanout_max} continue
+                foreach iterm $other_loads {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr loads [llength $other_loads]
+                dict set done $other_name 1
+                # repair_tie_fanout marks its tie cells and nets dont-touch
+                $other setDoNotTouch 0
+                $other_net setDoNotTouch 0
+                odb::dbInst_destroy $other
+                odb::dbNet_destroy $other_net
+                incr removed
+            }
+        }
+    }
+    utl::report "tie cells kept: $kept, taken out: $removed"
+}
+share_ties
+
 # LEGALIZATION
 # Timing is repaired on a legal placement, so that the last legalization moves only the
 # cells that the repair changed.

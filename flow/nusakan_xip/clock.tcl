@@ -1,16 +1,156 @@
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight
-# sinks and the trunk gets a buffer every 100 um. The clock gates form the macro tree of
-# clk_core, and clk_cfg gets its own tree from its port. The SRAM clock pins are taken off
-# before the tree is built and fed afterwards at their own lead (see below), because the
-# tree builder balances them with the registers.
+# sinks and the builder's trunks get a buffer every 100 um. The SRAM clock pins are taken off
+# before the tree is built and fed afterwards at their own lead (see below), because the tree
+# builder balances them with the registers.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [macro_instances] { lappend sram_pins [$inst findITerm A_CLK] }
 set sram_root [[lindex $sram_pins 0] getNet]
 foreach pin $sram_pins { $pin disconnect }
 
+# TREE FROM THE FLOORPLAN
+# Left to itself, the builder put a branch point of the clk_core register tree over the
+# macros, legalization moved its buffer into channel C3, and that buffer drove a leaf buffer
+# in C1 across the macro column (run r12: 0.446 ns of slew at the leaf's input, register
+# arrivals spread over 0.849 ns). The macros block Metal1 to Metal4, so such a net runs over
+# them on Metal5. The tree is therefore laid out from the floorplan: the clock port's loads
+# are sorted by region (the channel fences, found by query, and the east region) and by
+# kind (clock gates and registers), each group gets a tap buffer of its own, a channel's
+# taps stand at its east mouth, and a trunk of buffers runs north from the port along the
+# column's east edge and feeds the taps at each mouth. The builder then builds a subtree
+# below each tap and below each gate, so no builder net spans two regions.
+set clock_column_x1 0
+foreach inst [macro_instances] { set clock_column_x1 [expr {max($clock_column_x1, [[$inst getBBox] xMax])}] }
+set clock_site [database_units $site_width]
+set clock_core_x0 [[$block getCoreArea] xMin]
+set clock_mouth_x [expr {$clock_column_x1 + [database_units [expr {$macro_halo_x + 2.0}]]}]
+set clock_mouth_x [expr {$clock_core_x0 + int(ceil(double($clock_mouth_x - $clock_core_x0) / $clock_site)) * $clock_site}]
+set clock_channel_boxes {}
+set clock_mouth_y [dict create]
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+        lappend clock_channel_boxes [list $box $group]
+        dict set clock_mouth_y [$group getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
+proc clock_region {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { return [$group getName] }
+    return [pin_channel [location $inst] $::clock_channel_boxes $::clock_column_x1]
+}
+
+proc is_clock_gate {inst} {
+    return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+proc new_clock_buffer {name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::cts_buffers 0]] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+# Moves the loads of a clock port's net onto taps, one for each region and kind. Returns the
+# taps as a dict of {region kind} to buffer; the taps' inputs are left unconnected.
+proc clock_taps {port prefix east_location} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set kind [expr {[is_clock_gate $inst] ? "gates" : "regs"}]
+        dict lappend loads [list [clock_region $inst] $kind] $iterm
+    }
+    set taps [dict create]
+    foreach key [lsort [dict keys $loads]] {
+        lassign $key region kind
+        if {$region eq "east"} {
+            lassign $east_location x y
+        } else {
+            set x $::clock_mouth_x
+            set y [dict get $::clock_mouth_y $region]
+        }
+        set buffer [new_clock_buffer ${prefix}_${region}_$kind $x $y]
+        set tap_net [[$buffer findITerm X] getNet]
+        foreach iterm [dict get $loads $key] {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        dict set taps $key $buffer
+        utl::report [format "%s: %d loads, tap at (%.1f, %.1f)" [$buffer getName] [llength [dict get $loads $key]] [microns $x] [microns $y]]
+    }
+    return $taps
+}
+
+# clk_core: the east region's taps stand at the trunk's middle, between the mouths of C2
+# and C3, and the channels' taps at their mouths. The trunk's stations are those points,
+# with buffers between them no more than clock_trunk_step apart.
+set core_port_net [[$block findBTerm clk_core] getNet]
+set east_y [expr {([dict get $clock_mouth_y C2] + [dict get $clock_mouth_y C3]) / 2}]
+set core_taps [clock_taps clk_core clk_tap [list [expr {$clock_mouth_x + [database_units 10]}] $east_y]]
+set stations [dict create]
+dict for {key buffer} $core_taps {
+    dict lappend stations [lindex [$buffer getLocation] 1] $buffer
+}
+set port_y [[[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox] yMax]
+set step [database_units $clock_trunk_step]
+set trunk_y [expr {$port_y + [database_units 10]}]
+set buffer [new_clock_buffer clk_trunk_0 $clock_mouth_x $trunk_y]
+[$buffer findITerm A] connect $core_port_net
+set trunk_net [[$buffer findITerm X] getNet]
+set trunk_count 1
+set clock_station_net [dict create]
+foreach y [lsort -integer [dict keys $stations]] {
+    set gap [expr {$y - $trunk_y}]
+    set count [expr {int(ceil(double($gap) / $step))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [new_clock_buffer clk_trunk_$trunk_count $clock_mouth_x [expr {$trunk_y + $gap * $index / $count}]]
+        [$buffer findITerm A] connect $trunk_net
+        set trunk_net [[$buffer findITerm X] getNet]
+        incr trunk_count
+    }
+    set trunk_y [expr {max($trunk_y, $y)}]
+    foreach tap [dict get $stations $y] {
+        [$tap findITerm A] connect $trunk_net
+        regexp {^clk_tap_(.*)_(gates|regs)$} [$tap getName] -> region kind
+        dict set clock_station_net $region $trunk_net
+    }
+}
+utl::report "clk_core trunk: $trunk_count buffers"
+
+# clk_cfg: its loads lie east of the column; the taps stand beside its port.
+set cfg_port [lindex [[$block findBTerm clk_cfg] getBPins] 0]
+set cfg_x [[$cfg_port getBBox] xMin]
+set cfg_y [expr {[[$cfg_port getBBox] yMax] + [database_units 10]}]
+set cfg_taps [clock_taps clk_cfg clk_cfg_tap [list $cfg_x $cfg_y]]
+set cfg_port_net [[$block findBTerm clk_cfg] getNet]
+dict for {key buffer} $cfg_taps { [$buffer findITerm A] connect $cfg_port_net }
+
+# The builder builds a tree below each tap and each clock gate, and nothing above them. It
+# would move a tap to the middle of its loads, which leaves the trunk to drive a wire of
+# 400 um or more into the region unbuffered, so the taps are held in place while it runs.
+set built_nets {}
+foreach taps [list $core_taps $cfg_taps] {
+    dict for {key buffer} $taps { lappend built_nets [[[$buffer findITerm X] getNet] getName] }
+}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend built_nets [$net getName] }
+}
+
+set taps [concat [dict values $core_taps] [dict values $cfg_taps]]
+foreach tap $taps { $tap setPlacementStatus FIRM }
 clock_tree_synthesis \
+    -clk_nets [join $built_nets " "] \
     -root_buf [lindex $cts_buffers 0] \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
@@ -22,6 +162,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+foreach tap $taps { $tap setPlacementStatus PLACED }
 
 # CLOCK GATE OUTPUTS
 # sg13g2_slgcp_1 is a weak driver, and the tree builder puts the root buffer of a gate's
@@ -48,40 +189,122 @@ foreach inst [$block getInsts] {
 }
 utl::report "clock gates given a buffer: $gate_buffers"
 
-# SRAM CLOCK PINS
-# Each macro pair gets one buffer in its channel, between the two A_CLK pins, fed from the
-# ungated clk_core tree at the net whose arrival best matches the planned lead over the
-# registers. Clocking the macros early shortens the read path into the DOUT capture
-# registers and covers the macros' input hold time of up to 0.85 ns without delay cells.
-proc clock_buffer_nets {root} {
-    set nets {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            lappend nets $net
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] getName] ni $::cts_buffers} continue
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} { lappend next $output }
+# BALANCE
+# The builder balances nothing across the nets that it was given, so each gate's registers
+# and each register tap's registers form a group, and a group whose mean arrival at the slow
+# corner lies more than clock_balance_tolerance ahead of the latest group of its clock gets a
+# chain ahead of its gate or tap: first delay cells of about clock_delay_cell_stage each
+# for the bulk of the gap, which take a third of the area that buffers would for the same
+# delay, then buffers, in rounds sized by the delay per buffer that the last round gave.
+# A delay cell driving one buffer input nearby has an output slew of about 0.07 ns at the
+# slow corner (Liberty, 1 fF to 23 fF: 0.046 to 0.177 ns), within the tree's slew budget.
+proc clock_group_head {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst] || [regexp {^clk(_cfg)?_tap_} [$inst getName]]} { return $inst }
+        if {[[$inst getMaster] getName] ni [concat $::cts_buffers $::clock_delay_cell]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc clock_of_head {head} {
+    set name [$head getName]
+    if {[string match clk_cfg_tap_* $name]} { return clk_cfg }
+    if {[string match clk_tap_* $name]} { return clk_core }
+    set above [clock_group_head [$head findITerm CLK]]
+    if {$above eq ""} { return "" }
+    return [clock_of_head $above]
+}
+
+proc clock_groups {} {
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set head [clock_group_head $iterm]
+        if {$head eq ""} continue
+        dict lappend groups [$head getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    set means [dict create]
+    dict for {name arrivals} $groups {
+        set head [[ord::get_db_block] findInst $name]
+        dict set means [clock_of_head $head] $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $means
+}
+
+proc delay_ahead {head count cell} {
+    set name [$head getName]
+    set pin [expr {[is_clock_gate $head] ? "CLK" : "A"}]
+    set location [lmap value [location $head] {microns $value}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [get_nets [[[$head findITerm $pin] getNet] getName]]
+        insert_buffer -net $net -load_pins [get_pins $name/$pin] -buffer_cell $cell \
+            -location $location -buffer_name clock_delay -net_name clock_delay_net
+    }
+}
+
+set balance_stage $clock_align_stage
+set balance_cells 0
+for {set round 0} {$round < 4} {incr round} {
+    set coarse [expr {$round == 0}]
+    estimate_parasitics -placement
+    set means [clock_groups]
+    set added [dict create]
+    dict for {clock groups} $means {
+        set latest [tcl::mathfunc::max {*}[dict values $groups]]
+        dict for {name mean} $groups {
+            set deficit [expr {$latest - $mean}]
+            if {$deficit <= $clock_balance_tolerance} continue
+            if {$coarse} {
+                set count [expr {int(floor(($deficit - $clock_balance_tolerance / 2) / $clock_delay_cell_stage))}]
+                if {$count < 1} continue
+                delay_ahead [$block findInst $name] $count $clock_delay_cell
+            } else {
+                set count [expr {max(1, round(($deficit - $clock_balance_tolerance / 2) / $balance_stage))}]
+                delay_ahead [$block findInst $name] $count $clock_delay_buffer
             }
-        }
-        set frontier $next
-    }
-    return $nets
-}
-
-proc net_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            incr balance_cells $count
+            dict set added $name [list $count $mean]
         }
     }
-    return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
+    if {!$coarse && ![dict size $added]} break
+    estimate_parasitics -placement
+    set gains {}
+    dict for {clock groups} [clock_groups] {
+        dict for {name mean} $groups {
+            if {![dict exists $added $name]} continue
+            lassign [dict get $added $name] count before
+            lappend gains [expr {($mean - $before) / $count}]
+        }
+    }
+    if {![llength $gains]} continue
+    set gain [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    if {!$coarse} { set balance_stage [expr {max(0.02, $gain)}] }
+    utl::report [format "clock balance round %d: %d groups delayed, %.3f ns a cell" $round [dict size $added] $gain]
+}
+foreach net [$block getNets] {
+    if {[string match clock_delay_net* [$net getName]]} { $net setSigType CLOCK }
+}
+utl::report "clock delay cells and buffers: $balance_cells"
+estimate_parasitics -placement
+dict for {clock groups} [clock_groups] {
+    set values [dict values $groups]
+    utl::report [format "%s: %d groups, mean arrivals %.3f to %.3f ns" $clock [dict size $groups] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# SRAM CLOCK PINS
+# Each macro pair gets one buffer in its channel, between the two A_CLK pins. It is fed from
+# the trunk at its channel's mouth through a tree buffer there and a chain beside the pair's
+# buffer, delay cells first and then buffers, sized in rounds so that the pins arrive the
+# planned lead ahead of the registers' mean. Clocking the macros early shortens the read
+# path into the DOUT capture registers and covers the macros' input hold time of up to
+# 0.85 ns without delay cells.
 proc register_arrival {clock} {
     set sum 0.0
     set count 0
@@ -108,64 +331,63 @@ estimate_parasitics -placement
 set sram_target [expr {[register_arrival clk_core] - $sram_clock_lead}]
 set sram_buffers {}
 foreach {channel pair} $column {
+    if {![dict exists $clock_station_net $channel]} { utl::error FLW 70 "channel $channel has no clock tap, so its macros have no feed" }
     set pins {}
     foreach name $pair { lappend pins [[find_macro [dict get $macro_patterns $name]] findITerm A_CLK] }
     set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
     set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
     set x [expr {([tcl::mathop::+ {*}$xs]) / 2}]
     set y [expr {([tcl::mathop::+ {*}$ys]) / 2}]
-    set net [odb::dbNet_create $block sram_clock_${channel}_net]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] sram_clock_$channel]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
-    foreach pin $pins { $pin connect $net }
+    set buffer [new_clock_buffer sram_clock_$channel $x $y]
+    foreach pin $pins { $pin connect [[$buffer findITerm X] getNet] }
+    set feed [new_clock_buffer sram_feed_$channel $clock_mouth_x [dict get $clock_mouth_y $channel]]
+    [$feed findITerm A] connect [dict get $clock_station_net $channel]
+    [$buffer findITerm A] connect [[$feed findITerm X] getNet]
     lappend sram_buffers $buffer
 }
 global_connect
 
-# Two rounds: the first takes a stage delay of 0.15 ns for the buffer and its wire, and the
-# second corrects each pair by the error that it measured.
-set candidates {}
-foreach net [clock_buffer_nets $sram_root] {
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads < $cts_cluster_size} { lappend candidates $net }
+estimate_parasitics -placement
+foreach buffer $sram_buffers {
+    set deficit [expr {$sram_target - [sram_pair_arrival $buffer]}]
+    set count [expr {max(0, int(floor(($deficit - $clock_balance_tolerance / 2) / $clock_delay_cell_stage)))}]
+    if {$count} { delay_ahead $buffer $count $clock_delay_cell }
 }
-set stage [dict create]
-foreach buffer $sram_buffers { dict set stage [$buffer getName] 0.15 }
-for {set round 0} {$round < 2} {incr round} {
-    foreach buffer $sram_buffers {
-        lassign [[$buffer findITerm A] getAvgXY] found x y
-        set input [[$buffer findITerm A] getNet]
-        if {$input ne "NULL"} { [$buffer findITerm A] disconnect }
-        set best ""
-        foreach net $candidates {
-            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-            if {$driver eq ""} continue
-            lassign [$driver getAvgXY] found dx dy
-            set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-            set cost [expr {abs([net_arrival $net] + [dict get $stage [$buffer getName]] - $sram_target) + $distance * 0.0002}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        [$buffer findITerm A] connect $best
-    }
+set stage $clock_align_stage
+for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
+    set added [dict create]
     foreach buffer $sram_buffers {
         set arrival [sram_pair_arrival $buffer]
-        set source [net_arrival [[$buffer findITerm A] getNet]]
-        dict set stage [$buffer getName] [expr {$arrival - $source}]
-        utl::report [format "%s: fed from %s, A_CLK at %.3f ns against %.3f" [$buffer getName] [[[$buffer findITerm A] getNet] getName] $arrival $sram_target]
+        set deficit [expr {$sram_target - $arrival}]
+        if {$deficit <= $stage / 2} continue
+        set count [expr {max(1, round($deficit / $stage))}]
+        delay_ahead $buffer $count $clock_delay_buffer
+        dict set added [$buffer getName] [list $count $arrival]
     }
+    if {![dict size $added]} break
+    estimate_parasitics -placement
+    set gains {}
+    foreach buffer $sram_buffers {
+        if {![dict exists $added [$buffer getName]]} continue
+        lassign [dict get $added [$buffer getName]] count before
+        lappend gains [expr {([sram_pair_arrival $buffer] - $before) / $count}]
+    }
+    set stage [expr {max(0.02, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+}
+foreach buffer $sram_buffers {
+    utl::report [format "%s: A_CLK at %.3f ns against %.3f" [$buffer getName] [sram_pair_arrival $buffer] $sram_target]
+}
+foreach net [$block getNets] {
+    if {[string match clock_delay_net* [$net getName]]} { $net setSigType CLOCK }
 }
 
 # CLOCK ALIGNMENT
-# clk_cfg has a few hundred registers and a shallow tree, so it would arrive about 1 ns
-# ahead of clk_core. A chain of tree buffers at its root brings its mean arrival to that of
-# clk_core at the slow corner, so that paths between the two clocks need no hold delay. The
-# chain is built in rounds, each sized by the delay per buffer that the last one gave.
+# clk_cfg has a few hundred registers and a shallow tree, so it would arrive well ahead of
+# clk_core. A chain at its root brings its mean arrival to that of clk_core at the slow
+# corner, so that paths between the two clocks need no hold delay: delay cells for the bulk
+# of the gap, then tree buffers in rounds, each sized by the delay per buffer that the last
+# one gave.
 proc clock_gap {} {
     return [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
 }
@@ -173,8 +395,20 @@ proc clock_gap {} {
 estimate_parasitics -placement
 set cfg_net [get_nets [[[$block findBTerm clk_cfg] getNet] getName]]
 set gap [clock_gap]
-set stage $clock_align_stage
 set added 0
+# A tree buffer drives the taps, since a delay cell is a weak driver.
+insert_buffer -net $cfg_net -buffer_cell [lindex $cts_buffers 0] -buffer_name clock_align_$added
+incr added
+estimate_parasitics -placement
+set gap [clock_gap]
+set cells [expr {max(0, int(floor(($gap - $clock_balance_tolerance / 2) / $clock_delay_cell_stage)))}]
+for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -net $cfg_net -buffer_cell $clock_delay_cell -buffer_name clock_align_$added
+    incr added
+}
+estimate_parasitics -placement
+set gap [clock_gap]
+set stage $clock_align_stage
 for {set round 0} {$round < 3 && $gap > $stage / 2} {incr round} {
     set stages [expr {round($gap / $stage)}]
     for {set index 0} {$index < $stages} {incr index} {
@@ -186,4 +420,4 @@ for {set round 0} {$round < 3 && $gap > $stage / 2} {incr round} {
     set stage [expr {max(0.02, ($gap - $next) / $stages)}]
     set gap $next
 }
-utl::report [format "clk_cfg alignment: %d buffers, clk_core later by %.3f ns at the slow corner" $added $gap]
+utl::report [format "clk_cfg alignment: %d delay cells and buffers, clk_core later by %.3f ns at the slow corner" $added $gap]

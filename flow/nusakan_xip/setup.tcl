@@ -23,6 +23,8 @@ set synth_keep_hierarchy {xip_line_cache xip_tag_cache}   ;# fenced into the cha
 set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set tie_fanout_max 8      ;# the kit's fanout limit
+set tie_share_radius 20.0   ;# um between a shared tie cell and another's place
 
 # MACROS
 # The planned instance names and the netlist instances that they stand for
@@ -107,6 +109,11 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_align_stage 0.085   ;# first guess of one buffer's delay, slow corner
+set clock_trunk_step 150.0     ;# clk_core trunk buffers along the column's east edge, um
+set clock_balance_tolerance 0.15  ;# a group this far ahead of its clock's latest is left, slow corner
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_delay_cell_stage 0.55  ;# Liberty, slow corner, small load
 set sram_clock_lead 0.8      ;# SRAM clock pins ahead of the registers, slow corner
 set clock_plan_spread 0.6          ;# register arrivals of one clock, slow corner
 set clock_plan_alignment 0.15      ;# clk_cfg mean against clk_core mean
