@@ -1540,9 +1540,13 @@ itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
 
 The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
 that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths
-from the sequencer into the state missed setup. ``ab``'s ECO round therefore takes
-``eco/ab/eco_edits.tcl``, three ``sg13g2_buf_8`` ahead of the state's clock gate, which
-clock the state about 0.3 ns later (run ab04). The ``base`` has no such edit.
+from the sequencer into the state missed setup. Run ab04's ECO round therefore put three
+``sg13g2_buf_8`` ahead of the state's clock gate, which clocked the state about 0.3 ns later
+(the edit's text is in run record ab04). The tree laid out from the floorplan balances each
+gate's registers to within 0.15 ns of the latest group of its clock (section *Clock tree*),
+which removes the cause, so from run ab06 ``ab``'s ECO round takes no edit: with the state
+at the registers' mean arrival, the edit would take 0.3 ns from the paths out of the state,
+which left 0.467 ns with the state 0.39 ns early (ab02). The ``base`` has no edit either.
 
 * With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
   runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,

@@ -23,8 +23,9 @@ FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
 AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib
 
-# Edits of revision ab's ECO round, in the base's round
-AB_ECO_EDITS ?= eco/ab/eco_edits.tcl
+# Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
+# group (run ab04's AES state clock edit is in its run record)
+AB_ECO_EDITS ?=
 
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
