@@ -31,6 +31,16 @@ reset-x-bad:
 	! OUT=build/reset_x_bad/run scripts/check_reset_x.sh $$(python3 -c 'import json; print(" ".join("build/reset_x_bad/" + f for f in json.load(open("design.json"))["files"]))')
 	grep -q "^RESET-X FAIL" build/reset_x_bad/run/run.log
 
+# AREA BY UNIT
+# The rows of the specification's area tables, from a revision's synthesized netlist and its
+# signed stage's netlist (AREA_BUILD: build/nusakan_xip or build/nusakan_xip_ab).
+AREA_BUILD ?= build/nusakan_xip
+AREA_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: area-by-unit
+area-by-unit:
+	python3 scripts/area_by_unit.py $(AREA_LIBERTY) $(AREA_BUILD)/synth.v $(AREA_BUILD)/$(SIGNOFF_STAGE).v
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh

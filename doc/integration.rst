@@ -481,6 +481,18 @@ folder's ``views/`` folder.
      - ``nusakan_xip_func.sdc``, ``nusakan_xip_shift.sdc``
      - ``views-sdc``
      - ``func``, ``shift``
+   * - sign-off timing reports
+     - ``reports/nusakan_xip_MODE_CORNER_setup.rpt`` and ``_hold.rpt``
+     - ``views-reports``
+     - ``func``, ``shift``; slow, typical, fast
+   * - static IR drop reports
+     - ``reports/nusakan_xip_ir_VDD.rpt``, ``reports/nusakan_xip_ir_VSS.rpt``
+     - ``views-reports``
+     -
+   * - sign-off record
+     - ``reports/nusakan_xip_signoff.txt``
+     - ``views-reports``
+     -
 
 The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, and fast
 1.32 V and -40 C (-55 C for the SRAMs).
@@ -517,9 +529,20 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 The LEF and the three Liberty files of each revision are also kept in the repository under
 ``views/``, built from runs r12 and ab04, and the sign-off's rebuilt check compares them
 with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
-sign-off run). The timing reports by mode and
-corner and the static IR drop report come from the sign-off run and are not built by
-these targets.
+sign-off run).
+
+* The timing and IR drop reports are the sign-off run's own (``signoff run``, the
+  project's sign-off command), copied by ``views-reports`` with
+  ``scripts/copy_signoff_reports.py``: for each mode and corner, the worst setup and hold
+  paths of each path group on the signed layout with the sign-off's own extraction, and
+  for each supply the static drop summary (worst and average drop, total power). The copy
+  runs only when the sign-off run read the signed stage's database as it stands (the
+  SHA-256 in the run's ``report.json``), so the reports always belong to the layout of the
+  other views; ``reports/DESIGN_signoff.txt`` gives that run's verdict and the hash of
+  every input it read. ``make signoff`` and ``make ab-signoff`` copy them after the
+  sign-off run, and ``make views`` and ``make ab-views`` need that run to have been made.
+  ``views-reports-bad`` shows the copy refusing a database that the run did not read, and
+  a missing run.
 
 Status
 ======

@@ -885,6 +885,14 @@ region:
 The floorplan check reports the density of the east region and of each channel as well as
 the whole block's, and the flow counts the nets that still join two channels.
 
+Every flip-flop of the kit has a reset pin, so one without a reset has its pin tied, and
+the flow's tie repair gives every tied pin a tie cell of its own: 5,073 cells of 7.26 um2 in
+run r12, 36,818 um2 in all and 21,969 um2 in the east region, or 2.2 points of its density.
+The pins carry constants, so placement lets one tie cell serve up to eight loads (the kit's
+fanout limit) within 20 um of it in the same fence and takes the others out before
+legalization. On r12's placement that keeps 1,300 tie cells and takes out 3,773
+(27,390 um2).
+
 East region and pins
 --------------------
 
@@ -1537,6 +1545,296 @@ tree and repair, with 61.6% in the east region, so its own floorplan targets are
 64% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
 the east region, over both targets and the requirements' 56%, because the ``base``
 itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
+
+Area by unit
+~~~~~~~~~~~~
+
+The tables split the cell area (Liberty, um2) of each revision by unit, synthesized against
+routed, as ``scripts/area_by_unit.py`` computes it from the synthesized netlist and the
+signed stage's netlist: a register belongs to the unit of its instance's first hierarchy
+level, a combinational cell to the units whose registers, SRAM inputs or output ports it
+reaches through other combinational cells (split evenly where it reaches several;
+``ports`` stands for the output ports), and the cells that the flow added are repair
+buffers by the same reach, or the clock tree, tie cells and antenna diodes in rows of their
+own. "Of which scan and resizing" is the growth of the synthesized instances, flip-flops
+included: the scan flip-flop that replaces every ``sg13g2_dfrbpq_1`` (63.5 against 49.0 um2)
+is most of it. The tables are generated (``make area-by-unit``) and pasted here.
+
+.. list-table:: ``base``, run r12 (synthesis and the ECO stage)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - unit
+     - synthesized flip-flops
+     - synthesized logic
+     - routed flip-flops
+     - routed logic
+     - of which scan and resizing
+     - buffers added
+     - routed total
+   * - u_ghash
+     - 40,013
+     - 125,833
+     - 52,286
+     - 125,934
+     - 12,374
+     - 35,302
+     - 213,521
+   * - u_sequencer
+     - 90,188
+     - 30,519
+     - 118,125
+     - 31,020
+     - 28,457
+     - 23,023
+     - 172,168
+   * - u_aes
+     - 19,198
+     - 57,474
+     - 25,866
+     - 57,723
+     - 6,917
+     - 10,532
+     - 94,122
+   * - u_line_cache
+     - 25,922
+     - 9,699
+     - 33,902
+     - 9,699
+     - 8,207
+     - 4,874
+     - 48,475
+   * - u_fetch_port
+     - 6,528
+     - 14,635
+     - 8,952
+     - 15,494
+     - 3,533
+     - 13,568
+     - 38,014
+   * - ports
+     - 0
+     - 2,458
+     - 0
+     - 3,326
+     - 372
+     - 26,949
+     - 30,274
+   * - u_tag_cache
+     - 11,115
+     - 3,436
+     - 14,544
+     - 3,531
+     - 3,524
+     - 1,955
+     - 20,030
+   * - u_config
+     - 9,845
+     - 2,099
+     - 12,697
+     - 2,112
+     - 2,865
+     - 1,895
+     - 16,704
+   * - u_key_store
+     - 8,384
+     - 131
+     - 10,832
+     - 131
+     - 2,448
+     - 1,496
+     - 12,458
+   * - u_rst_core
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 48
+     - 175
+   * - u_rst_cfg
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 24
+     - 151
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 44,640
+     - 44,640
+   * - tie cells
+     - 0
+     - 15
+     - 0
+     - 0
+     - 0
+     - 36,818
+     - 36,818
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 512
+     - 512
+   * - total
+     - 211,390
+     - 246,297
+     - 277,458
+     - 248,970
+     - 68,755
+     - 201,634
+     - 728,062
+
+.. list-table:: ``ab``, run ab04 (synthesis and the ECO stage)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - unit
+     - synthesized flip-flops
+     - synthesized logic
+     - routed flip-flops
+     - routed logic
+     - of which scan and resizing
+     - buffers added
+     - routed total
+   * - u_ghash
+     - 62,132
+     - 130,454
+     - 81,439
+     - 130,697
+     - 19,551
+     - 46,107
+     - 258,244
+   * - u_sequencer
+     - 91,217
+     - 34,079
+     - 119,331
+     - 34,951
+     - 28,986
+     - 27,857
+     - 182,139
+   * - u_aes
+     - 19,198
+     - 59,045
+     - 26,093
+     - 59,540
+     - 7,390
+     - 15,402
+     - 101,035
+   * - u_line_cache
+     - 25,922
+     - 9,471
+     - 33,966
+     - 9,659
+     - 8,231
+     - 4,944
+     - 48,569
+   * - u_fetch_port
+     - 6,626
+     - 16,117
+     - 8,989
+     - 17,131
+     - 3,376
+     - 16,795
+     - 42,914
+   * - u_key_store
+     - 21,276
+     - 2,571
+     - 27,515
+     - 2,571
+     - 6,240
+     - 3,425
+     - 33,511
+   * - u_config
+     - 17,797
+     - 3,882
+     - 22,878
+     - 3,984
+     - 5,183
+     - 3,469
+     - 30,331
+   * - ports
+     - 0
+     - 2,768
+     - 0
+     - 3,003
+     - 235
+     - 25,382
+     - 28,385
+   * - u_tag_cache
+     - 11,115
+     - 3,820
+     - 14,544
+     - 3,966
+     - 3,574
+     - 2,399
+     - 20,909
+   * - u_rst_cfg
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 37
+     - 164
+   * - u_rst_core
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 21
+     - 148
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 51,863
+     - 51,863
+   * - tie cells
+     - 0
+     - 15
+     - 0
+     - 0
+     - 0
+     - 41,034
+     - 41,034
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 719
+     - 719
+   * - total
+     - 255,480
+     - 262,222
+     - 335,009
+     - 265,502
+     - 82,824
+     - 239,454
+     - 839,965
+
+``ab`` routes 111,903 um2 more than the ``base``. Its added flip-flops (57,551 um2 more
+after scan) are the second region's registers: GHASH's per-region H, H^2 and L * H and its
+Y register (``u_ghash``, +29,153), the region-1 key words and the engine key register
+(``u_key_store``, +16,683) and the region registers (``u_config``, +10,181). The flow adds
+two thirds as much again: repair buffers 145,838 against 119,664 (+26,174, most of them in
+``u_ghash``, ``u_aes`` and ``u_sequencer``), the clock tree +7,223 and tie cells +4,216.
+Tie cells are 36,818 um2 in the ``base`` (5,073 cells) and 41,034 in ``ab``, one for each
+tied reset pin of a flip-flop without a reset, so from run r13 placement lets each tie cell
+serve up to eight loads within 20 um (section *Floorplan*).
 
 The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
 that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths

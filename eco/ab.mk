@@ -21,7 +21,7 @@ AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
-AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib
+AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib views-reports views-reports-bad
 
 # Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
 # group (run ab04's AES state clock edit is in its run record)
@@ -96,6 +96,7 @@ ab-signoff:
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(AB_SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \
+	step ab-views-reports $(STEP_MAKE) ab-views-reports; \
 	step check-grid-frozen $(STEP_MAKE) check-grid-frozen; \
 	for target in check-clock-plan check-layout check-topmetal2; do \
 		step $$target $(AB_CHECK) $$target; \

@@ -112,8 +112,9 @@ signoff:
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \
+	step views-reports $(STEP_MAKE) views-reports VIEWS_STAGE=$(SIGNOFF_STAGE); \
 	for target in check-clock-slew check-clock-plan check-scan check-floorplan check-layout check-topmetal2 reset-x \
-		check-scan-bad reset-x-bad check-floorplan-case check-clock-plan-bad check-layout-bad check-topmetal2-bad; do \
+		check-scan-bad reset-x-bad check-floorplan-case check-clock-plan-bad check-layout-bad check-topmetal2-bad views-reports-bad; do \
 		step $$target $(STEP_MAKE) $$target; \
 	done; \
 	line=$$(IFS=,; echo "$${summary[*]}" | sed 's/,/, /g'); \

@@ -17,9 +17,9 @@ VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-reports views-reports-bad
 
-views: views-gds views-lef views-lib views-netlist views-spef views-sdc
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-reports
 
 # Each OpenROAD session takes four threads, so the corners run one after another.
 .NOTPARALLEL: views views-lef views-lib views-spef
@@ -73,3 +73,24 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_INPUTS
 $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_typical.lib &: $(VIEWS_DIR)/$(DESIGN)_typical.spef $(VIEWS_MODEL_INPUTS)
 	$(call run_view,model_typical,VIEWS_CORNER=typical VIEWS_LEF=$(VIEWS_LEF) $(OPENROAD) $(FLOW_LIB)/views.tcl)
 	@for file in $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_typical.lib; do test -f $$file || { echo "$$file was not written"; exit 1; }; done
+
+# SIGN-OFF REPORTS
+# The timing reports by mode and corner (the worst setup and hold paths of each path group on
+# the signed layout and its extraction) and the static IR drop report of each supply come
+# from the sign-off run, which must have read the signed stage's database as it stands now
+# (make signoff runs it first). scripts/copy_signoff_reports.py checks that against the run's
+# report.json and writes them to the views' reports/ folder with the run's verdict.
+VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
+
+views-reports: $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb
+	python3 scripts/copy_signoff_reports.py $(VIEWS_SIGNOFF) $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_DIR) $(DESIGN)
+
+# The copy must refuse a database that the sign-off run did not read, and a missing run.
+views-reports-bad:
+	rm -rf $(VIEWS_DIR)/bad
+	mkdir -p $(VIEWS_DIR)/bad
+	! python3 scripts/copy_signoff_reports.py $(VIEWS_SIGNOFF) $(VIEWS_SOURCE)/final.odb $(VIEWS_DIR)/bad $(DESIGN) > $(VIEWS_DIR)/bad/other.log
+	grep -q "^FAIL the sign-off run in .* did not read $(VIEWS_SOURCE)/final.odb$$" $(VIEWS_DIR)/bad/other.log
+	! python3 scripts/copy_signoff_reports.py $(VIEWS_DIR)/bad/missing $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_DIR)/bad $(DESIGN) > $(VIEWS_DIR)/bad/missing.log
+	grep -q "^FAIL no sign-off report" $(VIEWS_DIR)/bad/missing.log
+	test ! -e $(VIEWS_DIR)/bad/reports

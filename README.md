@@ -12,6 +12,14 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
+Work in progress on main since commit 7fe3d9e: the clock trees are laid out from the
+floorplan (a tap for each region and kind, a trunk along the macro column's east edge,
+subtrees below the taps and gates, balancing chains; specification, section *Clock tree*),
+placement shares tie cells, the ECO round of revision ab takes no clock edit, and `make
+views` copies the sign-off run's timing and IR drop reports. Run r13 (base) and ab06 (ab)
+on these are under way; until their records land, the figures below are those of runs r12
+and ab04, built with the flow before 7fe3d9e.
+
 The base is signed off: `make signoff` on the content of commit 2ec5301 (the flow of
 70e6324 with r12's views committed) ends `SIGNOFF PASS nusakan_xip:
 31 passed; not applicable: frozen, levels, faults` (run r12). Its figures below come
@@ -96,8 +104,9 @@ electrical, the clock checks, the frozen pins, pin order and outline against the
 ECO stage, the bench with the ab tests, and gatesim, which runs the base testbench
 unchanged with the ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of
 lines and 98.1% of branches, and 27 of 30 mutants and 19 of 20 in control logic are
-caught. Its ECO round also takes `eco/ab/eco_edits.tcl`, which clocks the AES state
-registers about 0.3 ns later (run record ab04).
+caught. Its ECO round also took an edit file that clocked the AES state registers about
+0.3 ns later (run record ab04); from run ab06 the round takes none, since the tree balanced
+by group removes the cause.
 
 Open on ab04, each a row in `signoff/pending`: setup (-0.170 ns, the fetch port's address
 paths into the line ways, with six attempts; the last, ab05, read -0.209 ns and was not
