@@ -9,10 +9,11 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the routed database of run r12 (the ECO stage, on the
-release build's final stage) and the hand-off views built from it, and those of revision
-``ab`` from run ab04, unless another run is named. The ``base`` is signed off on run r12,
-and ``ab`` is not (section *Status*).
+The layout figures below come from the routed database of run r13 (the ECO stage of a
+build from a clean checkout, with the clock trees laid out from the floorplan) and the
+hand-off views built from it, and those of revision ``ab`` from run ab04, unless another
+run is named. The ``base`` is signed off on run r13, and ``ab`` is not (section
+*Status*).
 
 Clocks
 ======
@@ -49,28 +50,29 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.229
-     - 2.018
-     - 2.629
-     - 2.162
-     - 2.232
-     - 2.322
+     - 1.888
+     - 2.737
+     - 2.899
+     - 2.613
+     - 2.682
+     - 2.834
    * - typical
-     - 0.785
-     - 1.259
-     - 1.658
-     - 1.359
-     - 1.403
-     - 1.460
+     - 1.175
+     - 1.701
+     - 1.810
+     - 1.642
+     - 1.686
+     - 1.776
    * - fast
-     - 0.538
-     - 0.839
-     - 1.121
-     - 0.934
-     - 0.963
-     - 1.007
+     - 0.790
+     - 1.136
+     - 1.217
+     - 1.120
+     - 1.149
+     - 1.210
 
-In ``ab`` (run ab04's views), in the same order:
+In ``ab`` (run ab04's views, built with the tree of the flow before run r13), in the same
+order:
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +107,24 @@ In ``ab`` (run ab04's views), in the same order:
      - 0.961
      - 1.007
 
-The first table's figures are those of run r12's views. The chip's tree is balanced to the
+The first table's figures are those of run r13's views. The chip's tree is balanced to the
 revision that it carries. The earliest and latest clock pins include the
 SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
-model, the means count from the clock pin without a driving cell. The ``clk_cfg``
-registers clock about 0.1 to 0.2 ns after the ``clk_core`` registers (the table's means). That offset is inside
-the block and is part of its own timing, so the edges must still be aligned at the pins.
+model, the means count from the clock pin without a driving cell. In r13 the ``clk_cfg``
+registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab04
+about 0.25 ns after them). That offset is inside the block and is part of its own timing,
+so the edges must still be aligned at the pins. From run r13 on, the ``clk_core`` pin
+drives one trunk buffer 10 um inside the block (0.010 pF against 0.113 to 0.135 pF in r12),
+and the block's insertion delay is about 0.7 ns longer than r12's at the slow corner,
+because its tree is balanced to its latest group of registers.
 
 The clock plan check (``make check-clock-plan``) reads the same layout with the
 ``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
 arrivals are later than the table's. At the slow corner it finds the ``clk_core``
-registers between 2.059 and 2.908 ns in run r12, a spread of 0.849 ns against 0.6 ns in
-the plan, because one branch of the tree crosses the macros (run r11's record). The clock
-pins load the chip's tree with 0.113 to 0.135 pF (``clk_core``) and 0.010 to 0.011 pF
-(``clk_cfg``) in run r12's views, wire included, and with 0.119 to 0.143 pF and 0.011 pF
+registers between 2.671 and 3.030 ns in run r13, a spread of 0.359 ns against 0.6 ns in
+the plan (r12: 0.849 ns, with one branch of the tree across the macros). The clock pins
+load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and 0.011 to 0.012 pF
+(``clk_cfg``) in run r13's views, wire included, and with 0.119 to 0.143 pF and 0.011 pF
 in ab04's. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
@@ -365,8 +371,8 @@ Every flip-flop is on one of eight full-scan chains, stitched in placement order
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. The lengths are those of the release build's chain reports (run r11 for
-``base``, the same as runs r05, r06 and r09, and run ab02 for ``ab``), which the ECO runs
-r12 and ab04 keep. ``make check-scan`` shifted every chain of run r12's netlist.
+``base``, the same as runs r05, r06, r09 and r13, and run ab02 for ``ab``), which the ECO
+rounds keep. ``make check-scan`` shifted every chain of run r13's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +506,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.695 um in run r12 (5.135 um in ab04) and covers the rest of
+  block's bounding box, which starts at x = 3.695 um in runs r12 and r13 (5.135 um in ab04) and covers the rest of
   the outline, so the chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
@@ -527,7 +533,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from runs r12 and ab04, and the sign-off's rebuilt check compares them
+``views/``, built from runs r13 and ab04, and the sign-off's rebuilt check compares them
 with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
 sign-off run).
 

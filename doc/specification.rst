@@ -551,7 +551,7 @@ macros keep over 5 ns of slack, so the lead costs them nothing that matters. The
 port's address and select paths into the line ways are the exception: they start at the
 port's input budget and cross the die to the macros' pins, and they are the worst paths
 of the signed layouts (+0.072 ns in run r12, from ``fetch_hready`` to ``A_MEN`` of line way
-1, and -0.170 ns in ``ab`` run ab04, from ``fetch_haddr[10]`` to ``A_ADDR[7]`` of line way
+1, +0.055 ns in run r13, and -0.170 ns in ``ab`` run ab04, from ``fetch_haddr[10]`` to ``A_ADDR[7]`` of line way
 2). On ab04's extraction the line ways' read paths leave at least 2.10 ns, so a shorter
 lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C3 by about
 0.3 ns (run ab05) lost more on other paths than it gained.
@@ -619,8 +619,9 @@ lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C
      - spread 0.6 ns, mean within 0.15 ns of the ``clk_core`` mean
 
 Balanced to its latest group, the tree comes to an L of about 2.8 ns at the slow corner
-(run r13's tree stage, on placement parasitics), against about 2.3 ns for the gated
-registers of run r12, whose tree was not balanced across its gates. The port budgets count
+(run r13's tree stage on placement parasitics, 2.87 ns on its ECO stage's extraction),
+against about 2.3 ns for the gated registers of run r12, whose tree was not balanced across
+its gates. The port budgets count
 from the registers' mean arrival, so L itself costs the port paths nothing. Every clock pin
 (buffers, delay cells, gates and sinks) keeps its slew within 150 ps at the slow corner,
 which the sign-off asks at the typical corner. ``make check-clock-plan`` measures the plan
@@ -891,7 +892,8 @@ run r12, 36,818 um2 in all and 21,969 um2 in the east region, or 2.2 points of i
 The pins carry constants, so placement lets one tie cell serve up to eight loads (the kit's
 fanout limit) within 20 um of it in the same fence and takes the others out before
 legalization. On r12's placement that keeps 1,300 tie cells and takes out 3,773
-(27,390 um2).
+(27,390 um2); in run r13 it kept 1,326 and took out 3,747, and the east region routed at
+58.0% (r12: 60.0%).
 
 East region and pins
 --------------------
@@ -954,7 +956,8 @@ less than half the extracted value. The ECO round finds its failing paths on the
 extraction and repairs them on a fresh global route with the fitted values; in the release
 build r11 the flow then read -0.096 ns on the routed round and the sign-off +0.027 ns, and
 in run r12, whose round also sizes clock buffers whose clock pins read slow on the
-extraction, +0.026 ns and +0.072 ns. Global routes are not equally wrong everywhere. On
+extraction, +0.026 ns and +0.072 ns (run r13, on the tree laid out from the floorplan:
++0.016 ns and +0.055 ns). Global routes are not equally wrong everywhere. On
 revision ab's layout (run ab04) they read the long nets from the fetch port to the line
 ways 0.07 to 0.13 ns better than the extraction, and the AES state paths 0.35 to 0.43 ns
 worse. Placement, the clock tree and the route

@@ -180,6 +180,18 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,498
      - 53.9%
      - :doc:`r12_eco_clock_slew`
+   * - r13
+     - 7fe3d9e (clean checkout, empty build folder); sign-off on fb54015
+     - the whole flow with the clock trees laid out from the floorplan and shared tie
+       cells: routed, ECO round, GDS, views, sign-off
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,498
+     - 51.5%
+     - :doc:`r13_clock_tree_floorplan`
    * - ab03
      - 70e6324 without the ab edit file (ECO stage; earlier stages are ab02's)
      - revision ab's ECO round with the rebuffer-chain removal and the second slew repair

@@ -45,7 +45,8 @@ proc scan_loads {net polarity} {
     return $found
 }
 
-# The port that clocks a net, through buffers, inverters and clock gates
+# The port that clocks a net, through buffers, delay cells (the tree's balancing chains),
+# inverters and clock gates
 proc clock_root {net} {
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -58,7 +59,7 @@ proc clock_root {net} {
         if {$driver eq ""} { return "undriven net [$net getName]" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_inv_* $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
             set net [[$inst findITerm CLK] getNet]
