@@ -197,3 +197,114 @@ floorplan's 51.5%; r12: 53.9%), the east region 58.0% of its 1,017,322 um2 of ro
 the floorplan's 59.0% (r12: 60.0%), channels C1 25.6%, C2 29.6%, C3 64.3%, C4 22.5%.
 In the east region the tie cells went from 21,969 to 5,625 um2 and the clock tree from
 35,938 to 37,825 um2 (trunk, taps and the balancing chains).
+
+Sign-off
+========
+
+The first ``make signoff SIGNOFF_ARGS="-j 8"`` reached its sign-off run with the
+committed views and figures of r12, which its ``rebuilt`` and ``record`` checks must fail,
+and was stopped there. The views of r13 were copied into the checkout and
+``signoff run signoff/nusakan_xip.toml -D stage=eco --record --only
+placement,routing,power,slack,constrained,exceptions,size,electrical,clocks,rebuilt -j 10``
+wrote the figures of ``runs/signoff.csv`` (all ten checks passed)::
+
+    figures: cell_area_um2=6.932e+05 wire_length_um=3.0197e+06 power_mw=28.411 setup_slack_ns=0.054856 hold_slack_ns=0.04941
+
+Views, figures and pending rows were committed (fb54015, no input of the flow changed) and
+``make signoff SIGNOFF_ARGS="-j 12"`` was run on that checkout; every stage was found up to
+date::
+
+    PASS  drc          3 of 3 items passed, 2332 s
+    PASS  lvs          11 of 11 items passed, 1045 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  gatesim      24 of 24 items passed, 569 s
+    PASS  clocks       16 of 16 items passed, 410 s
+    PASS  slack        42 of 42 items passed, 196 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF REPORTS PASS: 14 reports from a SIGNOFF PASS run
+    MAKE SIGNOFF FAIL 1: eco PASS, views PASS, signoff PASS, views-reports PASS, check-clock-slew PASS, check-clock-plan PASS, check-scan FAIL, check-floorplan PASS, check-layout PASS, check-topmetal2 PASS, reset-x PASS, check-scan-bad PASS, reset-x-bad PASS, check-floorplan-case PASS, check-clock-plan-bad PASS, check-layout-bad PASS, check-topmetal2-bad PASS, views-reports-bad PASS
+
+``check-scan`` failed in its trace, not in its shift: it followed each flip-flop's clock
+back to its port through buffers, inverters and clock gates, and stopped at the tree's new
+delay cells (``TRACE FAIL chain 0: ... is clocked from clock_delay23575
+(sg13g2_dlygate4sd3_1), not clk_core``). Commit 3791023 lets the trace pass through them;
+on the same build ``make check-scan`` then ends ``SCAN PASS chains=8
+lengths=583,583,583,583,583,583,582,191`` and ``make check-scan-bad`` still fails its broken
+database as it must. ``make signoff SIGNOFF_ARGS="-j 12"`` was run again on that commit:
+
+@@MAKE3@@
+
+Figures of the sign-off run, against r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12
+     - r13
+   * - setup slack, func, slow corner
+     - +0.072 ns
+     - +0.055 ns (``fetch_haddr[5]`` into line way 3)
+   * - hold slack, every corner
+     - +0.035 ns
+     - +0.049 ns (fast corner)
+   * - clock-pin slew, typical corner
+     - 108 ps
+     - 64 ps (``u_sequencer.alarm``)
+   * - port skew, slow corner
+     - pass
+     - 0.183 ns (``clk_core``) and 0.135 ns (``clk_cfg``) against 0.5 ns
+   * - worst slew against its limit (slow)
+     - 0.526 ns of 0.595
+     - 0.527 ns of 0.595 (``A_ADDR[5]`` of the line tags)
+   * - cell area, wire length, power
+     - 724,822 um2, 3,016,500 um, 28.17 mW
+     - 693,199 um2, 3,019,700 um, 28.41 mW (clock 8.35 mW)
+   * - static IR drop
+     - 0.092%
+     - 0.080% (0.96 mV, VSS)
+   * - bench, coverage, mutants
+     - 12 of 12; 98.7%, 97.2%; 28 of 30, 20 of 20
+     - 12 of 12 on the RTL and the ECO stage's netlist; 98.7%, 97.2%; 28 of 30, 20 of 20
+
+The five worst setup and hold paths of the ``func`` mode at each corner (sign-off run;
+shift mode: setup +14.75 ns, hold +0.049 ns)::
+
+    func slow_1p08V_125C setup:
+        +0.055  fetch_haddr[5] -> u_line_cache.g_way[3].u_sram.u_macro  (clk_core)
+        +0.089  fetch_haddr[5] -> u_line_cache.g_way[2].u_sram.u_macro  (clk_core)
+        +0.092  fetch_haddr[5] -> u_line_cache.g_way[0].u_sram.u_macro  (clk_core)
+        +0.101  fetch_haddr[6] -> u_line_cache.g_way[2].u_sram.u_macro  (clk_core)
+        +0.106  fetch_haddr[5] -> u_line_cache.g_way[1].u_sram.u_macro  (clk_core)
+    func slow_1p08V_125C hold:
+        +0.173  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.173  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.174  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.174  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.174  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+    func typ_1p20V_25C setup:
+        +1.557  flash_rvalid -> u_sequencer.g_slot[0].g_beat[3].u_fill_gate.u_cell  (clk_core)
+        +1.568  flash_rvalid -> u_sequencer.g_slot[0].g_beat[1].u_fill_gate.u_cell  (clk_core)
+        +1.584  flash_rvalid -> u_sequencer.g_slot[0].g_beat[0].u_fill_gate.u_cell  (clk_core)
+        +1.597  flash_rvalid -> u_sequencer.g_slot[0].g_beat[2].u_fill_gate.u_cell  (clk_core)
+        +1.633  flash_rvalid -> u_sequencer.g_slot[1].g_beat[0].u_fill_gate.u_cell  (clk_core)
+    func typ_1p20V_25C hold:
+        +0.099  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.099  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.100  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.100  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.100  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+    func fast_1p32V_m40C setup:
+        +2.261  flash_rvalid -> u_sequencer.g_slot[0].g_beat[3].u_fill_gate.u_cell  (clk_core)
+        +2.267  flash_rvalid -> u_sequencer.g_slot[0].g_beat[1].u_fill_gate.u_cell  (clk_core)
+        +2.280  flash_rvalid -> u_sequencer.g_slot[0].g_beat[0].u_fill_gate.u_cell  (clk_core)
+        +2.287  flash_rvalid -> u_sequencer.g_slot[0].g_beat[2].u_fill_gate.u_cell  (clk_core)
+        +2.304  flash_rvalid -> u_sequencer.g_slot[1].g_beat[0].u_fill_gate.u_cell  (clk_core)
+    func fast_1p32V_m40C hold:
+        +0.049  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.050  u_sequencer.probe_victim_way[1]$_DFF_PN0_ -> u_line_cache.state_capture[63]$_DFF_P_  (clk_core)
+        +0.050  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.051  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)
+        +0.051  u_sequencer.tag_request_ways[1]$_DFF_P_ -> u_tag_cache.u_tag_tags.u_macro  (clk_core)

@@ -226,3 +226,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - see record
      - :doc:`ab04_eco_state_clock`
+   * - ab06
+     - c45e198 (clean checkout, empty build folder)
+     - revision ab's whole flow on the tree laid out from the floorplan, with shared tie
+       cells and no AES clock edit: routed, ECO round, partial sign-off, not kept
+     - -0.399 (sign-off)
+     - -1.662
+     - +0.021 (flow's extraction)
+     - 0
+     - 0 from the router
+     - 30,916
+     - 59.9%
+     - :doc:`ab06_tree_and_ties`

@@ -12,67 +12,68 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-Work in progress on main since commit 7fe3d9e: the clock trees are laid out from the
-floorplan (a tap for each region and kind, a trunk along the macro column's east edge,
-subtrees below the taps and gates, balancing chains; specification, section *Clock tree*),
-placement shares tie cells, the ECO round of revision ab takes no clock edit, and `make
-views` copies the sign-off run's timing and IR drop reports. Run r13 (base) and ab06 (ab)
-on these are under way; until their records land, the figures below are those of runs r12
-and ab04, built with the flow before 7fe3d9e.
+The base is signed off and passes every check of the project: `make signoff
+SIGNOFF_ARGS="-j 12"` on commit 3791023 ends `@@SIGNOFF@@` and `@@MAKE@@` (run r13).
+Run r13 built the base from a clean checkout of commit 7fe3d9e with an empty build folder
+(`make signoff`, synthesis to the ECO stage); its views and recorded sign-off figures were
+then committed (fb54015, which changes no input of the flow). `make signoff` on fb54015
+ended `SIGNOFF PASS nusakan_xip: 31 passed` but `MAKE SIGNOFF FAIL 1` on the scan check,
+whose clock trace did not yet pass through the tree's new delay cells; with that fixed
+(3791023), `make signoff` found every stage up to date and ran the sign-off and the
+checks again. The figures
+below come from r13. Revision ab is not signed off (section *Revision ab*). Release 1.0
+is commit fa1de4e (section *Release 1.0*); no release has been made since. RTL freeze
+stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the pins of the
+freeze run r06 are a committed pin file that both revisions copy.
 
-The base is signed off: `make signoff` on the content of commit 2ec5301 (the flow of
-70e6324 with r12's views committed) ends `SIGNOFF PASS nusakan_xip:
-31 passed; not applicable: frozen, levels, faults` (run r12). Its figures below come
-from r12, the ECO stage run again with the round of commit 70e6324 on the final stage of the
-release-1.0 build (run r11; no input of the earlier stages changed). Two of the project's
-own planning checks still fail on it, and revision ab is not signed off (section
-*Revision ab*). `signoff run signoff/nusakan_xip.toml --release` on r12's build and the
-checkout of commit 8a2f545 also ends `SIGNOFF PASS nusakan_xip: 31 passed`, but that
-build is not a clean one, so it is no release. Release 1.0 is commit fa1de4e (section
-*Release 1.0*). RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um,
-2,067,817 um2), and the pins of the freeze run r06 are a committed pin file that both
-revisions copy.
+What changed since r12 (run record r13):
 
-What changed since r11: the ECO round sizes a clock buffer from buf_8 to buf_16 where its
-clock pins read more than 0.20 ns at the slow corner, takes out chained rebuffer cells
-after its setup repair, and repairs slew again after the setup repair (run record r12).
-The clock-pin slew went from 172 ps to 108 ps at the typical corner, the SRAM input slew
-miss is gone, and setup went from +0.027 ns to +0.072 ns.
+- the clock trees are laid out from the floorplan: each clock port's loads are sorted by
+  region (the channel fences and the east region, found by query) and kind, each group
+  has a tap (a channel's at its east mouth), a trunk runs north from the `clk_core` port
+  along the macro column's east edge, the tree builder builds only the subtrees below the
+  taps and gates, and the flow balances the groups with delay cells and buffers and feeds
+  each SRAM pair from its channel's mouth (specification, section *Clock tree*);
+- placement lets one tie cell serve up to eight tied pins within 20 um (3,747 of 5,073
+  tie cells taken out, 27,200 um2);
+- `make check-clock-plan` names the pins of each failing budget and fails a clock net
+  that would cross the macro column; its bad case now also moves a C3 register onto a C1
+  clock net;
+- `make views` and `make signoff` copy the sign-off run's timing reports (worst setup and
+  hold paths by mode and corner) and static IR drop reports into the views, checked
+  against the run's input hashes (`views-reports`, with its bad case).
 
-Closed on r12, base, in its sign-off run: setup and hold at every corner and mode, clock
-slew and port skew, slew, capacitance and fanout, DRC (clean), LVS, static IR drop
-(0.092%, 1.10 mV), placement, routing (no router violation), antenna, grid, macros, power
-(28.17 mW), parasitics, corners, sdc, constraints and exceptions, the bench with coverage
-and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure, crossings, size,
-the outline goals, the committed views against a fresh build, and the figures of
-`runs/signoff.csv`; and the project's scan shift, TopMetal2, clock-slew, floorplan and
-four-state reset checks with their bad cases.
+Closed on r13, base: everything that r12 closed (setup and hold at every corner and mode,
+clock slew and port skew, slew, capacitance and fanout, DRC, LVS, static IR drop,
+placement, routing, antenna, grid, macros, power, parasitics, corners, sdc, constraints
+and exceptions, the bench with coverage and mutants, gatesim on the ECO stage's netlist,
+equiv, rtl, structure, crossings, size, the outline goals, the committed views against a
+fresh build and the figures of `runs/signoff.csv`), and now also the project's clock plan
+(spread 0.359 ns against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over
+the column) and layout (utilization 51.5%, east region 58.0% against 59.0%) checks, with
+the scan shift, TopMetal2, clock-slew, floorplan and four-state reset checks and every
+bad case.
 
-Open on r12, base, each a row in `signoff/pending` with its figure and cause:
-
-- the floorplan's east-region density (60.0% against 59.0%, `make check-layout`);
-- the clock plan's spread and tree-slew budgets (0.849 ns against 0.6 ns and 0.446 ns
-  against 0.15 ns, `make check-clock-plan`): one branch of the register tree crosses the
-  macros;
-- the two surviving mutants, which show at no port.
+Open for the base: the two surviving mutants, which show at no port (rows in
+`signoff/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.072 ns | r12 |
-| hold | WNS >= 0 at every corner and mode | +0.035 ns | r12 |
-| clock slew and port skew | sign-off's bars | pass; worst clock pin 108 ps (150) at the typical corner | r12 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | clk_cfg spread and alignment pass; clk_core spread 0.849 ns (0.6) and 0.446 ns of slew (0.15) fail | r12 |
-| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.526 ns (0.595) at the slow corner | r12 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r12, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r12, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r12, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r12 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r12 |
-| utilization, base | 51.5% | 53.9% routed (east region 60.0%) | r12 |
-| static IR drop | 3% per rail | 0.092% (1.10 mV) at 28.17 mW on the workload, typical corner | r12 |
-| power, workload, typical corner | to be measured | 28.17 mW | r12 |
-| LVS, DRC | clean | pass | r12 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r12 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r13 |
+| hold | WNS >= 0 at every corner and mode | +0.049 ns | r13 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r13 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r13 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r13 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r13, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r13, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r13, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r13 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r13 |
+| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r13 |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r13 |
+| power, workload, typical corner | to be measured | 28.41 mW | r13 |
+| LVS, DRC | clean | pass | r13 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r13 |
 
 ## Revision ab
 
@@ -105,14 +106,28 @@ ECO stage, the bench with the ab tests, and gatesim, which runs the base testben
 unchanged with the ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of
 lines and 98.1% of branches, and 27 of 30 mutants and 19 of 20 in control logic are
 caught. Its ECO round also took an edit file that clocked the AES state registers about
-0.3 ns later (run record ab04); from run ab06 the round takes none, since the tree balanced
-by group removes the cause.
+0.3 ns later (run record ab04).
 
-Open on ab04, each a row in `signoff/pending`: setup (-0.170 ns, the fetch port's address
-paths into the line ways, with six attempts; the last, ab05, read -0.209 ns and was not
-kept), the utilization of the outline (62.1% and 70.9% in the east region against the
-requirements' plan of about 56%), the clock plan's tree slew (0.454 ns against 0.15 ns),
-and the two mutants.
+Run ab06 built ab again from a clean checkout of commit c45e198 on the base's new flow
+(clock trees laid out from the floorplan, shared tie cells) without that edit, every stage
+from `make ab-eco` in ab's build folder (run record ab06). It was judged by a partial
+sign-off run and the project's checks, not by `make ab-signoff`, and its views were not
+committed, so the table above and the committed ab views stay those of ab04:
+
+| figure | ab06 | ab04 |
+|---|---|---|
+| setup at the slow corner (sign-off) | -0.399 ns, 14 endpoints, the hit path from `u_line_cache.state_capture[17]` into `fetch_hrdata[6]` | -0.170 ns, 10 endpoints, `fetch_haddr[10]` into line way 2 |
+| clock plan (`make check-clock-plan`, ab's settings) | spread 0.398 ns (0.6), no net over the column, tree slew 0.157 ns (0.15) | spread 0.559 ns, tree slew 0.454 ns |
+| routed utilization, east region | 59.9%, 69.0% (own targets 58% and 64%) | 62.1%, 70.9% |
+| frozen pins, pin order and outline against the base of the same build (r13) | pass | pass (against r12) |
+| electrical, routing, power | pass (sign-off items) | pass |
+
+Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
+(best -0.170 ns in ab04, eight attempts), the utilization of the outline (59.9% and 69.0%
+in ab06 against the requirements' plan of about 56%), the clock plan's tree slew (0.157 ns
+in ab06 against 0.15 ns), and the two mutants. A first try at the fetch port's paths, a
+placement strip for their select stages along the column's east edge, gained about 1 ns
+on those paths at placement and is recorded in run record ab06, not yet in the flow.
 
 ## Release 1.0
 
