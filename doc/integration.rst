@@ -553,17 +553,21 @@ sign-off run).
 Status
 ======
 
-* The ``base`` views were built from the ECO stage of run r12, which is signed off
-  (SIGNOFF PASS): setup +0.072 ns and hold +0.035 ns at every corner and mode, no slew,
-  capacitance or fanout miss, and 108 ps of clock-pin slew at the typical corner. Release
-  1.0 (run r11) had one SRAM input slew miss and one clock-pin slew miss, which r12 closes.
-  The README gives what is open.
+* The ``base`` views were built from the ECO stage of run r13, which is signed off
+  (SIGNOFF PASS) and passes every check of ``make signoff``: setup +0.055 ns and hold
+  +0.049 ns at every corner and mode, no slew, capacitance or fanout miss, 64 ps of
+  clock-pin slew at the typical corner, and the clock plan of the specification (spread
+  0.359 ns, tree slew 0.117 ns, no clock net over the macro column). Its clock trees are
+  laid out from the floorplan, so its insertion delay and clock pin loads differ from
+  r12's (section *Clocks*). The README gives what is open.
 * The ``ab`` views were built from the ECO stage of run ab04, which is not signed off. Its
   sign-off misses setup by 0.170 ns at the slow corner in ``func`` (10 endpoints, the
   fetch port's address and enable paths into the line ways and line tags), and passes
   hold, electrical, the clock checks and the frozen pins and outline. Its AES state
   registers are clocked about 0.3 ns after the register tree by three buffers ahead of
-  their clock gate. The README gives what is open.
+  their clock gate. Run ab06, on the base's new tree, read -0.399 ns and was not kept, so
+  no ``ab`` view reflects the tree laid out from the floorplan yet. The README gives what
+  is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

@@ -56,7 +56,15 @@ build, with the base's build of run r13 beside it for the ``frozen`` check::
     PASS  electrical   19 of 19 items passed, 698 s
     OPEN  slack        41 of 42 items passed, 699 s
             fail setup/func/slow_1p08V_125C: -0.3992 ns (at least 0), u_line_cache.state_capture[17]$_DFF_P_/Q to u_fetch_port.fetch_hrdata[6]$_DFF_P_/D; 14 of 11090 endpoints miss, by 1.662 ns in all
-@@ABCLOCKS@@
+    PASS  constrained  19 of 19 items passed, 1017 s
+    PASS  clocks       16 of 16 items passed, 1017 s
+    SIGNOFF PARTIAL nusakan_xip_ab (not signed off): 8 passed; open: slack; not run: ...
+
+Hold passes at every corner (+0.042 ns at the fast corner), the worst clock pin reads
+71.7 ps at the typical corner (150), port skew 0.169 ns (``clk_core``) and 0.085 ns
+(``clk_cfg``) at the slow corner (0.5), cell area 805,615 um2 (ab04: 836,212) and power
+30.00 mW on the workload. DRC, LVS, IR drop, the bench, gatesim and the rest were not
+run on ab06.
 
 Cause of the setup miss, from the sign-off's path: the capture register
 ``u_line_cache.state_capture[17]`` (in C3, clocked at 2.975 ns through the C3 gate tap's

@@ -232,7 +232,7 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
        cells and no AES clock edit: routed, ECO round, partial sign-off, not kept
      - -0.399 (sign-off)
      - -1.662
-     - +0.021 (flow's extraction)
+     - +0.042 (sign-off)
      - 0
      - 0 from the router
      - 30,916

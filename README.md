@@ -120,7 +120,8 @@ committed, so the table above and the committed ab views stay those of ab04:
 | clock plan (`make check-clock-plan`, ab's settings) | spread 0.398 ns (0.6), no net over the column, tree slew 0.157 ns (0.15) | spread 0.559 ns, tree slew 0.454 ns |
 | routed utilization, east region | 59.9%, 69.0% (own targets 58% and 64%) | 62.1%, 70.9% |
 | frozen pins, pin order and outline against the base of the same build (r13) | pass | pass (against r12) |
-| electrical, routing, power | pass (sign-off items) | pass |
+| hold (sign-off) | +0.042 ns | +0.041 ns |
+| electrical, clocks, routing, power | pass (sign-off items); 30.00 mW | pass; 28.98 mW |
 
 Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
 (best -0.170 ns in ab04, eight attempts), the utilization of the outline (59.9% and 69.0%
