@@ -535,7 +535,9 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 The LEF and the three Liberty files of each revision are also kept in the repository under
 ``views/``, built from runs r13 and ab04, and the sign-off's rebuilt check compares them
 with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
-sign-off run).
+sign-off run). The base's timing and IR drop reports of run r13's sign-off run (``make
+signoff`` on commit 3791023) are kept under ``views/reports/``; ``ab`` has none there yet,
+since run ab04's sign-off predates the copy and run ab06 was not signed off.
 
 * The timing and IR drop reports are the sign-off run's own (``signoff run``, the
   project's sign-off command), copied by ``views-reports`` with

@@ -234,7 +234,19 @@ on the same build ``make check-scan`` then ends ``SCAN PASS chains=8
 lengths=583,583,583,583,583,583,582,191`` and ``make check-scan-bad`` still fails its broken
 database as it must. ``make signoff SIGNOFF_ARGS="-j 12"`` was run again on that commit:
 
-@@MAKE3@@
+::
+
+    PASS  drc          3 of 3 items passed, 2117 s
+    PASS  lvs          11 of 11 items passed, 865 s
+    PASS  ir           2 of 2 items passed, 692 s
+    PASS  gatesim      24 of 24 items passed, 378 s
+    PASS  slack        42 of 42 items passed, 197 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF REPORTS PASS: 14 reports from a SIGNOFF PASS run
+    MAKE SIGNOFF PASS: eco PASS, views PASS, signoff PASS, views-reports PASS, check-clock-slew PASS, check-clock-plan PASS, check-scan PASS, check-floorplan PASS, check-layout PASS, check-topmetal2 PASS, reset-x PASS, check-scan-bad PASS, reset-x-bad PASS, check-floorplan-case PASS, check-clock-plan-bad PASS, check-layout-bad PASS, check-topmetal2-bad PASS, views-reports-bad PASS
+
+Its timing and IR drop reports are committed with the views (``views/reports/``).
 
 Figures of the sign-off run, against r12:
 

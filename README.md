@@ -13,7 +13,7 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 ## Status
 
 The base is signed off and passes every check of the project: `make signoff
-SIGNOFF_ARGS="-j 12"` on commit 3791023 ends `@@SIGNOFF@@` and `@@MAKE@@` (run r13).
+SIGNOFF_ARGS="-j 12"` on commit 3791023 ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults` and `MAKE SIGNOFF PASS` with all 18 steps passing (run r13; the full line is in run record r13).
 Run r13 built the base from a clean checkout of commit 7fe3d9e with an empty build folder
 (`make signoff`, synthesis to the ECO stage); its views and recorded sign-off figures were
 then committed (fb54015, which changes no input of the flow). `make signoff` on fb54015
