@@ -8,7 +8,7 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout of the base after the ECO round, run r12](runs/pictures/r12_route.png)
+![Routed layout of the base after the ECO round, run r13](runs/pictures/r13_route.png)
 
 ## Status
 
