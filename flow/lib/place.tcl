@@ -30,6 +30,157 @@ repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_electrical
 
+# WAY MERGE AT THE CHANNEL MOUTHS
+# A line way's read data is caught by capture registers fenced along its pin edge, and each
+# capture register drives one gate of the way merge, which also takes the way's hit select.
+# Placement puts that gate beside its capture register, up to 760 um west of the channel's
+# mouth, so the late hit select is spread out along the whole channel and the merged bit
+# comes back east to the HRDATA registers (run ab06: 2.18 ns from the select's driver at the
+# mouth of C3 to a merge gate at x = 104 um in C1, and 1.86 ns from that gate's output to the
+# next merge stage at the column's edge). The capture register's output is ready early in
+# the cycle, so where mouth_merge_macros names the ways, these gates (found by query: the
+# combinational, fenced loads of the capture registers on those macros' A_DOUT pins) are
+# placed at the east end of their channel before global placement and held there while it
+# runs, so that the select's buffers and the next merge stage are placed around them: each
+# way's gates in a block mouth_merge_depth wide on the rows nearest its pin edge, in the
+# order of the A_DOUT pins along the edge. Legalization then places them on the rows.
+proc merge_gates_to_mouths {pattern depth} {
+    global row_height
+    set columns 8
+    set held {}
+    foreach inst [macro_instances] {
+        if {![string match $pattern [$inst getName]]} continue
+        set gates {}
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            lassign [location $iterm] pin_x pin_y
+            foreach capture [[$iterm getNet] getITerms] {
+                if {![$capture isInputSignal]} continue
+                set q [[$capture getInst] findITerm Q]
+                if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+                foreach load [[$q getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set gate [$load getInst]
+                    if {[[$gate getMaster] isBlock] || [$gate findITerm CLK] ne "NULL" || [$gate getGroup] eq "NULL"} continue
+                    lappend gates [list $pin_x $gate]
+                }
+            }
+        }
+        if {![llength $gates]} { utl::error FLW 70 "no way merge gate found for [$inst getName]" }
+        set box [lindex [[[[lindex $gates 0 1] getGroup] getRegion] getBoundaries] 0]
+        # the pin edge faces the channel: the south edge in R0, the north edge in MX
+        set downward [expr {[$inst getOrient] eq "R0"}]
+        set pitch [expr {[database_units $depth] / $columns}]
+        set row [database_units $row_height]
+        set index 0
+        foreach entry [lsort -integer -index 0 $gates] {
+            set gate [lindex $entry 1]
+            set x [expr {[$box xMax] - [database_units $depth] + ($index % $columns) * $pitch}]
+            set offset [expr {($index / $columns) * $row}]
+            set y [expr {$downward ? [$box yMax] - $row - $offset : [$box yMin] + $offset}]
+            $gate setLocation $x $y
+            $gate setPlacementStatus FIRM
+            lappend held $gate
+            incr index
+        }
+        utl::report "[$inst getName]: $index way merge gates held at the mouth of [[[lindex $gates 0 1] getGroup] getName]"
+    }
+    return $held
+}
+
+# The early repair split the select nets into chains of buffers before any cell had its
+# place (ab07: ten buffers in series from the mouth of C3 to the merge gates of C1, 3.3 ns
+# on placement parasitics), and the merged bits into wire buffers along paths that the
+# placement then shortened (eight buf_2 within 60 um, 0.77 ns). Once the gates have their
+# places, the repair's buffers on the select nets (from the last driver that is not such a
+# buffer) and on the nets out of the gates and out of the next stage are taken out, and
+# each select net gets a tree of its own: one buffer for each eight of its loads in order
+# of place, at their middle. The electrical repair after the scan chains buffers the rest.
+proc resizer_buffer {inst} {
+    return [expr {[regexp {^(fanout|wire|load_slew|max_length|split|rebuffer)[0-9]+$} [$inst getName]]
+                  && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc buffer_tree {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![resizer_buffer $inst]} continue
+        lappend found [$inst getName] {*}[buffer_tree [[$inst findITerm X] getNet]]
+    }
+    return $found
+}
+
+proc root_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![resizer_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+proc select_trees {gates buffer} {
+    set block [ord::get_db_block]
+    set roots [dict create]
+    set removed {}
+    foreach gate $gates {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [root_net [$iterm getNet]]
+            set driver [$net getFirstOutput]
+            # the other input comes from the capture register
+            if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] ne "NULL"} continue
+            dict set roots [$net getName] 1
+        }
+        # the gate's output and the next stage's
+        foreach net [output_nets $gate] {
+            lappend removed {*}[buffer_tree $net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [resizer_buffer [$load getInst]]} continue
+                foreach next [output_nets [$load getInst]] { lappend removed {*}[buffer_tree $next] }
+            }
+        }
+    }
+    foreach name [dict keys $roots] { lappend removed {*}[buffer_tree [$block findNet $name]] }
+    set removed [lsort -unique $removed]
+    # remove_buffers without names would strip every buffer
+    if {[llength $removed]} { remove_buffers {*}$removed }
+    set inserted 0
+    foreach name [dict keys $roots] {
+        set net [$block findNet $name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [location $iterm] x y
+            lappend loads [list $y $x [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+        if {[llength $loads] <= 8} continue
+        set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+        for {set start 0} {$start < [llength $loads]} {incr start 8} {
+            set chunk [lrange $loads $start [expr {$start + 7}]]
+            if {[llength $chunk] < 2} continue
+            set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk]}]
+            insert_buffer -net [get_nets $name] -load_pins [get_pins [lmap load $chunk {lindex $load 2}]] \
+                -buffer_cell $buffer -location [list [microns $x] [microns $y]] -buffer_name select_tree -net_name select_tree_net
+            incr inserted
+        }
+    }
+    utl::report "way merge: [llength $removed] repair buffers taken out, [dict size $roots] select nets given $inserted tree buffers"
+}
+
+set merge_gates {}
+if {$mouth_merge_macros ne ""} { set merge_gates [merge_gates_to_mouths $mouth_merge_macros $mouth_merge_depth] }
+
 # GLOBAL PLACEMENT
 # The placer's own repair is kept virtual: buffers it would add join no fence, so the
 # channels' nets would be pulled out to the east region. With the small channel fences the
@@ -38,6 +189,8 @@ repair_electrical
 # until the cells have spread to 45%.
 step global_placement
 global_placement -density $place_density -timing_driven -timing_driven_net_reweight_overflow {45 20} -keep_resize_below_overflow 0
+foreach gate $merge_gates { $gate setPlacementStatus PLACED }
+if {[llength $merge_gates]} { select_trees $merge_gates $mouth_merge_buffer }
 
 # SCAN CHAINS
 # The scan inputs had no loads when the ports were buffered, and a chain whose first flop lies

@@ -168,7 +168,7 @@ foreach tap $taps { $tap setPlacementStatus PLACED }
 # sg13g2_slgcp_1 is a weak driver, and the tree builder puts the root buffer of a gate's
 # subtree in the middle of its registers, up to 400 um away along a channel. In run r08 such
 # wires gave 1.53 ns of slew at the root buffers of the tag ways' capture trees. A gate whose
-# output reaches further than one leaf cluster drives a tree buffer beside itself.
+# output reaches further than clock_gate_drive_reach drives a tree buffer beside itself.
 set gate_buffers 0
 foreach inst [$block getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue
@@ -182,12 +182,53 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] located load_x load_y
         set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {[microns $reach] <= $cts_cluster_diameter} continue
+    if {[microns $reach] <= $clock_gate_drive_reach} continue
     insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $cts_buffers 0] \
         -location [list [microns $x] [microns $y]] -buffer_name gate_drive -net_name gate_drive_net
     incr gate_buffers
 }
 utl::report "clock gates given a buffer: $gate_buffers"
+
+# LEAF BUFFERS
+# The builder makes every tree buffer a buf_8 (run ab06: 2,066 of them, 48,700 um2, 45,077
+# um2 in the east region), though a buffer whose loads are a cluster of registers drives
+# 30 to 60 fF. Where clock_leaf_buffer names a smaller buffer, each tree buffer that drives
+# only register and SRAM clock pins becomes one, and goes back to buf_8 where a load's
+# slew then reads over clock_leaf_slew at the slow corner on placement parasitics. The
+# balancing below follows, on the new delays.
+if {$clock_leaf_buffer ne ""} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne [lindex $cts_buffers 0]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set sinks_only 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![[$load getMaster] isBlock] && [$load findITerm CLK] eq "NULL"} { set sinks_only 0; break }
+            if {[is_clock_gate $load]} { set sinks_only 0; break }
+        }
+        if {$sinks_only} { lappend leaves $inst }
+    }
+    foreach inst $leaves { replace_cell [$inst getName] $clock_leaf_buffer }
+    estimate_parasitics -placement
+    set restored 0
+    foreach inst $leaves {
+        set worst 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {$pin eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $clock_leaf_slew} {
+            replace_cell [$inst getName] [lindex $cts_buffers 0]
+            incr restored
+        }
+    }
+    utl::report "leaf clock buffers made $clock_leaf_buffer: [expr {[llength $leaves] - $restored}] of [llength $leaves] ($restored kept at [lindex $cts_buffers 0])"
+}
 
 # BALANCE
 # The builder balances nothing across the nets that it was given, so each gate's registers

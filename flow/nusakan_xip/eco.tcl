@@ -70,6 +70,7 @@ proc remove_rebuffer_chains {max_paths} {
 # earlier). The sizing comes ahead of the new global routing, because the estimate on
 # global routes stops (EST-0104) once a cell has been replaced after it.
 set eco_clock_slew_max 0.20   ;# slow corner, about 110 ps at typical
+set eco_extracted_sizing 0     ;# a sizing pass on the extraction (see eco_round); a revision's eco.tcl may set it
 
 proc size_up_clock_drivers {max_slew} {
     set sized {}
@@ -114,8 +115,18 @@ proc close_macro_crossings {} {
     }
 }
 
+proc design_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
 proc eco_round {edits} {
-    global build_dir eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
+    global build_dir eco_extracted_sizing eco_recover_area eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
     global antenna_cell antenna_ratio_margin antenna_iterations antenna_route_rounds route_end_iterations
     global route_layer_adjustments route_congestion_iterations eco_wire_buffer_paths eco_clock_slew_max
     set block [ord::get_db_block]
@@ -138,6 +149,16 @@ proc eco_round {edits} {
     # wires for routed and leaves its pins without a route). Scan shift paths need hold repair
     # too, so the scan enable and mode are left free for it.
     step eco_repair
+    # SIZING ON THE EXTRACTION
+    # The repair below works on global routes, which read some long nets better than the
+    # extraction does (ab04: the fetch port's paths into the line ways 0.07 to 0.13 ns
+    # better), so it stops short on them. Where eco_extracted_sizing is set, a first pass
+    # sizes cells up and swaps pins on the extraction itself, which stays valid for a net
+    # whose driver or loads only change size.
+    if {$eco_extracted_sizing} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -repair_tns 100
+        report_corner_timing eco_sized_corners
+    }
     uplevel #0 $edits
     size_up_clock_drivers $eco_clock_slew_max
     remove_wire_buffers $eco_wire_buffer_paths
@@ -158,6 +179,17 @@ proc eco_round {edits} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     remove_rebuffer_chains $eco_wire_buffer_paths
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+
+    # AREA RECOVERY
+    # Where eco_recover_area is set (percent of the paths with slack), cells on paths that
+    # kept slack beyond the round's setup margin are sized down and buffers that they no
+    # longer need are taken out, after the setup repair and ahead of the electrical and hold
+    # repairs, which follow every change.
+    if {$eco_recover_area > 0} {
+        set area_before [design_cell_area]
+        repair_timing -recover_power $eco_recover_area -setup_margin $eco_setup_margin
+        utl::report [format "area recovery: cell area %.0f to %.0f um2" $area_before [design_cell_area]]
+    }
 
     # SLEW AFTER THE TIMING REPAIR
     # In ab02 the round left a fanout buffer of the smallest size on a fill-data net that runs

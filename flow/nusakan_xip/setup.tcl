@@ -101,6 +101,9 @@ set repair_max_slew 0.75   ;# a tenth of the clk_core period
 set repair_margin 20
 set max_wire_length 600
 set place_repair_timing 1
+set mouth_merge_macros ""   ;# line ways whose merge gates go to the channel mouths (none)
+set mouth_merge_depth 40.0
+set mouth_merge_buffer sg13g2_buf_4   ;# the select trees' buffers
 set signal_layers {Metal2 Metal5}
 
 # CLOCK TREE
@@ -108,12 +111,17 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_leaf_buffer ""   ;# tree buffers driving only clock pins keep the builder's buf_8
+set clock_leaf_slew 0.10
 set clock_align_stage 0.085   ;# first guess of one buffer's delay, slow corner
 set clock_trunk_step 150.0     ;# clk_core trunk buffers along the column's east edge, um
 set clock_balance_tolerance 0.15  ;# a group this far ahead of its clock's latest is left, slow corner
 set clock_delay_buffer sg13g2_buf_2
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_delay_cell_stage 0.55  ;# Liberty, slow corner, small load
+# A clock gate whose output reaches further than this gets a drive buffer beside it: one
+# leaf cluster, as in run r13
+set clock_gate_drive_reach $cts_cluster_diameter
 set sram_clock_lead 0.8      ;# SRAM clock pins ahead of the registers, slow corner
 set clock_plan_spread 0.6          ;# register arrivals of one clock, slow corner
 set clock_plan_alignment 0.15      ;# clk_cfg mean against clk_core mean
@@ -127,6 +135,7 @@ set hold_margin 0.05          ;# fast corner, against the extraction's spread
 # the sign-off in r09.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.0
+set eco_recover_area 0   ;# percent of paths with slack whose cells are sized down (none)
 set eco_wire_buffer_paths 500   ;# failing paths whose long-wire buffers are drawn again
 set hold_buffer_percent 20
 

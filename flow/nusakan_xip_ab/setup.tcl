@@ -15,3 +15,23 @@ if {![llength $rtl_files]} { error "no ab RTL: run make ab-rtl" }
 # base's outline, so its placed densities stand higher than the base's.
 set utilization_max 0.58
 set east_density_max 0.64
+
+# WAY MERGE
+# ab's worst setup paths in run ab06 were hit paths from the tag state capture into the
+# HRDATA registers, through way merge gates placed along the channels' full length (see
+# the placement stage); its merge gates go to the channel mouths.
+set mouth_merge_macros {u_line_cache.g_way*}
+
+# CLOCK GATE DRIVE
+# sg13g2_slgcp_1 reaches the plan's 0.15 ns of tree slew at the slow corner at about 21 fF
+# (Liberty). One leaf cluster of reach (60 um of wire and a buf_8 input of 8 fF) stays
+# below that on the estimate, but in run ab06 the routed wire to a builder's first buffer
+# within that reach read 0.157 ns. A gate whose output reaches further than 20 um (12 fF,
+# about 0.095 ns) gets its drive buffer.
+set clock_gate_drive_reach 20.0
+
+# LEAF CLOCK BUFFERS
+# buf_4 reaches 0.10 ns of slew at the slow corner at about 50 fF (Liberty), which a
+# cluster of eight registers within 60 um stays under; it takes 14.5 um2 against buf_8's
+# 23.6 um2.
+set clock_leaf_buffer sg13g2_buf_4
