@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL"} continue
         set group [expr {[clock_driver $iterm] eq "gate" ? "gated" : "free"}]
-        if {[$inst getGroup] ne "NULL"} { set group channel_$group }
+        if {[$inst getGroup] ne "NULL" && [[[$inst getGroup] getRegion] getName] in [dict keys $column]} { set group channel_$group }
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set pin [pin_of $iterm]
@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
 set column_x1 0
 foreach inst [macro_instances] { set column_x1 [expr {max($column_x1, [[$inst getBBox] xMax])}] }
 set channel_boxes [dict create]
-foreach region [$block getRegions] {
+foreach region [channel_regions] {
     foreach box [$region getBoundaries] { dict set channel_boxes [$region getName] $box }
 }
 proc clock_pin_place {iterm} {

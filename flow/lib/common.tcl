@@ -168,6 +168,17 @@ proc box_distance {box x y} {
     return [expr {$dx + $dy}]
 }
 
+# The channel fences are the regions named in the column plan; other regions (the fetch
+# select strip) hold cells east of the column.
+proc channel_regions {} {
+    set found {}
+    foreach {channel pair} $::column {
+        set region [[ord::get_db_block] findRegion $channel]
+        if {$region ne "NULL"} { lappend found $region }
+    }
+    return $found
+}
+
 proc adopt_fenced_cells {{feed_channels 1}} {
     set block [ord::get_db_block]
     set column_x1 0
@@ -177,7 +188,7 @@ proc adopt_fenced_cells {{feed_channels 1}} {
     set east_x [expr {$column_x1 + [database_units $::macro_halo_x]}]
     set east_x [expr {$core_x0 + int(ceil(double($east_x - $core_x0) / $site)) * $site}]
     set boxes {}
-    foreach region [$block getRegions] {
+    foreach region [channel_regions] {
         set group [lindex [$region getGroups] 0]
         foreach box [$region getBoundaries] { lappend boxes [list $box $group] }
     }
@@ -239,16 +250,16 @@ proc repair_antennas_in_fences {args} {
         set box [lindex [$region getBoundaries] 0]
         set group [lindex [$region getGroups] 0]
         set cells [$group getInsts]
-        lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cells]
+        lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cells [$region getRegionType]]
         foreach inst $cells { $group removeInst $inst }
         odb::dbGroup_destroy $group
         odb::dbRegion_destroy $region
     }
     repair_antennas {*}$args
     foreach fence $fences {
-        lassign $fence name x0 y0 x1 y1 cells
+        lassign $fence name x0 y0 x1 y1 cells type
         set region [odb::dbRegion_create $block $name]
-        $region setRegionType EXCLUSIVE
+        $region setRegionType $type
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         set group [odb::dbGroup_create $region $name]
         foreach inst $cells { $group addInst $inst }

@@ -28,7 +28,7 @@ set clock_mouth_x [expr {$clock_column_x1 + [database_units [expr {$macro_halo_x
 set clock_mouth_x [expr {$clock_core_x0 + int(ceil(double($clock_mouth_x - $clock_core_x0) / $clock_site)) * $clock_site}]
 set clock_channel_boxes {}
 set clock_mouth_y [dict create]
-foreach region [$block getRegions] {
+foreach region [channel_regions] {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
         lappend clock_channel_boxes [list $box $group]
@@ -38,7 +38,7 @@ foreach region [$block getRegions] {
 
 proc clock_region {inst} {
     set group [$inst getGroup]
-    if {$group ne "NULL"} { return [$group getName] }
+    if {$group ne "NULL" && [dict exists $::clock_mouth_y [$group getName]]} { return [$group getName] }
     return [pin_channel [location $inst] $::clock_channel_boxes $::clock_column_x1]
 }
 

@@ -220,6 +220,92 @@ dict for {hierarchy allowed} $fence_channels {
 # east edge instead of into a fence.
 foreach inst $east_cells { odb::dbBoolProperty_create $inst east_of_column 1 }
 
+# FETCH ADDRESS SELECT
+# The fetch port's address and enables reach the line ways and line tags through select
+# stages of the line cache. The fence walk put the first stage in C3 beside the line tags,
+# and placement put the way merge 350 um east of the column (ab04: about 2,350 um of wire
+# from fetch_haddr[10] to A_ADDR[7] of line way 2, with 13 wire buffers, against 886 um
+# between the two points). The cells on combinational paths from the fetch port's inputs to
+# the address and enable pins of the line cache's macros are found by query and placed in
+# a strip along the column's east edge from the mouth of C3 to that of C1, an inclusive
+# region that other cells may share.
+proc combinational {inst} {
+    if {[[$inst getMaster] isBlock]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE}} { return 0 }
+    }
+    return 1
+}
+
+proc select_cone {iterms forward} {
+    set seen [dict create]
+    set frontier $iterms
+    for {set level 0} {$level < $::fetch_select_depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                set inst [$other getInst]
+                if {![combinational $inst] || [dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] $inst
+                foreach term [$inst getITerms] {
+                    if {$forward ? [$term isOutputSignal] : [$term isInputSignal]} { lappend next $term }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $seen
+}
+
+if {$fetch_select_ports ne ""} {
+    set first [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![string match $fetch_select_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![combinational [$iterm getInst]]} continue
+            dict set first [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+    set starts {}
+    dict for {name inst} $first {
+        foreach term [$inst getITerms] { if {[$term isOutputSignal]} { lappend starts $term } }
+    }
+    set macro_pins {}
+    foreach inst [macro_instances] {
+        if {![string match $fetch_select_macros [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[regexp $fetch_select_pins [[$iterm getMTerm] getName]]} { lappend macro_pins $iterm }
+        }
+    }
+    set forward [dict merge $first [select_cone $starts 1]]
+    set backward [select_cone $macro_pins 0]
+    set select_cells {}
+    dict for {name inst} $forward {
+        if {[dict exists $backward $name]} { lappend select_cells $inst }
+    }
+    set c1 [lindex [[$block findRegion [lindex $column 0]] getBoundaries] 0]
+    set c3 [lindex [[$block findRegion [lindex $column 4]] getBoundaries] 0]
+    set strip_x0 [expr {$core_x0 + ceil(($macro_x1 + $macro_halo_x - $core_x0) / $site_width) * $site_width}]
+    set strip_x1 [expr {$strip_x0 + floor($fetch_select_width / $site_width) * $site_width}]
+    set region [odb::dbRegion_create $block fetch_select]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [database_units $strip_x0] [$c3 yMin] [database_units $strip_x1] [$c1 yMax]
+    set select_group [odb::dbGroup_create $region fetch_select]
+    set unfenced 0
+    foreach inst $select_cells {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} { $group removeInst $inst; incr unfenced }
+        set property [odb::dbBoolProperty_find $inst east_of_column]
+        if {$property ne "NULL"} { odb::dbProperty_destroy $property }
+        $select_group addInst $inst
+    }
+    utl::report [format "fetch select: %d cells (%d taken from channel fences) in x %.2f to %.2f um, y %.2f to %.2f um" \
+        [llength $select_cells] $unfenced $strip_x0 $strip_x1 [microns [$c3 yMin]] [microns [$c1 yMax]]]
+}
+
 dict for {channel fill} $channel_fill {
     utl::report [format "fence %s: %.1f%% filled" $channel [expr {100 * $fill / [dict get $channel_capacity $channel] * $fence_density}]]
 }

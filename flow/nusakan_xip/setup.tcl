@@ -79,6 +79,15 @@ set pin_layer_horizontal Metal3
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
+# FETCH ADDRESS SELECT
+# The fetch port's select stages into the line cache's macros, placed in a strip along the
+# column's east edge where fetch_select_ports names the ports (none: placement decides)
+set fetch_select_ports ""
+set fetch_select_macros u_line_cache.*
+set fetch_select_pins {^A_(ADDR|MEN|REN|WEN)}
+set fetch_select_depth 12
+set fetch_select_width 60.0
+
 # FLOORPLAN TARGETS
 # Placed densities. The outline is set for 51.5%, and above 54% the clock tree, hold repair
 # and the ab revision no longer fit.
