@@ -535,6 +535,13 @@ arrivals spread over 0.849 ns).
   need no hold delay.
 * The nets of a channel's gated capture trees are never given a channel feed buffer, since
   the tree builder skips a net that already has one and leaves its loads on one wire.
+* A clock gate (``sg13g2_slgcp_1``, which reaches 0.15 ns of slew at about 21 fF) drives
+  a tree buffer beside itself when its output reaches further than one leaf cluster
+  (60 um). Revision ``ab`` lowers that reach to 20 um (12 fF, about 0.095 ns), since in run
+  ab06 a builder buffer within 60 um of its gate read 0.157 ns at its input once routed.
+* In revision ``ab`` a tree buffer that drives only register clock pins becomes a
+  ``sg13g2_buf_4`` (14.5 um2 against 23.6 um2), unless one of its loads then reads more
+  than 0.10 ns of slew on placement parasitics: 914 of 1,028 such buffers in run ab07.
 * Every figure below is at the slow corner, where the tree is built and timed.
 
 The lead of the SRAM clock pins follows from the read path. With the registers at mean
@@ -555,6 +562,23 @@ of the signed layouts (+0.072 ns in run r12, from ``fetch_hready`` to ``A_MEN`` 
 2). On ab04's extraction the line ways' read paths leave at least 2.10 ns, so a shorter
 lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C3 by about
 0.3 ns (run ab05) lost more on other paths than it gained.
+
+The budget of the fetch port's paths into the line ways follows from the port budget
+(section *Ports*). A fetch input arrives 3.0 ns after the registers' mean clock L, and a
+line way's ``A_CLK`` arrives at L - 0.8 ns, about L - 1.1 ns at the slow corner once the
+early derate of its own clock path is counted. ``A_MEN`` is set up 0.525 ns ahead of
+``A_CLK`` (Liberty, slow corner, at 0.14 ns of slew), ``A_ADDR`` about -0.7 ns. With
+0.22 ns of uncertainty, an enable path has 7.5 - 3.0 - 1.1 - 0.22 - 0.525 = 2.66 ns from
+the port to the pin, and an address path about 3.9 ns (run ab07's tree stage: 2.66 ns from
+``fetch_hready`` to ``A_MEN`` of line way 3). From the north edge, where the fetch pins
+start at x = 805 um, to a pin at the west end of C2 the wire runs about 500 um south and
+800 um west, about 1.1 ns with buffers at the slow corner, which leaves about 1.5 ns for
+the input buffer and the select stages, four or five gates. In run ab04 the path took
+4.2 ns through two select stages 350 um apart and 13 wire buffers. In ab07's tree stage
+it took 2.85 ns through an ``and3``, an ``o21ai_1`` that drove 29 fF in 0.49 ns, a channel
+feed and a ``buf_1`` that drove 52 fF in 0.36 ns: within reach of the budget by sizing,
+which the repair on global routes does not finish because it reads these nets better than
+the extraction does.
 
 .. list-table:: ``clk_core``, function mode (7.5 ns)
    :header-rows: 1
@@ -885,6 +909,24 @@ region:
 
 The floorplan check reports the density of the east region and of each channel as well as
 the whole block's, and the flow counts the nets that still join two channels.
+
+In revision ``ab`` the way merge's first gates stand at the channels' mouths. Each DOUT
+capture register of a line way drives one gate of the way merge, whose other input is the
+way's hit select from the compare beside C3. Placement put each gate beside its capture
+register, so the late select was spread out along the whole channel by a chain of buffers
+and the merged bit ran back east to the HRDATA registers: in run ab06 2.18 ns from the
+select's driver to a gate at x = 104 um in C1 and 1.86 ns from that gate to the next merge
+stage, and the hit path missed by 0.399 ns at the sign-off. The capture register's output
+is ready early in the cycle, so the wire along the channel belongs to it. For ``ab`` the
+placement stage (switch ``mouth_merge_macros``) finds these gates by query, the fenced
+combinational loads of the capture registers on the line ways' ``A_DOUT`` pins (256
+gates, 128 in C1 and C2 each), places each way's gates at the east end of its channel,
+40 um deep on the rows nearest its pin edge in the order of its pins, and holds them
+there while global placement runs. The early repair's buffers on the select nets and on
+the two stages after the gates, which were strung before any cell had its place (ten
+buffers in series from the mouth of C3 to the gates of C1 on a try without this step),
+are then taken out, and each select net gets a tree of one ``sg13g2_buf_4`` for every
+eight loads. The base keeps its placement of run r13.
 
 Every flip-flop of the kit has a reset pin, so one without a reset has its pin tied, and
 the flow's tie repair gives every tied pin a tie cell of its own: 5,073 cells of 7.26 um2 in
@@ -1838,6 +1880,146 @@ two thirds as much again: repair buffers 145,838 against 119,664 (+26,174, most 
 Tie cells are 36,818 um2 in the ``base`` (5,073 cells) and 41,034 in ``ab``, one for each
 tied reset pin of a flip-flop without a reset, so from run r13 placement lets each tie cell
 serve up to eight loads within 20 um (section *Floorplan*).
+
+Run ab07 (commit 5d682a6: shared tie cells, the way merge at the channel mouths, leaf
+clock buffers of ``sg13g2_buf_4``) routes 795,076 um2, 44,889 less than ab04: tie cells
+31,062 less, the clock tree 5,353 less (from 51,863 to 46,510 um2, of which the leaf
+buffers give about 8,300 um2 against the builder's ``sg13g2_buf_8``, less the drive
+buffers and delay cells that the new delays ask), and the fetch port's repair buffers
+7,895 less. Its flip-flops and logic are within 0.2% of ab04's.
+
+.. list-table:: ``ab``, run ab07 (synthesis and the ECO stage)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - unit
+     - synthesized flip-flops
+     - synthesized logic
+     - routed flip-flops
+     - routed logic
+     - of which scan and resizing
+     - buffers added
+     - routed total
+   * - u_ghash
+     - 62,132
+     - 130,454
+     - 81,421
+     - 130,735
+     - 19,571
+     - 46,239
+     - 258,396
+   * - u_sequencer
+     - 91,217
+     - 34,079
+     - 119,422
+     - 34,941
+     - 29,066
+     - 27,193
+     - 181,556
+   * - u_aes
+     - 19,198
+     - 59,045
+     - 26,120
+     - 59,587
+     - 7,464
+     - 15,333
+     - 101,040
+   * - u_line_cache
+     - 25,922
+     - 9,471
+     - 34,183
+     - 9,644
+     - 8,434
+     - 5,181
+     - 49,008
+   * - u_fetch_port
+     - 6,626
+     - 16,117
+     - 8,943
+     - 16,669
+     - 2,868
+     - 8,900
+     - 34,512
+   * - u_key_store
+     - 21,276
+     - 2,571
+     - 27,515
+     - 2,571
+     - 6,240
+     - 4,032
+     - 34,118
+   * - u_config
+     - 17,797
+     - 3,882
+     - 22,878
+     - 3,990
+     - 5,188
+     - 3,680
+     - 30,547
+   * - ports
+     - 0
+     - 2,768
+     - 0
+     - 3,013
+     - 246
+     - 24,324
+     - 27,337
+   * - u_tag_cache
+     - 11,115
+     - 3,820
+     - 14,562
+     - 3,966
+     - 3,593
+     - 2,200
+     - 20,728
+   * - u_rst_core
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 41
+     - 168
+   * - u_rst_cfg
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 40
+     - 167
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 46,510
+     - 46,510
+   * - tie cells
+     - 0
+     - 15
+     - 0
+     - 0
+     - 0
+     - 9,972
+     - 9,972
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,018
+     - 1,018
+   * - total
+     - 255,480
+     - 262,222
+     - 335,299
+     - 265,116
+     - 82,728
+     - 194,662
+     - 795,076
 
 The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
 that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths

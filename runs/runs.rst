@@ -238,3 +238,27 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - 59.9%
      - :doc:`ab06_tree_and_ties`
+   * - ab07
+     - 5d682a6 (worktree, build folder of its own, from synthesis)
+     - revision ab with its way merge gates at the channel mouths, select trees, leaf clock
+       buffers and gate drive buffers from 20 um: routed, ECO round, partial sign-off
+     - -0.188 (sign-off)
+     - -0.204
+     - +0.029 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - 58.8%
+     - :doc:`ab07_way_merge_at_mouths`
+   * - ab07e
+     - 5d682a6 with the next commit's two ECO files (ECO stage on ab07's final stage)
+     - ab07's ECO round again, drawing the early repair's slew buffers on failing paths and
+       with a 30% electrical margin: partial sign-off, ab's present flow
+     - -0.020 (sign-off)
+     - -0.020
+     - +0.041 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - 59.0%
+     - :doc:`ab07_way_merge_at_mouths`

@@ -44,13 +44,39 @@ repair_electrical
 # runs, so that the select's buffers and the next merge stage are placed around them: each
 # way's gates in a block mouth_merge_depth wide on the rows nearest its pin edge, in the
 # order of the A_DOUT pins along the edge. Legalization then places them on the rows.
-proc merge_gates_to_mouths {pattern depth} {
+# The macros that a cell's outputs reach through buffers
+proc served_macros {cell} {
+    set macros {}
+    set nets {}
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend macros [$inst getName]
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend macros [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $macros]
+}
+
+proc merge_gates_to_mouths {pattern depth address_pins} {
     global row_height
     set columns 8
     set held {}
     foreach inst [macro_instances] {
         if {![string match $pattern [$inst getName]]} continue
         set gates {}
+        set drivers {}
         foreach iterm [$inst getITerms] {
             if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
             lassign [location $iterm] pin_x pin_y
@@ -67,13 +93,38 @@ proc merge_gates_to_mouths {pattern depth} {
             }
         }
         if {![llength $gates]} { utl::error FLW 70 "no way merge gate found for [$inst getName]" }
-        set box [lindex [[[[lindex $gates 0 1] getGroup] getRegion] getBoundaries] 0]
+        set group [[lindex $gates 0 1] getGroup]
+        # The last select stage of the way's address and enables, where address_pins names
+        # the pins: the first cell that is not a buffer ahead of each pin, when it serves
+        # this macro alone. The fence walk leaves these cells free, since their inputs are
+        # shared with the other ways' stages.
+        if {$address_pins ne ""} {
+            foreach iterm [$inst getITerms] {
+                if {![regexp $address_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+                lassign [location $iterm] pin_x pin_y
+                set driver [[$iterm getNet] getFirstOutput]
+                while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+                }
+                if {$driver eq "NULL"} continue
+                set cell [$driver getInst]
+                if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} continue
+                if {[served_macros $cell] ne [list [$inst getName]]} continue
+                if {[$cell getGroup] eq "NULL"} {
+                    $group addInst $cell
+                    set property [odb::dbBoolProperty_find $cell east_of_column]
+                    if {$property ne "NULL"} { odb::dbProperty_destroy $property }
+                }
+                if {[$cell getGroup] eq $group} { lappend drivers [list $pin_x $cell] }
+            }
+        }
+        set box [lindex [[$group getRegion] getBoundaries] 0]
         # the pin edge faces the channel: the south edge in R0, the north edge in MX
         set downward [expr {[$inst getOrient] eq "R0"}]
         set pitch [expr {[database_units $depth] / $columns}]
         set row [database_units $row_height]
         set index 0
-        foreach entry [lsort -integer -index 0 $gates] {
+        foreach entry [concat [lsort -integer -index 0 $gates] [lsort -integer -index 0 $drivers]] {
             set gate [lindex $entry 1]
             set x [expr {[$box xMax] - [database_units $depth] + ($index % $columns) * $pitch}]
             set offset [expr {($index / $columns) * $row}]
@@ -83,7 +134,7 @@ proc merge_gates_to_mouths {pattern depth} {
             lappend held $gate
             incr index
         }
-        utl::report "[$inst getName]: $index way merge gates held at the mouth of [[[lindex $gates 0 1] getGroup] getName]"
+        utl::report "[$inst getName]: [llength $gates] way merge gates and [llength $drivers] address stages held at the mouth of [$group getName]"
     }
     return $held
 }
@@ -145,7 +196,7 @@ proc select_trees {gates buffer} {
         foreach net [output_nets $gate] {
             lappend removed {*}[buffer_tree $net]
             foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [resizer_buffer [$load getInst]]} continue
+                if {![$load isInputSignal] || [resizer_buffer [$load getInst]] || [[[$load getInst] getMaster] isBlock]} continue
                 foreach next [output_nets [$load getInst]] { lappend removed {*}[buffer_tree $next] }
             }
         }
@@ -179,7 +230,7 @@ proc select_trees {gates buffer} {
 }
 
 set merge_gates {}
-if {$mouth_merge_macros ne ""} { set merge_gates [merge_gates_to_mouths $mouth_merge_macros $mouth_merge_depth] }
+if {$mouth_merge_macros ne ""} { set merge_gates [merge_gates_to_mouths $mouth_merge_macros $mouth_merge_depth $mouth_address_pins] }
 
 # GLOBAL PLACEMENT
 # The placer's own repair is kept virtual: buffers it would add join no fence, so the

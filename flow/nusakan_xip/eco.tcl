@@ -17,18 +17,22 @@
 # region 1 tag burst address). The long-wire and rebuffer cells on the failing paths are
 # taken out, and the repair buffers the nets again from where their pins are now. Fanout
 # buffers are kept.
+set eco_removed_buffers {wire rebuffer}   ;# name prefixes of the repair buffers drawn again
+
 proc remove_wire_buffers {max_paths} {
+    global eco_removed_buffers
+    set pattern "^([join $eco_removed_buffers |])\[0-9\]+$"
     set names {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0.0] {
         foreach point [get_property $path_end points] {
             set inst [get_cells -of_objects [get_property $point pin]]
             set name [get_full_name $inst]
-            if {[regexp {^(wire|rebuffer)[0-9]+$} $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names} {
+            if {[regexp $pattern $name] && [string match sg13g2_buf_* [get_property $inst ref_name]] && $name ni $names} {
                 lappend names $name
             }
         }
     }
-    utl::report "wire and rebuffer cells removed from failing paths: [llength $names]"
+    utl::report "[join $eco_removed_buffers {, }] cells removed from failing paths: [llength $names]"
     if {[llength $names]} { remove_buffers {*}$names }
 }
 
@@ -70,7 +74,6 @@ proc remove_rebuffer_chains {max_paths} {
 # earlier). The sizing comes ahead of the new global routing, because the estimate on
 # global routes stops (EST-0104) once a cell has been replaced after it.
 set eco_clock_slew_max 0.20   ;# slow corner, about 110 ps at typical
-set eco_extracted_sizing 0     ;# a sizing pass on the extraction (see eco_round); a revision's eco.tcl may set it
 
 proc size_up_clock_drivers {max_slew} {
     set sized {}
@@ -126,7 +129,7 @@ proc design_cell_area {} {
 }
 
 proc eco_round {edits} {
-    global build_dir eco_extracted_sizing eco_recover_area eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
+    global build_dir eco_recover_area eco_setup_margin eco_hold_margin hold_buffer_percent fill_cells
     global antenna_cell antenna_ratio_margin antenna_iterations antenna_route_rounds route_end_iterations
     global route_layer_adjustments route_congestion_iterations eco_wire_buffer_paths eco_clock_slew_max
     set block [ord::get_db_block]
@@ -149,16 +152,6 @@ proc eco_round {edits} {
     # wires for routed and leaves its pins without a route). Scan shift paths need hold repair
     # too, so the scan enable and mode are left free for it.
     step eco_repair
-    # SIZING ON THE EXTRACTION
-    # The repair below works on global routes, which read some long nets better than the
-    # extraction does (ab04: the fetch port's paths into the line ways 0.07 to 0.13 ns
-    # better), so it stops short on them. Where eco_extracted_sizing is set, a first pass
-    # sizes cells up and swaps pins on the extraction itself, which stays valid for a net
-    # whose driver or loads only change size.
-    if {$eco_extracted_sizing} {
-        repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -repair_tns 100
-        report_corner_timing eco_sized_corners
-    }
     uplevel #0 $edits
     size_up_clock_drivers $eco_clock_slew_max
     remove_wire_buffers $eco_wire_buffer_paths

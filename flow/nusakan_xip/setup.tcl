@@ -113,6 +113,7 @@ set place_repair_timing 1
 set mouth_merge_macros ""   ;# line ways whose merge gates go to the channel mouths (none)
 set mouth_merge_depth 40.0
 set mouth_merge_buffer sg13g2_buf_4   ;# the select trees' buffers
+set mouth_address_pins ""   ;# macro pins whose last select stage joins the merge gates (none)
 set signal_layers {Metal2 Metal5}
 
 # CLOCK TREE

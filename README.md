@@ -26,6 +26,13 @@ is commit fa1de4e (section *Release 1.0*); no release has been made since. RTL f
 stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the pins of the
 freeze run r06 are a committed pin file that both revisions copy.
 
+Commits after 955dbda change revision ab's flow through switches that stay off for the
+base (run record ab07). On the latest of them the base's synthesized netlist, placed
+database and tree stage's database are byte for byte those of run r13 (written to DEF and
+compared), and the later stages' scripts run the same commands for the base; `make
+signoff` was not run again on them, so the base's figures below stay r13's, from commit
+3791023.
+
 What changed since r12 (run record r13):
 
 - the clock trees are laid out from the floorplan: each clock port's loads are sorted by
@@ -110,25 +117,48 @@ caught. Its ECO round also took an edit file that clocked the AES state register
 
 Run ab06 built ab again from a clean checkout of commit c45e198 on the base's new flow
 (clock trees laid out from the floorplan, shared tie cells) without that edit, every stage
-from `make ab-eco` in ab's build folder (run record ab06). It was judged by a partial
-sign-off run and the project's checks, not by `make ab-signoff`, and its views were not
-committed, so the table above and the committed ab views stay those of ab04:
+from `make ab-eco` in ab's build folder (run record ab06): -0.399 ns of setup on the hit
+path into HRDATA, clock tree slew 0.157 ns, 59.9% and 69.0%.
 
-| figure | ab06 | ab04 |
-|---|---|---|
-| setup at the slow corner (sign-off) | -0.399 ns, 14 endpoints, the hit path from `u_line_cache.state_capture[17]` into `fetch_hrdata[6]` | -0.170 ns, 10 endpoints, `fetch_haddr[10]` into line way 2 |
-| clock plan (`make check-clock-plan`, ab's settings) | spread 0.398 ns (0.6), no net over the column, tree slew 0.157 ns (0.15) | spread 0.559 ns, tree slew 0.454 ns |
-| routed utilization, east region | 59.9%, 69.0% (own targets 58% and 64%) | 62.1%, 70.9% |
-| frozen pins, pin order and outline against the base of the same build (r13) | pass | pass (against r12) |
-| hold (sign-off) | +0.042 ns | +0.041 ns |
-| electrical, clocks, routing, power | pass (sign-off items); 30.00 mW | pass; 28.98 mW |
+Run ab07 (commit 5d682a6, run record ab07) changes ab's flow at the causes read on ab06's
+layout, with switches that stay off for the base (the base's netlist, placement and tree
+are those of r13, compared byte for byte): the line ways' merge gates are found by query
+and held at the channel mouths through global placement, with a buffer tree of their own
+for each hit select (specification, section *Macro column and channels*); the tree's
+buffers that drive only register clock pins are `sg13g2_buf_4` where the slew allows, and
+a clock gate gets a drive buffer from 20 um of reach (section *Clock tree*). It was built
+from synthesis by `make ab-eco` in a build folder of its own and judged by a partial
+sign-off run and the project's checks, not by `make ab-signoff`; DRC, LVS, IR drop, the
+bench and gatesim were not run on it, and the committed ab views stay those of ab04:
+
+| figure | ab07e | ab07 | ab06 | ab04 |
+|---|---|---|---|---|
+| setup at the slow corner (sign-off) | -0.020 ns, 1 endpoint: `fetch_htrans[1]` into `A_MEN` of line way 3 | -0.188 ns, 3 endpoints, TNS -0.204 ns, all from `fetch_haddr` into the line ways' addresses | -0.399 ns, 14 endpoints, TNS -1.662 ns, the hit path into `fetch_hrdata` | -0.170 ns, 10 endpoints, TNS -0.946 ns, `fetch_haddr[10]` into line way 2 |
+| hold (sign-off) | +0.041 ns | +0.029 ns | +0.042 ns | +0.041 ns |
+| slew, capacitance, fanout (sign-off) | 0 pins over | 1 slew miss: `A_WEN` of line way 2, 0.647 ns (0.595) | 0 | 0 |
+| clock slew and port skew, routing, power, frozen pins, pin order and outline | pass; 29.02 mW | pass; 28.98 mW | pass; 30.00 mW | pass; 28.98 mW |
+| clock plan (`make check-clock-plan`, ab's settings) | tree slew 0.152 ns (0.15, fail); spread 0.537 ns (0.6), no net over the column | pass: spread 0.557 ns, tree slew 0.149 ns | spread 0.398 ns, tree slew 0.157 ns (fail) | spread 0.559 ns, tree slew 0.454 ns (fail) |
+| routed utilization, east region (`make check-layout`) | 59.0%, 68.3% (own targets 58% and 64%) | 58.8%, 68.1% | 59.9%, 69.0% | 62.1%, 70.9% |
+| cell area (sign-off) | 793,526 um2 | 791,091 um2 | 805,615 um2 | 836,212 um2 |
+
+Also tried and recorded in run record ab07, each kept off: the fetch select strip of ab06
+with the way merge (stopped at global routing, -0.229 ns against ab07's -0.130 ns), the
+last address select stage held at the mouths (the fetch paths -0.02 ns at the tree stage
+against -0.22 ns, but -0.655 ns at global routing on the region view's tag burst adder,
+stopped), area recovery in the ECO round (0.2 points of utilization for 5.7 ns of TNS),
+and a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11 in
+its first move). Run ab07e is ab07's ECO stage again with ab's present round, which also
+draws again the early repair's slew buffers on failing paths (one stood 400 um off ab07's
+worst fetch path) and keeps a 30% electrical margin (ab07's `A_WEN` slew was read 36%
+below the extraction on global routes); it is the figure of ab's present flow.
 
 Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
-(best -0.170 ns in ab04, eight attempts), the utilization of the outline (59.9% and 69.0%
-in ab06 against the requirements' plan of about 56%), the clock plan's tree slew (0.157 ns
-in ab06 against 0.15 ns), and the two mutants. A first try at the fetch port's paths, a
-placement strip for their select stages along the column's east edge, gained about 1 ns
-on those paths at placement and is recorded in run record ab06, not yet in the flow.
+(ab07e -0.020 ns on one fetch enable path), the clock plan's tree slew (0.152 ns in ab07e
+against 0.15 ns; ab07 passed at 0.149 ns), the utilization of the outline (59.0% and
+68.3% in ab07e, 58.8% and 68.1% in ab07, against ab's floorplan targets of 58% and 64% and
+the requirements' plan of about 56%), and the two mutants. `make ab-signoff` has not been
+run on ab07e, so DRC, LVS, IR drop, the bench with the ab tests and gatesim stand as
+measured on ab04.
 
 ## Release 1.0
 
