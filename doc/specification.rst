@@ -569,16 +569,16 @@ line way's ``A_CLK`` arrives at L - 0.8 ns, about L - 1.1 ns at the slow corner 
 early derate of its own clock path is counted. ``A_MEN`` is set up 0.525 ns ahead of
 ``A_CLK`` (Liberty, slow corner, at 0.14 ns of slew), ``A_ADDR`` about -0.7 ns. With
 0.22 ns of uncertainty, an enable path has 7.5 - 3.0 - 1.1 - 0.22 - 0.525 = 2.66 ns from
-the port to the pin, and an address path about 3.9 ns (run ab07's tree stage: 2.66 ns from
-``fetch_hready`` to ``A_MEN`` of line way 3). From the north edge, where the fetch pins
-start at x = 805 um, to a pin at the west end of C2 the wire runs about 500 um south and
-800 um west, about 1.1 ns with buffers at the slow corner, which leaves about 1.5 ns for
-the input buffer and the select stages, four or five gates. In run ab04 the path took
-4.2 ns through two select stages 350 um apart and 13 wire buffers. In ab07's tree stage
-it took 2.85 ns through an ``and3``, an ``o21ai_1`` that drove 29 fF in 0.49 ns, a channel
-feed and a ``buf_1`` that drove 52 fF in 0.36 ns: within reach of the budget by sizing,
-which the repair on global routes does not finish because it reads these nets better than
-the extraction does.
+the port to the pin, and an address path about 3.9 ns. From the north edge, where the
+fetch pins start at x = 805 um, to a pin at the west end of C2 the wire runs about 500 um
+south and 800 um west, about 1.1 ns with buffers at the slow corner, which leaves about
+1.5 ns for the input buffer and the select stages, four or five gates. In run ab04 the
+path took 4.2 ns through two select stages 350 um apart and 13 wire buffers. At the tree
+stage of try 3 in run record ab07 the enable path from ``fetch_hready`` to ``A_MEN`` of
+line way 3 had 2.66 ns and took 2.85 ns, through an ``and3``, an ``o21ai_1`` that drove
+29 fF in 0.49 ns, a channel feed and a ``buf_1`` that drove 52 fF in 0.36 ns: within reach
+of the budget by sizing, which the repair on global routes does not finish because it
+reads these nets better than the extraction does.
 
 .. list-table:: ``clk_core``, function mode (7.5 ns)
    :header-rows: 1

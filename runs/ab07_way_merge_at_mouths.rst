@@ -86,8 +86,8 @@ gates (3.3 ns on placement parasitics), and the merged bit of one way through ei
 ``sg13g2_buf_2`` within 60 um (0.77 ns), all from the early repair, which strings its
 buffers before any cell has a place; ab07's select trees remove both.
 
-The fetch port's worst path at ab07's tree stage ran from ``fetch_hready`` to ``A_MEN`` of
-line way 3 in 2.85 ns against a budget of 2.66 ns (specification, section *Clock tree*):
+At try 3's tree stage the fetch port's worst path ran from ``fetch_hready`` to ``A_MEN``
+of line way 3 in 2.85 ns against a budget of 2.66 ns (specification, section *Clock tree*):
 an ``and3`` at the port, an ``o21ai_1`` driving 29 fF in 0.49 ns, a channel feed, a
 ``buf_1`` rebuffer driving 52 fF in 0.36 ns and the way's enable gate.
 
@@ -304,6 +304,11 @@ The same partial sign-off run as for ab07 (``-j 8``)::
     PASS  routing      6 of 6 items passed
     figures: ... cell_area_um2=7.9353e+05 ... power_mw=29.019 ... setup_slack_ns=-0.020019 hold_slack_ns=0.041223
     SIGNOFF PARTIAL nusakan_xip_ab (not signed off): 8 passed; open: slack; not run: ...
+
+.. image:: pictures/ab07e_route.png
+   :width: 100%
+   :alt: ab07e's routed layout after the ECO round: the macro column to the west, the four
+         channels between its pairs, the east region
 
 Setup misses on one endpoint by 0.020 ns, from ``fetch_htrans[1]`` to ``A_MEN`` of line
 way 3; the slew miss is gone; hold passes at +0.041 ns. DRC, LVS, IR drop, the bench,
