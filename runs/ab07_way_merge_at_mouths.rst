@@ -324,3 +324,24 @@ gatesim and the other items were not run.
   seven such chains spread over 470 um, and on ab07's final stage the pin already read
   0.155 ns. The round's clock driver sizing counts register and SRAM clock pins only, at
   0.20 ns.
+
+Try 7: clock driver sizing on every tree input (stopped after the round)
+------------------------------------------------------------------------
+
+ab07e's round with one more setting in ``flow/nusakan_xip_ab/eco.tcl``: the round's
+clock driver sizing counts every input on a clock net, tree buffers and delay cells too
+(switch ``eco_clock_slew_all_pins``), against 0.14 ns instead of 0.20 ns. On ab07's final
+stage it sized one buffer, ``clkbuf_3_4_0_clk_tap_east_gates_net`` (0.170 ns on the round's
+input extraction), to ``sg13g2_buf_16``. ``make ab-eco`` in a folder of its own, 2,987 s::
+
+    clock buffers sized up: 1 (clkbuf_3_4_0_clk_tap_east_gates_net 0.170)
+    slow: wns -0.244 ns, tns -1.42 ns   (after the repair on global routes; worst u_aes.state[43])
+    ECO router DRC markers: 0
+    slow: wns -0.234 ns, tns -0.75 ns, hold wns 0.066 ns   (the round's extraction; ab07e -0.075, -0.08)
+    fast: wns 2.212 ns, hold wns 0.000 ns
+
+``scripts/check_clock_plan.tcl`` at the slow corner on its ECO stage: tree slew 0.129 ns
+(passes), spread 0.554 ns. The larger buffer brings the east gates' subtree earlier, and
+the paths into the AES state, whose gate hangs below it, lose what the tree slew gains;
+with setup at -0.234 ns on the flow's extraction the run was not taken to the sign-off,
+and the switch stays off.

@@ -74,8 +74,10 @@ proc remove_rebuffer_chains {max_paths} {
 # earlier). The sizing comes ahead of the new global routing, because the estimate on
 # global routes stops (EST-0104) once a cell has been replaced after it.
 set eco_clock_slew_max 0.20   ;# slow corner, about 110 ps at typical
+set eco_clock_slew_all_pins 0  ;# 1: every input pin on the net counts, tree buffers and delay cells too
 
 proc size_up_clock_drivers {max_slew} {
+    global eco_clock_slew_all_pins
     set sized {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -83,7 +85,9 @@ proc size_up_clock_drivers {max_slew} {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} continue
         set worst 0.0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL"} continue
+            if {!$eco_clock_slew_all_pins && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
             set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set pin [get_pins -quiet $name]
             if {$pin eq ""} { utl::error FLW 62 "clock sink $name not found in the timing graph" }

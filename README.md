@@ -146,8 +146,9 @@ with the way merge (stopped at global routing, -0.229 ns against ab07's -0.130 n
 last address select stage held at the mouths (the fetch paths -0.02 ns at the tree stage
 against -0.22 ns, but -0.655 ns at global routing on the region view's tag burst adder,
 stopped), area recovery in the ECO round (0.2 points of utilization for 5.7 ns of TNS),
-and a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11 in
-its first move). Run ab07e is ab07's ECO stage again with ab's present round, which also
+a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11 in its
+first move), and clock driver sizing over every input of a clock net in the ECO round
+(tree slew 0.129 ns, but setup -0.234 ns on the flow's extraction). Run ab07e is ab07's ECO stage again with ab's present round, which also
 draws again the early repair's slew buffers on failing paths (one stood 400 um off ab07's
 worst fetch path) and keeps a 30% electrical margin (ab07's `A_WEN` slew was read 36%
 below the extraction on global routes); it is the figure of ab's present flow.
