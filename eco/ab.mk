@@ -21,11 +21,14 @@ AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
-AB_STAGES := synth floorplan pdn place cts route final eco feed-points views views-lef views-lib views-reports views-reports-bad
+AB_STAGES := synth floorplan pdn place cts route final eco ecofix feed-points views views-lef views-lib views-reports views-reports-bad
 
 # Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
 # group (run ab04's AES state clock edit is in its run record)
 AB_ECO_EDITS ?=
+
+# ab's signed stage: the timing ECO on its ECO round (the base signs its ECO round)
+AB_SIGNOFF_STAGE := ecofix
 
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
@@ -34,7 +37,7 @@ AB_FLOW = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_
 	RTL_FILES="$(AB_RTL_FILES)" FLOW_SDC="$(sort $(wildcard constraints/nusakan_xip_*.sdc))" \
 	FLOW_COMMON="flow/lib/common.tcl $(filter-out flow/nusakan_xip/eco.tcl,$(wildcard flow/nusakan_xip/*.tcl)) flow/$(AB_DESIGN)/setup.tcl flow/lib/frozen_pins.tcl $(FROZEN_PINS)" \
 	ECO_SOURCES=flow/nusakan_xip/eco.tcl ECO_EDITS=$(AB_ECO_EDITS) \
-	VIEWS_SDC_FROM=constraints/nusakan_xip
+	VIEWS_SDC_FROM=constraints/nusakan_xip SIGNOFF_STAGE=$(AB_SIGNOFF_STAGE)
 
 .PHONY: $(addprefix ab-,$(AB_STAGES))
 
@@ -46,7 +49,7 @@ $(addprefix ab-,$(AB_STAGES)): ab-%: ab-rtl
 # compares the TopMetal1 straps of VDD and VSS and the feed points of both configurations.
 GRID_CHECK ?= build/grid_check
 GRID_BASE_DB ?= $(BASE_DB)
-GRID_DB ?= $(AB_FLOW_BUILD)/$(SIGNOFF_STAGE).odb
+GRID_DB ?= $(AB_FLOW_BUILD)/$(AB_SIGNOFF_STAGE).odb
 GRID_BASE_CONFIG ?= signoff/nusakan_xip.toml
 GRID_CONFIG ?= signoff/$(AB_DESIGN).toml
 GRID_ENV = GRID_BASE_DB=$(GRID_BASE_DB) GRID_BASE_CONFIG=$(GRID_BASE_CONFIG) GRID_CONFIG=$(GRID_CONFIG)
@@ -73,13 +76,14 @@ check-grid-frozen-bad:
 	grep -q -E "^FAIL database: no file" $(GRID_CHECK)/bad/missing.log
 
 # REVISION AB SIGN-OFF
-# As make signoff for the base, on ab's signed stage: its views, the full signoff run and the
-# project's checks, with the frozen grid against the base's layout of the same stage, which
-# must be built first.
+# As make signoff for the base, on ab's signed stage (AB_SIGNOFF_STAGE): its views, the full
+# signoff run and the project's checks, with the frozen grid against the base's signed layout
+# (SIGNOFF_STAGE), which must be built first.
 AB_CONFIG := signoff/$(AB_DESIGN).toml
 AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
 AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
-	RTL_FILES="$(AB_RTL_FILES)" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab
+	RTL_FILES="$(AB_RTL_FILES)" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab \
+	SIGNOFF_STAGE=$(AB_SIGNOFF_STAGE)
 
 .PHONY: ab-signoff
 
@@ -89,10 +93,10 @@ ab-signoff:
 	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
 	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
 	step base-$(SIGNOFF_STAGE) $(STEP_MAKE) $(SIGNOFF_STAGE); \
-	step ab-$(SIGNOFF_STAGE) $(STEP_MAKE) ab-$(SIGNOFF_STAGE); \
+	step ab-$(AB_SIGNOFF_STAGE) $(STEP_MAKE) ab-$(AB_SIGNOFF_STAGE); \
 	step ab-views $(STEP_MAKE) ab-views-lef ab-views-lib; \
-	echo "=== signoff: signoff run $(AB_CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
-	signoff run $(AB_CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(AB_SIGNOFF_LOGS)/signoff.log; \
+	echo "=== signoff: signoff run $(AB_CONFIG) -D stage=$(AB_SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
+	signoff run $(AB_CONFIG) -D stage=$(AB_SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(AB_SIGNOFF_LOGS)/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(AB_SIGNOFF_LOGS)/signoff.log | tail -n 1); \
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \

@@ -10,8 +10,8 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD ?= openroad -no_init -threads 4 -exit
 
 # SIGNED STAGE
-# The stage whose layout the sign-off reads and the views come from: final, or eco for the
-# ECO round on the final stage.
+# The stage whose layout the sign-off reads and the views come from: final, eco for the
+# ECO round on the final stage, or ecofix for the timing ECO on the round's layout.
 SIGNOFF_STAGE ?= eco
 YOSYS ?= yosys
 FLOW_LIB := flow/lib
@@ -19,7 +19,7 @@ FLOW_BLOCK := flow/$(DESIGN)
 FLOW_SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final eco feed-points frozen-pins check-floorplan check-floorplan-case flow_always
+.PHONY: synth floorplan pdn place cts route final eco ecofix feed-points frozen-pins check-floorplan check-floorplan-case flow_always
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage has a
@@ -100,6 +100,15 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/final.gds flow_always
 	$(call stage_hash,$< $(FLOW_BUILD)/final.odb $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/eco.tcl $(FLOW_BLOCK)/eco.tcl $(ECO_SOURCES) $(FLOW_SDC) $(ECO_EDITS))
 $(FLOW_BUILD)/eco.gds: $(FLOW_BUILD)/eco.hash
 	$(call run_stage,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
+
+# TIMING ECO
+# The last setup misses after the ECO round, fixed on its routed database with only the
+# changed cells' nets routed again (flow/lib/ecofix.tcl). It writes ecofix.odb and ecofix.gds.
+ecofix: $(FLOW_BUILD)/ecofix.gds
+$(FLOW_BUILD)/ecofix.hash: $(FLOW_BUILD)/eco.gds flow_always
+	$(call stage_hash,$< $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_slow.spef $(FLOW_BUILD)/eco_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/ecofix.tcl $(wildcard $(FLOW_BLOCK)/ecofix.tcl) $(FLOW_SDC))
+$(FLOW_BUILD)/ecofix.gds: $(FLOW_BUILD)/ecofix.hash
+	$(call run_stage,ecofix,$(OPENROAD) $(FLOW_LIB)/ecofix.tcl)
 
 # FROZEN PINS
 # Rewrites the pin file that placement copies, from the routed layout named by PINS_DB. It
