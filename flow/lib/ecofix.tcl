@@ -220,7 +220,14 @@ proc ecofix_route {changed label} {
     if {[llength $unrouted]} { utl::error FLW 71 "$label: nets left without wires: [join $unrouted {, }]" }
     filler_placement $fill_cells
     global_connect
-    extract_corners $build_dir/ecofix_$label
+    # extract_parasitics drops the router's patches from the database in memory (run ab08's
+    # first try: 9,384 min-area and notch markers at the sign-off), so the layout is written
+    # and extracted in a session of its own, and this one reads the result.
+    write_db $build_dir/ecofix_$label.odb
+    set ::env(ECOFIX_DB) $build_dir/ecofix_$label.odb
+    set ::env(ECOFIX_SPEF) $build_dir/ecofix_$label
+    exec openroad -no_init -threads 4 -exit flow/lib/ecofix_extract.tcl > $build_dir/logs/ecofix_${label}_extract.log 2>@1
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/ecofix_${label}_$corner.spef }
 }
 
 step ecofix_input
