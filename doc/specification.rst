@@ -1008,6 +1008,21 @@ buffers on r09's tree and still read -0.310 ns after them, and detailed routing 
 28 shorts of a net that its global route took across line way 3. The ECO round's global
 routing is kept off Metal2 and Metal4 over the macros for that reason.
 
+Revision ``ab`` signs a timing ECO on the round's routed database (``make ecofix``,
+``flow/lib/ecofix.tcl``), because the round's repair reads global routes and in run ab07e
+left one path at -0.020 ns at the sign-off (-0.090 ns on the flow's extraction). On the
+paths under 0.05 ns of setup slack on the extraction it makes two moves, each followed by
+legalization of the changed cells alone, a route of their nets only, and an extraction in an
+OpenROAD session of its own (``extract_parasitics`` drops the router's patches from the
+database in memory): a cell that a channel fence adopted although every pin on its nets
+lies east of the macro column leaves the fence for the median of those pins, and then each
+cell is tried one drive size up and kept where the worst slack or the TNS improves while
+the fast corner's hold slack does not fall below its value before or zero. On ab07e's layout
+the first move took one wire buffer of the round's repair, which the round's legalization
+had put in C3 385 um west of its driver and its three loads, back east of the column
+(-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction; run
+ab08 gives the sign-off's figure). The base keeps its ECO round as its signed stage.
+
 Protocol models
 ===============
 
