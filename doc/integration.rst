@@ -9,11 +9,11 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the routed database of run r13 (the ECO stage of a
-build from a clean checkout, with the clock trees laid out from the floorplan) and the
-hand-off views built from it, and those of revision ``ab`` from run ab04, unless another
-run is named. The ``base`` is signed off on run r13, and ``ab`` is not (section
-*Status*).
+The layout figures below come from the release 1.1 build, unless another run is named:
+for the ``base`` the routed database of run r14 (its ECO stage, byte for byte run r13's
+layout) and the hand-off views built from it, and for revision ``ab`` run ab08 (its timing
+ECO stage on its ECO round). Both are signed off by the project's sign-off under the release
+bars (section *Status*).
 
 Clocks
 ======
@@ -71,8 +71,8 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - 1.149
      - 1.210
 
-In ``ab`` (run ab04's views, built with the tree of the flow before run r13), in the same
-order:
+In ``ab`` (run ab08's views, from its timing ECO stage, with the tree laid out from the
+floorplan as in the ``base``), in the same order:
 
 .. list-table::
    :header-rows: 1
@@ -86,33 +86,33 @@ order:
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.061
-     - 2.005
-     - 2.351
-     - 2.168
-     - 2.253
-     - 2.348
+     - 2.002
+     - 2.856
+     - 3.182
+     - 2.706
+     - 2.794
+     - 2.964
    * - typical
-     - 0.676
-     - 1.252
-     - 1.498
-     - 1.357
-     - 1.412
-     - 1.475
+     - 1.247
+     - 1.774
+     - 1.959
+     - 1.699
+     - 1.754
+     - 1.859
    * - fast
-     - 0.463
-     - 0.834
-     - 1.027
-     - 0.925
-     - 0.961
-     - 1.007
+     - 0.839
+     - 1.183
+     - 1.290
+     - 1.156
+     - 1.192
+     - 1.259
 
-The first table's figures are those of run r13's views. The chip's tree is balanced to the
-revision that it carries. The earliest and latest clock pins include the
+The first table's figures are those of run r14's views, which equal run r13's (the same
+layout). The chip's tree is balanced to the revision that it carries. The earliest and latest clock pins include the
 SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
-model, the means count from the clock pin without a driving cell. In r13 the ``clk_cfg``
-registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab04
-about 0.25 ns after them). That offset is inside the block and is part of its own timing,
+model, the means count from the clock pin without a driving cell. In r14 the ``clk_cfg``
+registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab08
+within 0.07 ns). That offset is inside the block and is part of its own timing,
 so the edges must still be aligned at the pins. From run r13 on, the ``clk_core`` pin
 drives one trunk buffer 10 um inside the block (0.010 pF against 0.113 to 0.135 pF in r12),
 and the block's insertion delay is about 0.7 ns longer than r12's at the slow corner,
@@ -124,8 +124,8 @@ arrivals are later than the table's. At the slow corner it finds the ``clk_core`
 registers between 2.671 and 3.030 ns in run r13, a spread of 0.359 ns against 0.6 ns in
 the plan (r12: 0.849 ns, with one branch of the tree across the macros). The clock pins
 load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and 0.011 to 0.012 pF
-(``clk_cfg``) in run r13's views, wire included, and with 0.119 to 0.143 pF and 0.011 pF
-in ab04's. The block's own sign-off drives each
+(``clk_cfg``) in run r14's views, wire included, and with 0.010 to 0.011 pF and 0.011 to
+0.012 pF in ab08's. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
 Resets
@@ -370,9 +370,10 @@ Scan
 Every flip-flop is on one of eight full-scan chains, stitched in placement order. Chains
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those of the release build's chain reports (run r11 for
-``base``, the same as runs r05, r06, r09 and r13, and run ab02 for ``ab``), which the ECO
-rounds keep. ``make check-scan`` shifted every chain of run r13's netlist.
+``scan_out[i]``. The lengths are those of the release build's chain reports (run r14 for
+``base``, the same as runs r05, r06, r09, r11 and r13, and run ab08 for ``ab``, the same as
+run ab02), which the ECO rounds keep. ``make check-scan`` shifted every chain of run r14's
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +507,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.695 um in runs r12 and r13 (5.135 um in ab04) and covers the rest of
+  block's bounding box, which starts at x = 3.695 um in runs r12 to r14 (4.655 um in ab08) and covers the rest of
   the outline, so the chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
@@ -533,11 +534,12 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from runs r13 and ab04, and the sign-off's rebuilt check compares them
-with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead of the
-sign-off run). The base's timing and IR drop reports of run r13's sign-off run (``make
-signoff`` on commit 3791023) are kept under ``views/reports/``; ``ab`` has none there yet,
-since run ab04's sign-off predates the copy and run ab06 was not signed off.
+``views/``, built from runs r14 (equal to r13's) and ab08, and the sign-off's rebuilt check
+compares them with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead
+of the sign-off run). The timing and IR drop reports of both release runs of release 1.1
+(``make signoff`` and ``make ab-signoff`` with ``SIGNOFF_ARGS="--release -j 7"`` on commit
+5283782, runs r14 and ab08) are kept under ``views/reports/``, ``nusakan_xip_*`` and
+``nusakan_xip_ab_*``.
 
 * The timing and IR drop reports are the sign-off run's own (``signoff run``, the
   project's sign-off command), copied by ``views-reports`` with
@@ -555,21 +557,20 @@ since run ab04's sign-off predates the copy and run ab06 was not signed off.
 Status
 ======
 
-* The ``base`` views were built from the ECO stage of run r13, which is signed off
-  (SIGNOFF PASS) and passes every check of ``make signoff``: setup +0.055 ns and hold
-  +0.049 ns at every corner and mode, no slew, capacitance or fanout miss, 64 ps of
-  clock-pin slew at the typical corner, and the clock plan of the specification (spread
-  0.359 ns, tree slew 0.117 ns, no clock net over the macro column). Its clock trees are
-  laid out from the floorplan, so its insertion delay and clock pin loads differ from
-  r12's (section *Clocks*). The README gives what is open.
-* The ``ab`` views were built from the ECO stage of run ab04, which is not signed off. Its
-  sign-off misses setup by 0.170 ns at the slow corner in ``func`` (10 endpoints, the
-  fetch port's address and enable paths into the line ways and line tags), and passes
-  hold, electrical, the clock checks and the frozen pins and outline. Its AES state
-  registers are clocked about 0.3 ns after the register tree by three buffers ahead of
-  their clock gate. Run ab06, on the base's new tree, read -0.399 ns and was not kept, so
-  no ``ab`` view reflects the tree laid out from the floorplan yet. The README gives what
-  is open.
+* The ``base`` views were built from the ECO stage of run r14, whose layout is byte for
+  byte run r13's. Its release run ends SIGNOFF PASS, and it passes every check of ``make
+  signoff``: setup +0.055 ns and hold +0.049 ns at every corner and mode, no slew,
+  capacitance or fanout miss, 64 ps of clock-pin slew at the typical corner, and the clock
+  plan of the specification (spread 0.359 ns, tree slew 0.117 ns, no clock net over the
+  macro column). The README gives what is open.
+* The ``ab`` views were built from the timing ECO stage of run ab08, whose release run ends
+  SIGNOFF PASS: setup +0.128 ns and hold +0.041 ns, no electrical miss, 78 ps of clock-pin
+  slew at the typical corner, DRC, LVS and IR drop clean, and the frozen pins, pin order,
+  outline and grid feed points equal to the base's. Its clock trees are laid out from the
+  floorplan as in the ``base``. Two of the project's planning checks miss in ``make
+  ab-signoff``: the clock plan's tree slew (0.151 ns against 0.15 ns at the slow corner)
+  and the utilization (59.0%, 68.3% in the east region, against ab's targets of 58% and
+  64%). The README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

@@ -1020,8 +1020,8 @@ cell is tried one drive size up and kept where the worst slack or the TNS improv
 the fast corner's hold slack does not fall below its value before or zero. On ab07e's layout
 the first move took one wire buffer of the round's repair, which the round's legalization
 had put in C3 385 um west of its driver and its three loads, back east of the column
-(-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction; run
-ab08 gives the sign-off's figure). The base keeps its ECO round as its signed stage.
+(-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
++0.128 ns at the sign-off in the release build, run ab08). The base keeps its ECO round as its signed stage.
 
 Protocol models
 ===============

@@ -262,3 +262,29 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - 59.0%
      - :doc:`ab07_way_merge_at_mouths`
+   * - r14
+     - 77ce628 (clean checkout at a session's start, empty build folder); release runs on
+       5283782
+     - release 1.1 build of the base, side by side with ab08: routed, ECO round, GDS,
+       views, release sign-off; byte for byte run r13's layout
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,498
+     - 51.5%
+     - :doc:`r14_release_base`
+   * - ab08
+     - 77ce628 (same checkout and build as r14); timing ECO on 8328106, release runs on
+       5283782
+     - release 1.1 build of revision ab: routed, ECO round (byte for byte ab07e's), the new
+       timing ECO stage, GDS, views, release sign-off
+     - +0.128 (sign-off)
+     - 0.00
+     - +0.041 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,916
+     - 59.0%
+     - :doc:`ab08_release_timing_eco`

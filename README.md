@@ -12,75 +12,51 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-The base is signed off and passes every check of the project: `make signoff
-SIGNOFF_ARGS="-j 12"` on commit 3791023 ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults` and `MAKE SIGNOFF PASS` with all 18 steps passing (run r13; the full line is in run record r13).
-Run r13 built the base from a clean checkout of commit 7fe3d9e with an empty build folder
-(`make signoff`, synthesis to the ECO stage); its views and recorded sign-off figures were
-then committed (fb54015, which changes no input of the flow). `make signoff` on fb54015
-ended `SIGNOFF PASS nusakan_xip: 31 passed` but `MAKE SIGNOFF FAIL 1` on the scan check,
-whose clock trace did not yet pass through the tree's new delay cells; with that fixed
-(3791023), `make signoff` found every stage up to date and ran the sign-off and the
-checks again. The figures
-below come from r13. Revision ab is not signed off (section *Revision ab*). Release 1.0
-is commit fa1de4e (section *Release 1.0*); no release has been made since. RTL freeze
-stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the pins of the
-freeze run r06 are a committed pin file that both revisions copy.
+Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
+clean checkout made at the start of a session, with `build/` linked to a new, empty
+folder (runs r14 and ab08), and both release runs read that checkout at 5283782. The
+figures below come from those runs unless another run is named.
 
-Commits after 955dbda change revision ab's flow through switches that stay off for the
-base (run record ab07). On the latest of them the base's synthesized netlist, placed
-database and tree stage's database are byte for byte those of run r13 (written to DEF and
-compared), and the later stages' scripts run the same commands for the base; `make
-signoff` was not run again on them, so the base's figures below stay r13's, from commit
-3791023.
+- base: signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps, every check of the project with its bad case (run r14).
+- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab08), with setup +0.128 ns. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: two of the project's own planning checks miss, the clock plan's tree slew (0.151 ns against 0.15 ns) and the layout check's utilization (59.0% and 68.3% in the east region, against ab's floorplan targets of 58% and 64%); both are rows in `signoff/pending` (section *Revision ab*).
 
-What changed since r12 (run record r13):
+The base's layout in r14 is byte for byte run r13's (synthesized netlist, final and ECO
+stages compared), so r13's record holds the flow's details; the commits since r13 change
+revision ab's flow through switches that stay off for the base. RTL freeze stands at
+commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the pins of the freeze run
+r06 are a committed pin file that both revisions copy. Release 1.0 is commit fa1de4e
+(section *Release 1.0*).
 
-- the clock trees are laid out from the floorplan: each clock port's loads are sorted by
-  region (the channel fences and the east region, found by query) and kind, each group
-  has a tap (a channel's at its east mouth), a trunk runs north from the `clk_core` port
-  along the macro column's east edge, the tree builder builds only the subtrees below the
-  taps and gates, and the flow balances the groups with delay cells and buffers and feeds
-  each SRAM pair from its channel's mouth (specification, section *Clock tree*);
-- placement lets one tie cell serve up to eight tied pins within 20 um (3,747 of 5,073
-  tie cells taken out, 27,200 um2);
-- `make check-clock-plan` names the pins of each failing budget and fails a clock net
-  that would cross the macro column; its bad case now also moves a C3 register onto a C1
-  clock net;
-- `make views` and `make signoff` copy the sign-off run's timing reports (worst setup and
-  hold paths by mode and corner) and static IR drop reports into the views, checked
-  against the run's input hashes (`views-reports`, with its bad case).
+Closed on the base (r14): setup and hold at every corner and mode, clock slew and port
+skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
+grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
+coverage and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure,
+crossings, size, the outline goals, the committed views against a fresh build, the figures
+of `runs/signoff.csv`, and every check of the project: the clock plan (spread 0.359 ns
+against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over the column), layout
+(utilization 51.5%, east region 58.0% against 59.0%), scan shift, TopMetal2, clock slew,
+floorplan and four-state reset checks, with every bad case.
 
-Closed on r13, base: everything that r12 closed (setup and hold at every corner and mode,
-clock slew and port skew, slew, capacitance and fanout, DRC, LVS, static IR drop,
-placement, routing, antenna, grid, macros, power, parasitics, corners, sdc, constraints
-and exceptions, the bench with coverage and mutants, gatesim on the ECO stage's netlist,
-equiv, rtl, structure, crossings, size, the outline goals, the committed views against a
-fresh build and the figures of `runs/signoff.csv`), and now also the project's clock plan
-(spread 0.359 ns against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over
-the column) and layout (utilization 51.5%, east region 58.0% against 59.0%) checks, with
-the scan shift, TopMetal2, clock-slew, floorplan and four-state reset checks and every
-bad case.
-
-Open for the base: the two surviving mutants, which show at no port (rows in
+Open on the base: the two surviving mutants, which show at no port (rows in
 `signoff/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r13 |
-| hold | WNS >= 0 at every corner and mode | +0.049 ns | r13 |
-| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r13 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r13 |
-| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r13 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r13, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r13, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r13, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r13 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r13 |
-| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r13 |
-| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r13 |
-| power, workload, typical corner | to be measured | 28.41 mW | r13 |
-| LVS, DRC | clean | pass | r13 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r13 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r14 |
+| hold | WNS >= 0 at every corner and mode | +0.049 ns | r14 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r14 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r14 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r14 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r14, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r14, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r14, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r14 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r14 |
+| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r14 |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r14 |
+| power, workload, typical corner | to be measured | 28.41 mW | r14 |
+| LVS, DRC | clean | pass | r14 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r14 |
 
 ## Revision ab
 
@@ -90,76 +66,95 @@ flash window and tag base, and the fault quota of review finding S3. Its RTL is
 from one commit, and its flow is the base's with the pins copied from the same pin file
 (`make ab-eco`). Its sign-off configuration is `signoff/nusakan_xip_ab.toml`, with the
 same locked limits and a `[frozen]` check of pins, pin order and outline against the
-base's layout of the same stage. The Murphi models of both regions (`make model-ab`) and
+base's signed layout (its ECO stage). The Murphi models of both regions (`make model-ab`) and
 their bad case (`make model-ab-bad`) are described in the specification, section
 *Protocol models*.
 
+The signed stage of revision ab is a timing ECO on its ECO round (`make ab-ecofix`,
+specification, section *Parasitics*): on the paths under 0.05 ns of setup slack it takes a
+cell that a channel fence adopted although all its nets lie east of the macro column out
+of the fence, then sizes cells up one step where that helps, and routes only the changed
+cells' nets. The base's signed stage stays its ECO round.
+
 | figure | ab | run |
 |---|---|---|
-| cells after synthesis | 30,916 (planned about 31,500) | ab04 |
-| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL and on the ECO stage's netlist | ab04 |
-| setup at the slow corner | -0.170 ns, 10 endpoints (the fetch address into the line ways); ab02: -0.374 ns | ab04 |
-| hold | +0.041 ns | ab04 |
-| slew, capacitance, fanout | 0 pins over (ab02: 2 slew misses at the tag ways) | ab04 |
-| clock slew and port skew | pass; worst clock pin 112 ps (150) at the typical corner | ab04 |
-| routed utilization, east region (`make check-layout`) | 62.1%, 70.9% (own targets 58% and 64%) | ab04 |
-| TopMetal1 straps and feed points against the base | equal (`make check-grid-frozen`) | ab04 against r12 |
-| static IR drop, power (workload, typical corner) | 0.079% (0.95 mV), 28.98 mW | ab04 |
+| cells after synthesis | 30,916 (planned about 31,500) | ab08 |
+| base testbench unchanged, with the eight ab tests chained in (`tb/runs_ab.txt`) | 12 of 12 runs on the RTL; gatesim 24 of 24 on the synthesized and signed netlists; coverage 98.9% lines, 98.1% branches; mutants 27 of 30 and 19 of 20 | ab08 |
+| setup at the slow corner | +0.128 ns (`fetch_haddr[6]` into `A_ADDR[3]` of line way 1); ab07e -0.020 ns | ab08 |
+| hold | +0.041 ns | ab08 |
+| slew, capacitance, fanout | 0 pins over; worst slew 0.415 ns (0.595) | ab08 |
+| clock slew and port skew | pass; worst clock pin 78 ps (150) at the typical corner | ab08 |
+| clock plan (`make check-clock-plan`, ab's settings) | tree slew 0.151 ns at the slow corner (0.15, fail); spread 0.541 ns (0.6), clk_cfg 0.020 ns from clk_core, no net over the column | ab08 |
+| routed utilization, east region (`make check-layout`) | 59.0%, 68.3% (own targets 58% and 64%; fail) | ab08 |
+| TopMetal1 straps and feed points against the base | equal: 21 and 22 straps, 189 and 176 feed points (`make check-grid-frozen`) | ab08 against r14 |
+| DRC, LVS, static IR drop, power (workload, typical corner) | pass, pass; 0.085% (1.02 mV) at 29.02 mW | ab08 |
+| cell area | 793,570 um2 (base 693,199) | ab08 |
 
-`make ab-signoff` on ab04 ends `SIGNOFF OPEN nusakan_xip_ab (not signed off): 31 passed;
-open: slack; not applicable: levels, faults`. It passes DRC, LVS, IR drop, hold,
-electrical, the clock checks, the frozen pins, pin order and outline against the base's
-ECO stage, the bench with the ab tests, and gatesim, which runs the base testbench
-unchanged with the ab tests chained in on the ECO stage's netlist. Coverage is 98.9% of
-lines and 98.1% of branches, and 27 of 30 mutants and 19 of 20 in control logic are
-caught. Its ECO round also took an edit file that clocked the AES state registers about
-0.3 ns later (run record ab04).
+The runs that led there, each with its record: ab04 (-0.170 ns, an edit file that clocked
+the AES state registers 0.3 ns later), ab06 (the base's tree laid out from the floorplan,
+-0.399 ns on the hit path), ab07 (the line ways' merge gates held at the channel mouths
+with their select trees, leaf clock buffers sized to their clusters and clock gate drive
+buffers from 20 um; -0.188 ns), ab07e (ab07's ECO round drawing the early repair's slew
+buffers on failing paths again, with a 30% electrical margin; -0.020 ns), and ab08 (the
+release build, whose final and ECO stages are byte for byte ab07's and ab07e's, with the
+timing ECO).
 
-Run ab06 built ab again from a clean checkout of commit c45e198 on the base's new flow
-(clock trees laid out from the floorplan, shared tie cells) without that edit, every stage
-from `make ab-eco` in ab's build folder (run record ab06): -0.399 ns of setup on the hit
-path into HRDATA, clock tree slew 0.157 ns, 59.9% and 69.0%.
+| figure | ab08 | ab07e | ab07 | ab06 | ab04 |
+|---|---|---|---|---|---|
+| setup at the slow corner (sign-off) | +0.128 ns | -0.020 ns, 1 endpoint | -0.188 ns, 3 endpoints | -0.399 ns, 14 endpoints | -0.170 ns, 10 endpoints |
+| hold (sign-off) | +0.041 ns | +0.041 ns | +0.029 ns | +0.042 ns | +0.041 ns |
+| slew, capacitance, fanout (sign-off) | 0 pins over | 0 | 1 slew miss | 0 | 0 |
+| clock plan tree slew (0.15) | 0.151 ns | 0.152 ns | 0.149 ns | 0.157 ns | 0.454 ns |
+| routed utilization, east region | 59.0%, 68.3% | 59.0%, 68.3% | 58.8%, 68.1% | 59.9%, 69.0% | 62.1%, 70.9% |
+| cell area (sign-off) | 793,570 um2 | 793,526 um2 | 791,091 um2 | 805,615 um2 | 836,212 um2 |
 
-Run ab07 (commit 5d682a6, run record ab07) changes ab's flow at the causes read on ab06's
-layout, with switches that stay off for the base (the base's netlist, placement and tree
-are those of r13, compared byte for byte): the line ways' merge gates are found by query
-and held at the channel mouths through global placement, with a buffer tree of their own
-for each hit select (specification, section *Macro column and channels*); the tree's
-buffers that drive only register clock pins are `sg13g2_buf_4` where the slew allows, and
-a clock gate gets a drive buffer from 20 um of reach (section *Clock tree*). It was built
-from synthesis by `make ab-eco` in a build folder of its own and judged by a partial
-sign-off run and the project's checks, not by `make ab-signoff`; DRC, LVS, IR drop, the
-bench and gatesim were not run on it, and the committed ab views stay those of ab04:
+Also tried and recorded in run record ab07, each kept off: the fetch select strip with the
+way merge, the last address select stage held at the mouths, area recovery in the ECO
+round, a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11),
+and clock driver sizing over every input of a clock net.
 
-| figure | ab07e | ab07 | ab06 | ab04 |
-|---|---|---|---|---|
-| setup at the slow corner (sign-off) | -0.020 ns, 1 endpoint: `fetch_htrans[1]` into `A_MEN` of line way 3 | -0.188 ns, 3 endpoints, TNS -0.204 ns, all from `fetch_haddr` into the line ways' addresses | -0.399 ns, 14 endpoints, TNS -1.662 ns, the hit path into `fetch_hrdata` | -0.170 ns, 10 endpoints, TNS -0.946 ns, `fetch_haddr[10]` into line way 2 |
-| hold (sign-off) | +0.041 ns | +0.029 ns | +0.042 ns | +0.041 ns |
-| slew, capacitance, fanout (sign-off) | 0 pins over | 1 slew miss: `A_WEN` of line way 2, 0.647 ns (0.595) | 0 | 0 |
-| clock slew and port skew, routing, power, frozen pins, pin order and outline | pass; 29.02 mW | pass; 28.98 mW | pass; 30.00 mW | pass; 28.98 mW |
-| clock plan (`make check-clock-plan`, ab's settings) | tree slew 0.152 ns (0.15, fail); spread 0.537 ns (0.6), no net over the column | pass: spread 0.557 ns, tree slew 0.149 ns | spread 0.398 ns, tree slew 0.157 ns (fail) | spread 0.559 ns, tree slew 0.454 ns (fail) |
-| routed utilization, east region (`make check-layout`) | 59.0%, 68.3% (own targets 58% and 64%) | 58.8%, 68.1% | 59.9%, 69.0% | 62.1%, 70.9% |
-| cell area (sign-off) | 793,526 um2 | 791,091 um2 | 805,615 um2 | 836,212 um2 |
+Open for ab, each a row in `signoff/pending` with its figure, cause and attempts:
+the clock plan's tree slew (0.151 ns in ab08 against 0.15 ns, at the head of a delay chain
+ahead of an east-region clock gate), and the utilization of the outline (59.0% and 68.3%
+against ab's floorplan targets of 58% and 64% and the requirements' plan of about 56%),
+both project checks of `make ab-signoff` that the sign-off does not make; and the two
+mutants, as in the base.
 
-Also tried and recorded in run record ab07, each kept off: the fetch select strip of ab06
-with the way merge (stopped at global routing, -0.229 ns against ab07's -0.130 ns), the
-last address select stage held at the mouths (the fetch paths -0.02 ns at the tree stage
-against -0.22 ns, but -0.655 ns at global routing on the region view's tag burst adder,
-stopped), area recovery in the ECO round (0.2 points of utilization for 5.7 ns of TNS),
-a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11 in its
-first move), and clock driver sizing over every input of a clock net in the ECO round
-(tree slew 0.129 ns, but setup -0.234 ns on the flow's extraction). Run ab07e is ab07's ECO stage again with ab's present round, which also
-draws again the early repair's slew buffers on failing paths (one stood 400 um off ab07's
-worst fetch path) and keeps a 30% electrical margin (ab07's `A_WEN` slew was read 36%
-below the extraction on global routes); it is the figure of ab's present flow.
+## Release 1.1
 
-Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
-(ab07e -0.020 ns on one fetch enable path), the clock plan's tree slew (0.152 ns in ab07e
-against 0.15 ns; ab07 passed at 0.149 ns), the utilization of the outline (59.0% and
-68.3% in ab07e, 58.8% and 68.1% in ab07, against ab's floorplan targets of 58% and 64% and
-the requirements' plan of about 56%), and the two mutants. `make ab-signoff` has not been
-run on ab07e, so DRC, LVS, IR drop, the bench with the ab tests and gatesim stand as
-measured on ab04.
+Release 1.1 is commit 5283782. Both revisions were built from one clean checkout of commit
+77ce628, made at the start of a session with `build/` linked to a new, empty folder:
+`make eco` and `make ab-eco` side by side (runs r14 and ab08; synthesis to the ECO round,
+about two hours each on four threads a stage and eight for detailed routing). The
+checkout then moved to commit 8328106, which adds revision ab's timing ECO stage, and
+`make ab-ecofix` ran that stage alone, since no input of an earlier stage had changed;
+then to 942fe15 (ab's LEF and Liberty views built from that stage) and 5283782 (ab's
+figures recorded by `signoff run ... --record --only ...` on the same layout). The base's
+views built from r14 equal the committed ones, and its recorded figures are r13's, whose
+layout r14 repeats byte for byte. Both release runs were then made on 5283782 in that
+checkout, side by side:
+
+| revision | command | verdict | `make` summary | main figures | run |
+|---|---|---|---|---|---|
+| base | `make signoff SIGNOFF_ARGS="--release -j 7"` | `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults` | `MAKE SIGNOFF PASS: eco PASS, views PASS, signoff PASS, views-reports PASS, check-clock-slew PASS, check-clock-plan PASS, check-scan PASS, check-floorplan PASS, check-layout PASS, check-topmetal2 PASS, reset-x PASS, check-scan-bad PASS, reset-x-bad PASS, check-floorplan-case PASS, check-clock-plan-bad PASS, check-layout-bad PASS, check-topmetal2-bad PASS, views-reports-bad PASS` | setup +0.055 ns, hold +0.049 ns, 0 electrical misses, IR 0.080%, DRC and LVS clean | r14 |
+| ab | `make ab-signoff SIGNOFF_ARGS="--release -j 7"` | `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` | `MAKE AB-SIGNOFF FAIL 2: base-eco PASS, ab-ecofix PASS, ab-views PASS, signoff PASS, ab-views-reports PASS, check-grid-frozen PASS, check-clock-plan FAIL, check-layout FAIL, check-topmetal2 PASS` | setup +0.128 ns, hold +0.041 ns, 0 electrical misses, IR 0.085%, DRC and LVS clean, frozen pins, pin order and outline pass | ab08 |
+
+Both revisions end SIGNOFF PASS under the release bars, and the base passes every check
+of `make signoff`. Revision ab passes every check of the sign-off, the frozen grid check
+against r14 and the TopMetal2 check, and misses two of the project's planning checks in
+`make ab-signoff`: the clock plan's tree slew, 0.151 ns against 0.15 ns at the slow
+corner (the sign-off's own clock-pin slew bar, 150 ps at the typical corner, passes at
+78 ps), and the layout check's utilization, 59.0% with 68.3% in the east region against
+ab's floorplan targets of 58% and 64%. Each is a row in `signoff/pending` with its cause
+and three attempts. The two surviving mutants of the base's draw stay listed for both.
+The 1.0 rows below are kept as history.
+
+The timing and IR drop reports of both release runs are in `views/reports/`, copied by
+the `views-reports` step of each target (integration notes, section *Hand-off views*).
+
+To rebuild a revision and its views from a clean checkout: `make eco views` for the base,
+and `make ab-ecofix ab-views` for ab (about two and a half hours each on eight threads), then
+`make signoff SIGNOFF_ARGS=--release` and `make ab-signoff SIGNOFF_ARGS=--release`.
 
 ## Release 1.0
 
@@ -186,18 +181,15 @@ too, so a release run of a block with open items ends SIGNOFF FAIL. The figures 
 release run compares are those of `runs/signoff.csv`, written by a run of their own
 (`--record`) on the same layouts.
 
-To rebuild a revision and its views from a clean checkout: `make eco views` for the base,
-and `make ab-eco ab-views` for ab (about three hours each on eight threads), then
-`make signoff SIGNOFF_ARGS=--release` and `make ab-signoff SIGNOFF_ARGS=--release`.
-
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab, with the frozen-grid check against the base's layout (which it builds first) |
-| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the one signed off |
+| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO (`AB_SIGNOFF_STAGE=ecofix`), with the frozen-grid check against the base's ECO stage (which it builds first) |
+| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
+| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up, and only the changed cells' nets are routed again; revision ab's signed stage |
 | `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
 | `make check-grid-frozen`, `make check-grid-frozen-bad` | revision ab's TopMetal1 straps and feed points against the base's, and its failure on a moved strap |
