@@ -132,7 +132,8 @@ then to 942fe15 (ab's LEF and Liberty views built from that stage) and 5283782 (
 figures recorded by `signoff run ... --record --only ...` on the same layout). The base's
 views built from r14 equal the committed ones, and its recorded figures are r13's, whose
 layout r14 repeats byte for byte. Both release runs were then made on 5283782 in that
-checkout, side by side:
+checkout, side by side, and both targets' first steps found every stage up to date, so the
+stage hashes of 5283782's inputs are those that the stages were built with:
 
 | revision | command | verdict | `make` summary | main figures | run |
 |---|---|---|---|---|---|
@@ -151,6 +152,9 @@ The 1.0 rows below are kept as history.
 
 The timing and IR drop reports of both release runs are in `views/reports/`, copied by
 the `views-reports` step of each target (integration notes, section *Hand-off views*).
+The commits after 5283782 add those reports, the run records r14 and ab08 and these
+documents, and bring the text of the two pending rows of ab's planning checks to ab08's
+figures; they change no input of the flow.
 
 To rebuild a revision and its views from a clean checkout: `make eco views` for the base,
 and `make ab-ecofix ab-views` for ab (about two and a half hours each on eight threads), then
