@@ -179,6 +179,30 @@ proc channel_regions {} {
     return $found
 }
 
+# With fence_by_nets a cell joins the fence of the channel that holds most of the other pins
+# on its nets, and a cell whose nets have no pin beside the column goes east of it. The
+# nearest fence alone once took a repair buffer 385 um west of its driver and loads.
+proc net_channel {inst boxes column_x1 nearest} {
+    set counts [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] located x y
+            if {!$located} { lassign [location [$other getInst]] x y }
+            set channel [pin_channel [list $x $y] $boxes $column_x1]
+            if {$channel ne "east"} { dict incr counts $channel }
+        }
+    }
+    if {![dict size $counts]} { return "" }
+    set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    if {[dict exists $counts [$nearest getName]] && [dict get $counts [$nearest getName]] == [dict get $counts $chosen]} {
+        return $nearest
+    }
+    return [[ord::get_db_block] findGroup $chosen]
+}
+
 proc adopt_fenced_cells {{feed_channels 1}} {
     set block [ord::get_db_block]
     set column_x1 0
@@ -208,6 +232,10 @@ proc adopt_fenced_cells {{feed_channels 1}} {
             }
         }
         set over_macro [expr {$best_distance > [database_units 10] && ![string match clk* [$inst getName]]}]
+        if {$::fence_by_nets && !$over_macro} {
+            set best [net_channel $inst $boxes $column_x1 $best]
+            set over_macro [expr {$best eq ""}]
+        }
         if {$over_macro || [odb::dbBoolProperty_find $inst east_of_column] ne "NULL"} {
             $inst setLocation $east_x [lindex [$inst getLocation] 1]
             incr moved_east

@@ -35,3 +35,9 @@ set clock_gate_drive_reach 20.0
 # cluster of eight registers within 60 um stays under; it takes 14.5 um2 against buf_8's
 # 23.6 um2.
 set clock_leaf_buffer sg13g2_buf_4
+
+# FENCED CELLS
+# A new cell beside the column joins the channel fence that holds its nets, and goes east of
+# the column where none does. In run ab07e a repair buffer whose driver and loads all stood
+# east of the column was adopted by the nearest fence and legalized 385 um west of them.
+set fence_by_nets 1
