@@ -168,3 +168,80 @@ The fix of S3 changes the architecture of the ``ab`` revision and is reviewed ag
 it. The changes made with ``GHASH_DIGIT`` = 32 (the block order, the registered tag
 compare and the lookup stall on a fill write in another set) have not yet had such a
 review.
+
+Revision ab register sharing
+----------------------------
+
+Revision ``ab`` first kept H and H^2 of each region and a Y register loaded from them in
+GHASH, and a 128-bit engine key register loaded from the selected region's key words. Both
+were replaced to save 255 flip-flops (12,012 um2 after synthesis): the two pairs of powers
+exchange places in GHASH, and the engine key is a select on ``key_region``
+(specification, sections *Regions* and *Key select*). The change was reviewed with only the
+requirements and those two sections. Rows A1 to A6 are its findings. The reviewer also
+worked the release bound (at most T + 8 after the last beat T with back-to-back beats),
+the line rate, the beat latency, a region select that changes for one cycle while the
+engine is idle, a key word written around the start answer, a region disabled and enabled
+again, and a core reset in mid-line, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - A setup of region 1 between multiply 1 and multiply 2 of a region-0 line exchanges
+       the pairs and writes H1 into Y, so the line's multiply 2 uses H1^2 and its good tag
+       fails.
+     - high
+     - None in the design: QUIESCE leaves for SETUP_AES only when no line is live and
+       the engine and GHASH are idle (section *Engine states*). Section *Regions* now
+       says so.
+     - ab_keys and ab_random
+     - passes on the ``ab`` RTL
+   * - A2
+     - A line of the other region whose multiply 1 starts right after a multiply 2 would
+       exchange the pairs at the edge of the swap back, and store H^2 as H.
+     - medium
+     - None in the design: GHASH takes a line's C1 only once the line before has finished
+       its compare, so an exchange never meets a swap. Section *Regions* now says so.
+     - ab_alias and ab_random
+     - passes on the ``ab`` RTL
+   * - A3
+     - A compare that selected L * H by the region in Y would use the next line's region
+       when that line starts in the compare's cycle.
+     - medium
+     - The compare uses the line's own region bit, registered when its multiply 1 starts
+       (section *Regions*).
+     - ab_alias and ab_random
+     - passes on the ``ab`` RTL
+   * - A4
+     - A key word of a disabled region written while its lines still start blocks would
+       enter the key of a block.
+     - medium
+     - None in the design: RUNNING of a region falls only at the end of the sweep after its
+       drain, once no line is live and the engine is idle, and its key words stay refused
+       until then.
+     - ab_sweep
+     - passes on the ``ab`` RTL
+   * - A5
+     - With overlapping windows, a region-1 prefetch of a line in the overlap, where the
+       flash holds region 0's image, fails its tag and raises ALARM with no fetch of it.
+     - medium
+     - None: not caused by this change. A region-1 line is authenticated with region 1's
+       key and tag wherever it lies, and a mismatch raises the alarm as the requirements
+       ask. The interface document does not yet state this case.
+     - none
+     - open
+   * - A6
+     - "Exchanges the pairs in the cycle that starts it" could be read as an exchange
+       during the first multiply step.
+     - low
+     - Section *Regions* says that the exchange is written at the clock edge ahead of the
+       first multiply step.
+     - none (wording)
+     - done

@@ -1484,23 +1484,33 @@ Regions
   window 0, which is kept or dropped as a region-1 line and never reaches a fetch.
 * Each region has its own enable, start handshake, loaded flags, RUNNING, KEYS_LOADED and
   REFUSED bits, and its own H, H^2 and upper half of L * H in ``xip_ghash``. The
-  multiplier's Y register loads the line's H at the start of multiply 1 and its H^2 at the
-  start of multiply 2, in place of the swap of the ``base`` revision, so Y still comes
-  straight from a register. The tag compare selects the line's L * H by a registered
-  region bit.
+  multiplier's Y register and the register beside it hold H and H^2 of one region and
+  swap them at the start and at the end of multiply 2, as in the ``base`` revision. The
+  other region's H and H^2 wait in a second pair of registers. A register bit (reset to
+  region 0) names the region whose powers stand in Y, and a line or a setup of the other
+  region exchanges the two pairs at the clock edge ahead of its first multiply step. Y
+  therefore still comes straight from a register, and a line whose region differs from the
+  line before starts its multiply 1 in the same cycle as any other line. The exchange never
+  meets a swap, because GHASH takes a line's C1 only once the line before has finished
+  multiply 2 and its compare, and a setup starts only after QUIESCE has finished every line
+  in flight (section *Engine states*). The tag compare selects L * H by the line's own
+  region bit, registered when its multiply 1 starts.
 * BUSY, ALARM and FAULT_COUNT are shared by both regions.
 
 Key select
 ----------
 
-The AES engine's key is a 128-bit register in ``xip_key_store``, loaded from the key of
-the region that the sequencer selects while the engine is idle. It is a
-register-to-register mux ahead of the round-key load, so the round loop keeps its depth.
-The register holds the new region's key one cycle after the select changes, and a block
-starts only when the register holds the key of the block's region, so a change of region
-costs the engine two cycles. An enable passes at least one cycle in QUIESCE before H is
-started, which keeps the rule that a key word sampled one cycle before the start answer is
-used for H (interface document, *Requests that meet*).
+The AES engine takes its key through a 128-bit select in ``xip_key_store`` between the two
+regions' key words, driven by the sequencer's registered ``key_region``. A region's key
+words cannot be written while that region is set up or running, so the select needs no
+register of its own. It lies on the engine's load path, ahead of the first round key and
+the initial AddRoundKey, and outside the round and key expansion loop, which keeps its
+depth. ``key_region`` follows the region of the next block while the engine is idle, and a
+block starts only when ``key_region`` and its copy one cycle behind both hold the block's
+region, so a change of region costs the engine two cycles, and a region that changes back
+after a single cycle holds the start. An enable passes at least one cycle in QUIESCE
+before H is started, which keeps the rule that a key word sampled one cycle before the
+start answer is used for H (interface document, *Requests that meet*).
 
 Engine states
 -------------
