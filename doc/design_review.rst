@@ -177,7 +177,7 @@ GHASH, and a 128-bit engine key register loaded from the selected region's key w
 were replaced to save 255 flip-flops (12,012 um2 after synthesis): the two pairs of powers
 exchange places in GHASH, and the engine key is a select on ``key_region``
 (specification, sections *Regions* and *Key select*). The change was reviewed with only the
-requirements and those two sections. Rows A1 to A6 are its findings. The reviewer also
+requirements and those two sections. Rows A1 to A6 are its findings. The review also
 worked the release bound (at most T + 8 after the last beat T with back-to-back beats),
 the line rate, the beat latency, a region select that changes for one cycle while the
 engine is idle, a key word written around the start answer, a region disabled and enabled

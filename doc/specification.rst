@@ -1589,25 +1589,28 @@ Synthesis with the project flow at ``GHASH_DIGIT`` = 32 (``flow/lib/synth.tcl``,
      - change
    * - cells
      - 28,506
-     - 30,924
-     - +8.5%
+     - 30,972
+     - +8.7%
    * - flip-flops (``sg13g2_dfrbpq_1``)
      - 4,271
-     - 5,154
-     - +883
+     - 4,899
+     - +628
    * - clock gates
      - 70
-     - 97
-     - +27
+     - 94
+     - +24
    * - cell area, um2
      - 457,687
-     - 517,702
-     - +13.1%
+     - 505,690
+     - +10.5%
 
-The cell count is 576 below the planned 31,500. The area grows more than the count,
-because most of the added cells are flip-flops: H, H^2 and L * H of region 1 and the Y
-register (448), the region-1 key words and the AES key register (260), and the region-1
-registers (about 150). Scaled by synthesis area from the routed ``base`` cells of run r05,
+The cell count is 528 below the planned 31,500. The area grows more than the count,
+because most of the added cells are flip-flops: the second pair of hash key powers and the
+region-1 half of L * H (321 with the bit that names the region in Y), the region-1 key
+words (132 with their loaded flags), and the region-1 registers (about 175). Before the
+register sharing of section *Regions* and *Key select*, ``ab`` synthesized to 30,924 cells
+with 5,154 flip-flops, 97 clock gates and 517,702 um2; the figures of the next sentences
+and of runs ab01 to ab08 are that RTL's. Scaled by synthesis area from the routed ``base`` cells of run r05,
 the ``ab`` cells take about 780,900 um2, or 58.0% of the area outside the macros, against
 the 55.7% of section *Floorplan*, which scaled by the cell count. Placed on the frozen
 outline with the pins of run r06 (``make ab-place``), ``ab`` fills 54.4% before the clock
@@ -1630,7 +1633,7 @@ own. "Of which scan and resizing" is the growth of the synthesized instances, fl
 included: the scan flip-flop that replaces every ``sg13g2_dfrbpq_1`` (63.5 against 49.0 um2)
 is most of it. The tables are generated (``make area-by-unit``) and pasted here.
 
-.. list-table:: ``base``, run r12 (synthesis and the ECO stage)
+.. list-table:: ``base``, run r14 (synthesis and the ECO stage)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -1645,83 +1648,83 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
    * - u_ghash
      - 40,013
      - 125,833
-     - 52,286
-     - 125,934
-     - 12,374
-     - 35,302
-     - 213,521
+     - 52,276
+     - 125,920
+     - 12,351
+     - 34,935
+     - 213,131
    * - u_sequencer
      - 90,188
      - 30,519
-     - 118,125
-     - 31,020
-     - 28,457
-     - 23,023
-     - 172,168
+     - 118,116
+     - 31,064
+     - 28,473
+     - 19,013
+     - 168,193
    * - u_aes
      - 19,198
      - 57,474
-     - 25,866
-     - 57,723
-     - 6,917
-     - 10,532
-     - 94,122
+     - 25,857
+     - 57,656
+     - 6,841
+     - 10,425
+     - 93,938
    * - u_line_cache
      - 25,922
      - 9,699
-     - 33,902
-     - 9,699
-     - 8,207
-     - 4,874
-     - 48,475
+     - 34,002
+     - 9,938
+     - 8,318
+     - 4,740
+     - 48,679
    * - u_fetch_port
      - 6,528
      - 14,635
-     - 8,952
-     - 15,494
-     - 3,533
-     - 13,568
-     - 38,014
+     - 8,907
+     - 15,758
+     - 3,502
+     - 13,313
+     - 37,978
    * - ports
      - 0
      - 2,458
      - 0
-     - 3,326
-     - 372
-     - 26,949
-     - 30,274
+     - 2,754
+     - 296
+     - 26,560
+     - 29,314
    * - u_tag_cache
      - 11,115
      - 3,436
-     - 14,544
-     - 3,531
-     - 3,524
-     - 1,955
-     - 20,030
+     - 14,553
+     - 3,532
+     - 3,534
+     - 1,946
+     - 20,031
    * - u_config
      - 9,845
      - 2,099
-     - 12,697
+     - 12,688
      - 2,112
-     - 2,865
-     - 1,895
-     - 16,704
+     - 2,856
+     - 2,024
+     - 16,824
    * - u_key_store
      - 8,384
      - 131
      - 10,832
      - 131
      - 2,448
-     - 1,496
-     - 12,458
+     - 1,545
+     - 12,507
    * - u_rst_core
      - 98
      - 0
      - 127
      - 0
      - 29
-     - 48
-     - 175
+     - 31
+     - 159
    * - u_rst_cfg
      - 98
      - 0
@@ -1736,34 +1739,34 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
      - 0
      - 0
      - 0
-     - 44,640
-     - 44,640
+     - 45,404
+     - 45,404
    * - tie cells
      - 0
      - 15
      - 0
      - 0
      - 0
-     - 36,818
-     - 36,818
+     - 9,624
+     - 9,624
    * - antenna diodes
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 512
-     - 512
+     - 528
+     - 528
    * - total
      - 211,390
      - 246,297
-     - 277,458
-     - 248,970
-     - 68,755
-     - 201,634
-     - 728,062
+     - 277,485
+     - 248,864
+     - 68,677
+     - 170,111
+     - 696,461
 
-.. list-table:: ``ab``, run ab04 (synthesis and the ECO stage)
+.. list-table:: ``ab``, run ab08 (synthesis and the timing ECO stage)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -1778,241 +1781,91 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
    * - u_ghash
      - 62,132
      - 130,454
-     - 81,439
-     - 130,697
-     - 19,551
-     - 46,107
-     - 258,244
+     - 81,566
+     - 130,786
+     - 19,767
+     - 46,867
+     - 259,219
    * - u_sequencer
      - 91,217
      - 34,079
-     - 119,331
-     - 34,951
-     - 28,986
-     - 27,857
-     - 182,139
+     - 119,567
+     - 35,009
+     - 29,280
+     - 27,659
+     - 182,236
    * - u_aes
      - 19,198
      - 59,045
-     - 26,093
-     - 59,540
-     - 7,390
-     - 15,402
-     - 101,035
+     - 26,238
+     - 59,596
+     - 7,591
+     - 15,725
+     - 101,559
    * - u_line_cache
      - 25,922
      - 9,471
-     - 33,966
-     - 9,659
-     - 8,231
-     - 4,944
-     - 48,569
-   * - u_fetch_port
-     - 6,626
-     - 16,117
-     - 8,989
-     - 17,131
-     - 3,376
-     - 16,795
-     - 42,914
-   * - u_key_store
-     - 21,276
-     - 2,571
-     - 27,515
-     - 2,571
-     - 6,240
-     - 3,425
-     - 33,511
-   * - u_config
-     - 17,797
-     - 3,882
-     - 22,878
-     - 3,984
-     - 5,183
-     - 3,469
-     - 30,331
-   * - ports
-     - 0
-     - 2,768
-     - 0
-     - 3,003
-     - 235
-     - 25,382
-     - 28,385
-   * - u_tag_cache
-     - 11,115
-     - 3,820
-     - 14,544
-     - 3,966
-     - 3,574
-     - 2,399
-     - 20,909
-   * - u_rst_cfg
-     - 98
-     - 0
-     - 127
-     - 0
-     - 29
-     - 37
-     - 164
-   * - u_rst_core
-     - 98
-     - 0
-     - 127
-     - 0
-     - 29
-     - 21
-     - 148
-   * - clock tree
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 51,863
-     - 51,863
-   * - tie cells
-     - 0
-     - 15
-     - 0
-     - 0
-     - 0
-     - 41,034
-     - 41,034
-   * - antenna diodes
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
-     - 719
-     - 719
-   * - total
-     - 255,480
-     - 262,222
-     - 335,009
-     - 265,502
-     - 82,824
-     - 239,454
-     - 839,965
-
-``ab`` routes 111,903 um2 more than the ``base``. Its added flip-flops (57,551 um2 more
-after scan) are the second region's registers: GHASH's per-region H, H^2 and L * H and its
-Y register (``u_ghash``, +29,153), the region-1 key words and the engine key register
-(``u_key_store``, +16,683) and the region registers (``u_config``, +10,181). The flow adds
-two thirds as much again: repair buffers 145,838 against 119,664 (+26,174, most of them in
-``u_ghash``, ``u_aes`` and ``u_sequencer``), the clock tree +7,223 and tie cells +4,216.
-Tie cells are 36,818 um2 in the ``base`` (5,073 cells) and 41,034 in ``ab``, one for each
-tied reset pin of a flip-flop without a reset, so from run r13 placement lets each tie cell
-serve up to eight loads within 20 um (section *Floorplan*).
-
-Run ab07 (commit 5d682a6: shared tie cells, the way merge at the channel mouths, leaf
-clock buffers of ``sg13g2_buf_4``) routes 795,076 um2, 44,889 less than ab04: tie cells
-31,062 less, the clock tree 5,353 less (from 51,863 to 46,510 um2, of which the leaf
-buffers give about 8,300 um2 against the builder's ``sg13g2_buf_8``, less the drive
-buffers and delay cells that the new delays ask), and the fetch port's repair buffers
-7,895 less. Its flip-flops and logic are within 0.2% of ab04's.
-
-.. list-table:: ``ab``, run ab07 (synthesis and the ECO stage)
-   :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
-
-   * - unit
-     - synthesized flip-flops
-     - synthesized logic
-     - routed flip-flops
-     - routed logic
-     - of which scan and resizing
-     - buffers added
-     - routed total
-   * - u_ghash
-     - 62,132
-     - 130,454
-     - 81,421
-     - 130,735
-     - 19,571
-     - 46,239
-     - 258,396
-   * - u_sequencer
-     - 91,217
-     - 34,079
-     - 119,422
-     - 34,941
-     - 29,066
-     - 27,193
-     - 181,556
-   * - u_aes
-     - 19,198
-     - 59,045
-     - 26,120
-     - 59,587
-     - 7,464
-     - 15,333
-     - 101,040
-   * - u_line_cache
-     - 25,922
-     - 9,471
-     - 34,183
-     - 9,644
-     - 8,434
-     - 5,181
-     - 49,008
-   * - u_fetch_port
-     - 6,626
-     - 16,117
-     - 8,943
-     - 16,669
-     - 2,868
+     - 34,637
+     - 9,656
      - 8,900
-     - 34,512
+     - 5,553
+     - 49,846
+   * - u_fetch_port
+     - 6,626
+     - 16,117
+     - 9,016
+     - 16,722
+     - 2,994
+     - 8,857
+     - 34,595
    * - u_key_store
      - 21,276
      - 2,571
-     - 27,515
+     - 27,524
      - 2,571
-     - 6,240
-     - 4,032
-     - 34,118
+     - 6,249
+     - 4,054
+     - 34,149
    * - u_config
      - 17,797
      - 3,882
-     - 22,878
-     - 3,990
-     - 5,188
-     - 3,680
-     - 30,547
+     - 22,959
+     - 3,997
+     - 5,277
+     - 3,729
+     - 30,686
    * - ports
      - 0
      - 2,768
      - 0
-     - 3,013
-     - 246
-     - 24,324
-     - 27,337
+     - 3,019
+     - 251
+     - 24,393
+     - 27,412
    * - u_tag_cache
      - 11,115
      - 3,820
-     - 14,562
-     - 3,966
-     - 3,593
-     - 2,200
-     - 20,728
+     - 14,599
+     - 3,984
+     - 3,647
+     - 2,230
+     - 20,813
    * - u_rst_core
      - 98
      - 0
      - 127
      - 0
      - 29
-     - 41
-     - 168
+     - 43
+     - 170
    * - u_rst_cfg
      - 98
      - 0
      - 127
      - 0
      - 29
-     - 40
-     - 167
+     - 43
+     - 170
    * - clock tree
      - 0
      - 0
@@ -2035,16 +1888,33 @@ buffers and delay cells that the new delays ask), and the fetch port's repair bu
      - 0
      - 0
      - 0
-     - 1,018
-     - 1,018
+     - 1,067
+     - 1,067
    * - total
      - 255,480
      - 262,222
-     - 335,299
-     - 265,116
-     - 82,728
-     - 194,662
-     - 795,076
+     - 336,361
+     - 265,341
+     - 84,014
+     - 196,703
+     - 798,404
+
+``ab`` routes 101,943 um2 more than the ``base`` in these runs. Its added flip-flops (58,876
+um2 more after scan) are the second region's registers: GHASH's per-region H, H^2 and
+L * H and its Y register (``u_ghash``, +29,290), the region-1 key words and the engine key
+register (``u_key_store``, +16,692) and the region registers (``u_config``, +10,271). The
+flow adds a quarter as much again: repair buffers 139,154 against 114,555 (+24,599, most
+of them in ``u_ghash``, ``u_sequencer`` and ``u_aes``), the clock tree +1,106, tie cells
++348 and antenna diodes +539. The fetch port's repair buffers are 4,456 less than the
+``base``'s, from the way merge at the channel mouths. Tie cells are 36,818 um2 in run r12
+(5,073 cells, one for each tied reset pin of a flip-flop without a reset) and 9,624 in
+run r14, since from run r13 placement lets each tie cell serve up to eight loads within
+20 um (section *Floorplan*). In ``ab``, run ab07 took 5,353 um2 from the clock tree with
+leaf buffers of ``sg13g2_buf_4``.
+
+Both tables are of the RTL before the register sharing of sections *Regions* and
+*Key select*, which takes 255 flip-flops (12,012 um2 after synthesis) from ``u_ghash`` and
+``u_key_store``.
 
 The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
 that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths
@@ -2064,7 +1934,7 @@ which left 0.467 ns with the state 0.39 ns early (ab02). The ``base`` has no edi
   ``ab_faults``, ``ab_limit``, ``ab_random`` and ``ab_overlap``) and the two-region
   reference model are in the testbench, chained onto the base runs in ``tb/runs_ab.txt``
   and run only by the ``ab`` configuration (section *Verification*). They pass on the
-  ``ab`` RTL, and on the ECO stage's netlist of run ab04 in the gatesim check of its
-  sign-off run.
+  ``ab`` RTL, with the register sharing as well, and on the timing ECO's netlist of run
+  ab08 (the RTL before the sharing) in the gatesim check of its release sign-off.
 * The protocol models of both regions (``make model-ab``) are described in section
   *Protocol models*.
