@@ -1614,8 +1614,10 @@ and of runs ab01 to ab08 are that RTL's. Scaled by synthesis area from the route
 the ``ab`` cells take about 780,900 um2, or 58.0% of the area outside the macros, against
 the 55.7% of section *Floorplan*, which scaled by the cell count. Placed on the frozen
 outline with the pins of run r06 (``make ab-place``), ``ab`` fills 54.4% before the clock
-tree and repair, with 61.6% in the east region, so its own floorplan targets are 58% and
-64% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
+tree and repair, with 61.6% in the east region, so its floorplan targets were first set at
+58% and 64%. From run ab09 the layout check holds ``ab`` to the requirements' 56%, which is
+753,563 um2 of cells over the 1,345,649 um2 outside the macros, and keeps 64% in the east
+region, where the ``base`` reaches 58% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
 the east region, over both targets and the requirements' 56%, because the ``base``
 itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
 

@@ -11,9 +11,9 @@ if {[lsort $rtl_files] eq [lsort [glob -nocomplain rtl/*.v]]} {
 if {![llength $rtl_files]} { error "no ab RTL: run make ab-rtl" }
 
 # FLOORPLAN TARGETS
-# Revision ab adds 13% of cell area (517,702 against 457,687 um2 after synthesis) in the
-# base's outline, so its placed densities stand higher than the base's.
-set utilization_max 0.58
+# The requirements set about 56% as the final revision's utilization in the base's outline,
+# the high end set by die cost. The east region, where the base reaches 58%, may rise to 64%.
+set utilization_max 0.56
 set east_density_max 0.64
 
 # WAY MERGE
