@@ -75,6 +75,24 @@ check-grid-frozen-bad:
 	! $(GRID_ENV) GRID_DB=$(GRID_CHECK)/bad/missing.odb $(OPENROAD) scripts/check_grid_frozen.tcl > $(GRID_CHECK)/bad/missing.log 2>&1
 	grep -q -E "^FAIL database: no file" $(GRID_CHECK)/bad/missing.log
 
+# ROUTE GUARDS
+# The guards of the stages that route only changed nets must stop on a bad copy of ab's
+# signed layout: a net without wires, and antenna diodes cut off their nets.
+ROUTE_GUARD_CHECK ?= build/route_guards_bad
+ROUTE_GUARD_ENV = DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) RTL_FILES="$(AB_RTL_FILES)" \
+	GUARD_DB=$(GRID_DB) GUARD_OUT=$(ROUTE_GUARD_CHECK)
+
+.PHONY: route-guards-bad
+
+route-guards-bad: ab-rtl
+	rm -rf $(ROUTE_GUARD_CHECK)
+	mkdir -p $(ROUTE_GUARD_CHECK)
+	! $(ROUTE_GUARD_ENV) GUARD_CASE=wires $(OPENROAD) tests/cases/route_guards_bad.tcl > $(ROUTE_GUARD_CHECK)/wires.log 2>&1
+	grep -q -E "^\[ERROR FLW-0071\] bad: nets left without wires: " $(ROUTE_GUARD_CHECK)/wires.log
+	! $(ROUTE_GUARD_ENV) GUARD_CASE=antennas $(OPENROAD) tests/cases/route_guards_bad.tcl > $(ROUTE_GUARD_CHECK)/antennas.log 2>&1
+	grep -q -E "^\[ERROR FLW-0072\] bad: antenna violations" $(ROUTE_GUARD_CHECK)/antennas.log
+	! grep -q "ROUTE GUARD SILENT" $(ROUTE_GUARD_CHECK)/wires.log $(ROUTE_GUARD_CHECK)/antennas.log
+
 # REVISION AB SIGN-OFF
 # As make signoff for the base, on ab's signed stage (AB_SIGNOFF_STAGE): its views, the full
 # signoff run and the project's checks, with the frozen grid against the base's signed layout
@@ -105,5 +123,6 @@ ab-signoff:
 	for target in check-clock-plan check-layout check-topmetal2; do \
 		step $$target $(AB_CHECK) $$target; \
 	done; \
+	step route-guards-bad $(STEP_MAKE) route-guards-bad; \
 	line=$$(IFS=,; echo "$${summary[*]}" | sed 's/,/, /g'); \
 	if [ $$failed -eq 0 ]; then echo "MAKE AB-SIGNOFF PASS: $$line"; else echo "MAKE AB-SIGNOFF FAIL $$failed: $$line"; exit 1; fi

@@ -106,7 +106,7 @@ $(FLOW_BUILD)/eco.gds: $(FLOW_BUILD)/eco.hash
 # changed cells' nets routed again (flow/lib/ecofix.tcl). It writes ecofix.odb and ecofix.gds.
 ecofix: $(FLOW_BUILD)/ecofix.gds
 $(FLOW_BUILD)/ecofix.hash: $(FLOW_BUILD)/eco.gds flow_always
-	$(call stage_hash,$< $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_slow.spef $(FLOW_BUILD)/eco_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/ecofix.tcl $(FLOW_LIB)/ecofix_extract.tcl $(wildcard $(FLOW_BLOCK)/ecofix.tcl) $(FLOW_SDC))
+	$(call stage_hash,$< $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_slow.spef $(FLOW_BUILD)/eco_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/ecofix.tcl $(FLOW_LIB)/ecofix_extract.tcl $(FLOW_LIB)/route_guards.tcl $(wildcard $(FLOW_BLOCK)/ecofix.tcl) $(FLOW_SDC))
 $(FLOW_BUILD)/ecofix.gds: $(FLOW_BUILD)/ecofix.hash
 	$(call run_stage,ecofix,$(OPENROAD) $(FLOW_LIB)/ecofix.tcl)
 

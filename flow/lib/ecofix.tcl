@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/report.tcl
 source flow/lib/gds.tcl
+source flow/lib/route_guards.tcl
 set ecofix_margin 0.05   ;# ns of setup slack on the extraction; a block's ecofix.tcl may set it
 if {[file exists $block_dir/ecofix.tcl]} { source $block_dir/ecofix.tcl }
 read_corner_stage eco
@@ -213,11 +214,7 @@ proc ecofix_route {changed label} {
     set_thread_count $route_threads
     detailed_route -output_drc [stage_report ecofix_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
     set_thread_count 4
-    set unrouted {}
-    foreach net $nets {
-        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-    }
-    if {[llength $unrouted]} { utl::error FLW 71 "$label: nets left without wires: [join $unrouted {, }]" }
+    check_nets_wired $nets $label
     filler_placement $fill_cells
     global_connect
     # extract_parasitics drops the router's patches from the database in memory (run ab08's
@@ -269,8 +266,6 @@ report_timing_summary ecofix_timing
 report_corner_timing ecofix_corners
 report_clock_latencies ecofix_latency
 report_densities ecofix_density
-if {[check_antennas -report_file [stage_report ecofix_antennas.rpt]]} {
-    utl::error FLW 72 "antenna violations after the ECO fix: [stage_report ecofix_antennas.rpt]"
-}
+check_no_antennas [stage_report ecofix_antennas.rpt] ecofix
 save_layout_image ecofix
 stream_gds ecofix
