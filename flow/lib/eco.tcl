@@ -25,6 +25,8 @@ write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 write_verilog -remove_cells $fill_cells $build_dir/eco.v
 extract_corners $build_dir/eco
+# the port budgets' reference registers chosen again on the extraction
+read_constraints func
 report_timing_summary eco_timing
 report_corner_timing eco_corners
 report_clock_latencies eco_latency

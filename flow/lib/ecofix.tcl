@@ -7,9 +7,13 @@ set ecofix_margin 0.05   ;# ns of setup slack on the extraction; a block's ecofi
 if {[file exists $block_dir/ecofix.tcl]} { source $block_dir/ecofix.tcl }
 read_corner_stage eco
 set ::clock_tree_built 1
-read_constraints func
+
+# The SDC takes the port budgets' reference registers from the timing loaded when it is read,
+# so it is read after the extraction, as the sign-off reads it. Read before the extraction,
+# run ab08's stage read -0.090 ns on files where this order reads -0.084 ns.
 read_spef -corner slow $build_dir/eco_slow.spef
 read_spef -corner fast $build_dir/eco_fast.spef
+read_constraints func
 set_signoff_estimate
 set_dont_use $repair_dont_use
 
@@ -225,6 +229,7 @@ proc ecofix_route {changed label} {
     set ::env(ECOFIX_SPEF) $build_dir/ecofix_$label
     exec openroad -no_init -threads 4 -exit flow/lib/ecofix_extract.tcl > $build_dir/logs/ecofix_${label}_extract.log 2>@1
     foreach corner {slow fast} { read_spef -corner $corner $build_dir/ecofix_${label}_$corner.spef }
+    read_constraints func
 }
 
 step ecofix_input
@@ -262,6 +267,7 @@ write_db $build_dir/ecofix.odb
 write_def $build_dir/ecofix.def
 write_verilog -remove_cells $fill_cells $build_dir/ecofix.v
 extract_corners $build_dir/ecofix
+read_constraints func
 report_timing_summary ecofix_timing
 report_corner_timing ecofix_corners
 report_clock_latencies ecofix_latency
