@@ -7,8 +7,8 @@ set_thread_count 4
 
 # LIBRARIES
 proc liberty_files {corner} {
-    global kit cell_corner sram_corner sram_masters
-    set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib]
+    global kit cell_liberty_dir cell_corner sram_corner sram_masters
+    set files [list $cell_liberty_dir/sg13g2_stdcell_[dict get $cell_corner $corner].lib]
     foreach master $sram_masters {
         lappend files $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
     }

@@ -4,7 +4,7 @@ source flow/$design_name/setup.tcl
 file mkdir $build_dir/reports
 
 # LIBRARIES
-set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner slow].lib
+set liberty $cell_liberty_dir/sg13g2_stdcell_[dict get $cell_corner slow].lib
 yosys read_liberty -lib $liberty
 foreach master $sram_masters {
     yosys read_liberty -lib $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner slow].lib

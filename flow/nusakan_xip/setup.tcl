@@ -10,6 +10,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set cell_corner [dict create slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_corner [dict create slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C]

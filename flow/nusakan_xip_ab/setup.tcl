@@ -41,3 +41,10 @@ set clock_leaf_buffer sg13g2_buf_4
 # the column where none does. In run ab07e a repair buffer whose driver and loads all stood
 # east of the column was adopted by the nearest fence and legalized 385 um west of them.
 set fence_by_nets 1
+
+# CELL LIBERTY
+# The sign-off times the standard cells with the flow platform's Liberty (revision 0.1.3),
+# and the kit's own files are revision 0.1.4. On run ab08's layout the kit's files read
+# setup 67 ps worse than the sign-off, which the repair spent area on, so revision ab
+# times with the sign-off's files.
+set cell_liberty_dir $platform/lib
