@@ -903,6 +903,13 @@ region:
 * A cache cell reached from the macros of two channels, or sharing a net with a cell of
   another channel, is kept east of the column (the merge of the four ways, for example).
   So is any cell that repair leaves over a macro.
+* A cell that repair or the tree adds beside the column joins the fence of the nearest
+  channel. In revision ``ab`` (switch ``fence_by_nets``) it joins the fence of the channel
+  that holds most of the other pins on its nets, and goes east of the column where none of
+  them lies beside it. The nearest fence alone once took a repair buffer of run ab07e,
+  whose driver and loads all stood east of the column, 385 um west of them, and on ab08's
+  signed layout 25 of the 928 fenced repair buffers have no pin of their nets beside the
+  column (51 of 1,024 on r14's).
 * A net whose pins lie in two channels gets, for each channel other than its driver's, a
   buffer at the column's east edge that drives that channel's pins (the fill data and
   addresses of the four line ways, for example).
@@ -1022,6 +1029,24 @@ the first move took one wire buffer of the round's repair, which the round's leg
 had put in C3 385 um west of its driver and its three loads, back east of the column
 (-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
 +0.128 ns at the sign-off in the release build, run ab08). The base keeps its ECO round as its signed stage.
+The timing ECO stops where a net that it routed again is left without wires, or where the
+layout has an antenna violation (``flow/lib/route_guards.tcl``); ``make route-guards-bad``
+shows each guard stopping on a copy of ab08's layout with one net's wires taken, and with
+its 195 antenna diodes cut off their nets (38 pin violations).
+
+The port budgets take their reference registers from the timing loaded when the SDC is
+read (the register clock pin nearest the mean arrival), so the flow's final reports and
+the timing ECO read the SDC after the extraction, as the sign-off does. Read before it,
+the timing ECO's input of run ab08 took another register and read -0.090 ns, where the
+sign-off's order reads -0.084 ns on the same files (the round's report, on a register
+chosen on global routes, read -0.075 ns).
+
+The sign-off times the standard cells with the flow platform's copy of the kit's Liberty,
+revision 0.1.3, while the kit's own files are revision 0.1.4 (the SRAM views are the same
+files). On ab08's layout the kit's files read setup 67 ps worse than the sign-off's (+0.061
+against +0.128 ns, both in the sign-off's order), and the repair spent area on that
+difference, so from run ab10 revision ``ab`` times with the sign-off's files (switch
+``cell_liberty_dir``). The base keeps the kit's files, whose reading is the more pessimistic.
 
 Protocol models
 ===============
