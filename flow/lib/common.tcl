@@ -179,11 +179,13 @@ proc channel_regions {} {
     return $found
 }
 
-# With fence_by_nets a cell joins the fence of the channel that holds most of the other pins
-# on its nets, and a cell whose nets have no pin beside the column goes east of it. The
-# nearest fence alone once took a repair buffer 385 um west of its driver and loads.
-proc net_channel {inst boxes column_x1 nearest} {
-    set counts [dict create]
+# With fence_by_nets a cell joins the nearest channel fence only where another pin on its
+# nets lies in that channel, and goes east of the column otherwise. The nearest fence alone
+# once took a repair buffer 385 um west of its driver and loads. A cell is never given to
+# another channel's fence than the nearest: on run ab10's placement, a fence chosen by the
+# most pins put cells of one net in two channels, and the channel feeds that followed strung
+# a path from the sequencer into a tag way through six of them (-1.805 ns).
+proc net_in_channel {inst boxes column_x1 nearest} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -191,16 +193,10 @@ proc net_channel {inst boxes column_x1 nearest} {
             if {[$other getInst] eq $inst} continue
             lassign [$other getAvgXY] located x y
             if {!$located} { lassign [location [$other getInst]] x y }
-            set channel [pin_channel [list $x $y] $boxes $column_x1]
-            if {$channel ne "east"} { dict incr counts $channel }
+            if {[pin_channel [list $x $y] $boxes $column_x1] eq [$nearest getName]} { return 1 }
         }
     }
-    if {![dict size $counts]} { return "" }
-    set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    if {[dict exists $counts [$nearest getName]] && [dict get $counts [$nearest getName]] == [dict get $counts $chosen]} {
-        return $nearest
-    }
-    return [[ord::get_db_block] findGroup $chosen]
+    return 0
 }
 
 proc adopt_fenced_cells {{feed_channels 1}} {
@@ -233,8 +229,7 @@ proc adopt_fenced_cells {{feed_channels 1}} {
         }
         set over_macro [expr {$best_distance > [database_units 10] && ![string match clk* [$inst getName]]}]
         if {$::fence_by_nets && !$over_macro} {
-            set best [net_channel $inst $boxes $column_x1 $best]
-            set over_macro [expr {$best eq ""}]
+            set over_macro [expr {![net_in_channel $inst $boxes $column_x1 $best]}]
         }
         if {$over_macro || [odb::dbBoolProperty_find $inst east_of_column] ne "NULL"} {
             $inst setLocation $east_x [lindex [$inst getLocation] 1]

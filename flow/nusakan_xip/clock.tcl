@@ -137,9 +137,13 @@ dict for {key buffer} $cfg_taps { [$buffer findITerm A] connect $cfg_port_net }
 # The builder builds a tree below each tap and each clock gate, and nothing above them. It
 # would move a tap to the middle of its loads, which leaves the trunk to drive a wire of
 # 400 um or more into the region unbuffered, so the taps are held in place while it runs.
+# The taps in clock_split_taps are left to the split tree below.
+if {![info exists clock_split_taps]} { set clock_split_taps {} }
 set built_nets {}
 foreach taps [list $core_taps $cfg_taps] {
-    dict for {key buffer} $taps { lappend built_nets [[[$buffer findITerm X] getNet] getName] }
+    dict for {key buffer} $taps {
+        if {[$buffer getName] ni $clock_split_taps} { lappend built_nets [[[$buffer findITerm X] getNet] getName] }
+    }
 }
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst]} continue
@@ -163,6 +167,78 @@ clock_tree_synthesis \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 foreach tap $taps { $tap setPlacementStatus PLACED }
+
+# SPLIT TAPS
+# The builder's H-tree gives each of its leaves an equal share of the sinks, wherever they
+# lie. Below the east gate tap of run ab08 that left leaf buffers driving seven clock gates
+# over up to 470 um, and the head of a gate's delay chain read 0.151 ns of slew once
+# routed. A tap named in clock_split_taps gets a tree of its own instead. It is built here
+# because the builder has just moved each clock gate to the middle of its registers, and
+# ahead of the balancing, which sizes the gates' chains on it. The tap's loads are halved
+# across the longer side of their box until a part holds at most cts_cluster_size loads in
+# a box of at most clock_split_span half-perimeter, and each part is driven by a buffer at
+# its centroid. A part's buffer further than half that span from its parent's is fed
+# through buffers spaced evenly between the two, so no net of the tree spans more. The
+# tap's wire to the first buffer is left as long as the builder leaves it.
+set clock_split_count 0
+
+proc split_buffer {net x y to_x to_y} {
+    set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    set stages [expr {max(1, int(ceil(2.0 * $distance / [database_units $::clock_split_span])))}]
+    for {set index 1} {$index <= $stages} {incr index} {
+        set buffer [new_clock_buffer clk_split_[incr ::clock_split_count] \
+            [expr {$x + ($to_x - $x) * $index / $stages}] [expr {$y + ($to_y - $y) * $index / $stages}]]
+        [$buffer findITerm A] connect $net
+        set net [[$buffer findITerm X] getNet]
+    }
+    return $buffer
+}
+
+proc load_center {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $loads]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $loads]}]]
+}
+
+# Drives the loads, each {iterm x y}, from the net of a buffer at their centroid (x, y)
+proc split_clock_loads {net x y loads} {
+    set xs [concat $x [lmap load $loads {lindex $load 1}]]
+    set ys [concat $y [lmap load $loads {lindex $load 2}]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $::cts_cluster_size && $width + $height <= [database_units $::clock_split_span]} {
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lassign [load_center $part] part_x part_y
+        set buffer [split_buffer $net $x $y $part_x $part_y]
+        split_clock_loads [[$buffer findITerm X] getNet] $part_x $part_y $part
+    }
+}
+
+foreach tap [concat [dict values $core_taps] [dict values $cfg_taps]] {
+    if {[$tap getName] ni $clock_split_taps} continue
+    set tap_net [[$tap findITerm X] getNet]
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] located x y
+        lappend loads [list $iterm $x $y]
+    }
+    set first $clock_split_count
+    lassign [load_center $loads] x y
+    set root [new_clock_buffer clk_split_[incr clock_split_count] $x $y]
+    [$root findITerm A] connect $tap_net
+    split_clock_loads [[$root findITerm X] getNet] $x $y $loads
+    utl::report "[$tap getName]: [llength $loads] loads on a split tree of [expr {$clock_split_count - $first}] buffers"
+}
 
 # CLOCK GATE OUTPUTS
 # sg13g2_slgcp_1 is a weak driver, and the tree builder puts the root buffer of a gate's

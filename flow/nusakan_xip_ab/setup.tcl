@@ -48,3 +48,13 @@ set fence_by_nets 1
 # setup 67 ps worse than the sign-off, which the repair spent area on, so revision ab
 # times with the sign-off's files.
 set cell_liberty_dir $platform/lib
+
+# EAST GATE TAP
+# The east region's 52 clock gates lie scattered over 590 by 960 um, and the builder's
+# tree below their tap ended in buffers driving seven gates each over up to 470 um (run
+# ab08: 0.151 ns at the head of a gate's delay chain once routed, against the plan's
+# 0.15 ns). The tap gets the split tree of the clock tree stage instead, with no net wider
+# than 400 um in half-perimeter. A leaf of the builder's of that width read 0.108 ns on the
+# tree stage's estimate and 0.119 ns on ab08's extraction.
+set clock_split_taps {clk_tap_east_gates}
+set clock_split_span 400.0
