@@ -904,12 +904,15 @@ region:
   another channel, is kept east of the column (the merge of the four ways, for example).
   So is any cell that repair leaves over a macro.
 * A cell that repair or the tree adds beside the column joins the fence of the nearest
-  channel. In revision ``ab`` (switch ``fence_by_nets``) it joins the fence of the channel
-  that holds most of the other pins on its nets, and goes east of the column where none of
-  them lies beside it. The nearest fence alone once took a repair buffer of run ab07e,
-  whose driver and loads all stood east of the column, 385 um west of them, and on ab08's
-  signed layout 25 of the 928 fenced repair buffers have no pin of their nets beside the
-  column (51 of 1,024 on r14's).
+  channel. In revision ``ab`` (switch ``fence_by_nets``) it joins that fence only where
+  another pin on its nets lies in that channel, and goes east of the column otherwise. The
+  nearest fence alone once took a repair buffer of run ab07e, whose driver and loads all
+  stood east of the column, 385 um west of them, and on ab08's signed layout 25 of the 928
+  fenced repair buffers have no pin of their nets beside the column (51 of 1,024 on r14's).
+  A first form of the rule gave a cell to the channel holding most of its pins, which in
+  run ab10 put cells of one net in two channels: the channel feeds that followed strung a
+  path from the sequencer into tag way 0 through six of them, and the final stage read
+  -1.805 ns.
 * A net whose pins lie in two channels gets, for each channel other than its driver's, a
   buffer at the column's east edge that drives that channel's pins (the fill data and
   addresses of the four line ways, for example).
