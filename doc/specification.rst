@@ -542,6 +542,19 @@ arrivals spread over 0.849 ns).
 * In revision ``ab`` a tree buffer that drives only register clock pins becomes a
   ``sg13g2_buf_4`` (14.5 um2 against 23.6 um2), unless one of its loads then reads more
   than 0.10 ns of slew on placement parasitics: 914 of 1,028 such buffers in run ab07.
+* In revision ``ab`` the tap of the east region's clock gates is not given to the builder.
+  Its 52 gates lie scattered over 590 by 960 um, and the builder's H-tree gives each leaf an
+  equal share of them, so in run ab08 one leaf buffer drove seven gates over 470 um and the
+  head of a gate's delay chain read 0.151 ns once routed. Once the builder has moved the
+  gates to their registers, the flow halves the tap's gates across the longer side of their
+  box until every part holds at most eight gates within 250 um of its buffer. A part's
+  buffer stands at the point of the part's box nearest its parent's, with feed buffers
+  where the parent lies further away, and the balancing sizes the gates' chains on this
+  tree. In a trial on run ab08's placement the tree has 37 ``sg13g2_buf_8``, and its worst pin reads 0.078 ns on
+  the tree stage's estimate, 0.086 ns on global routes and 0.087 ns on the final stage's
+  extraction (ab08: 0.132, 0.136 and 0.155 ns). The groups' mean arrivals at the tree
+  stage are ab08's, but on the extraction the gated registers' mean comes 0.074 ns after
+  the free registers' (ab08: 0.010 ns).
 * Every figure below is at the slow corner, where the tree is built and timed.
 
 The lead of the SRAM clock pins follows from the read path. With the registers at mean

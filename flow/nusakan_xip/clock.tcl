@@ -175,16 +175,17 @@ foreach tap $taps { $tap setPlacementStatus PLACED }
 # routed. A tap named in clock_split_taps gets a tree of its own instead. It is built here
 # because the builder has just moved each clock gate to the middle of its registers, and
 # ahead of the balancing, which sizes the gates' chains on it. The tap's loads are halved
-# across the longer side of their box until a part holds at most cts_cluster_size loads in
-# a box of at most clock_split_span half-perimeter, and each part is driven by a buffer at
-# its centroid. A part's buffer further than half that span from its parent's is fed
-# through buffers spaced evenly between the two, so no net of the tree spans more. The
-# tap's wire to the first buffer is left as long as the builder leaves it.
+# across the longer side of their box until every load of a part lies within
+# clock_split_reach of the part's buffer and a part holds at most cts_cluster_size loads.
+# A part's buffer stands at the point of the part's box nearest its parent's, so that no
+# branch doubles back, and a parent further away than clock_split_reach feeds it through
+# buffers spaced evenly between the two. The tap drives one buffer at the centroid of its
+# loads, over a wire as long as the one that the builder leaves.
 set clock_split_count 0
 
 proc split_buffer {net x y to_x to_y} {
     set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
-    set stages [expr {max(1, int(ceil(2.0 * $distance / [database_units $::clock_split_span])))}]
+    set stages [expr {max(1, int(ceil(double($distance) / [database_units $::clock_split_reach])))}]
     for {set index 1} {$index <= $stages} {incr index} {
         set buffer [new_clock_buffer clk_split_[incr ::clock_split_count] \
             [expr {$x + ($to_x - $x) * $index / $stages}] [expr {$y + ($to_y - $y) * $index / $stages}]]
@@ -194,19 +195,14 @@ proc split_buffer {net x y to_x to_y} {
     return $buffer
 }
 
-proc load_center {loads} {
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $loads]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $loads]}]]
-}
-
-# Drives the loads, each {iterm x y}, from the net of a buffer at their centroid (x, y)
+# Drives the loads, each {iterm x y}, from the net of a buffer at (x, y)
 proc split_clock_loads {net x y loads} {
-    set xs [concat $x [lmap load $loads {lindex $load 1}]]
-    set ys [concat $y [lmap load $loads {lindex $load 2}]]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= $::cts_cluster_size && $width + $height <= [database_units $::clock_split_span]} {
+    set reach 0
+    foreach load $loads {
+        lassign $load iterm load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {[llength $loads] <= $::cts_cluster_size && $reach <= [database_units $::clock_split_reach]} {
         foreach load $loads {
             set iterm [lindex $load 0]
             $iterm disconnect
@@ -214,10 +210,17 @@ proc split_clock_loads {net x y loads} {
         }
         return
     }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
     set half [expr {[llength $loads] / 2}]
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        lassign [load_center $part] part_x part_y
+        set part_xs [lmap load $part {lindex $load 1}]
+        set part_ys [lmap load $part {lindex $load 2}]
+        set part_x [expr {min(max($x, [tcl::mathfunc::min {*}$part_xs]), [tcl::mathfunc::max {*}$part_xs])}]
+        set part_y [expr {min(max($y, [tcl::mathfunc::min {*}$part_ys]), [tcl::mathfunc::max {*}$part_ys])}]
         set buffer [split_buffer $net $x $y $part_x $part_y]
         split_clock_loads [[$buffer findITerm X] getNet] $part_x $part_y $part
     }
@@ -233,7 +236,8 @@ foreach tap [concat [dict values $core_taps] [dict values $cfg_taps]] {
         lappend loads [list $iterm $x $y]
     }
     set first $clock_split_count
-    lassign [load_center $loads] x y
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
     set root [new_clock_buffer clk_split_[incr clock_split_count] $x $y]
     [$root findITerm A] connect $tap_net
     split_clock_loads [[$root findITerm X] getNet] $x $y $loads

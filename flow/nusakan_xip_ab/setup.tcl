@@ -37,8 +37,8 @@ set clock_gate_drive_reach 20.0
 set clock_leaf_buffer sg13g2_buf_4
 
 # FENCED CELLS
-# A new cell beside the column joins the channel fence that holds its nets, and goes east of
-# the column where none does. In run ab07e a repair buffer whose driver and loads all stood
+# A new cell beside the column joins the nearest channel fence only where its nets have a
+# pin in that channel, and goes east of the column otherwise. In run ab07e a repair buffer whose driver and loads all stood
 # east of the column was adopted by the nearest fence and legalized 385 um west of them.
 set fence_by_nets 1
 
@@ -50,11 +50,9 @@ set fence_by_nets 1
 set cell_liberty_dir $platform/lib
 
 # EAST GATE TAP
-# The east region's 52 clock gates lie scattered over 590 by 960 um, and the builder's
-# tree below their tap ended in buffers driving seven gates each over up to 470 um (run
+# The east region's 52 clock gates lie scattered over 590 by 960 um, and the builder's tree
+# below their tap ended in buffers that drove seven gates each, one of them over 470 um (run
 # ab08: 0.151 ns at the head of a gate's delay chain once routed, against the plan's
-# 0.15 ns). The tap gets the split tree of the clock tree stage instead, with no net wider
-# than 400 um in half-perimeter. A leaf of the builder's of that width read 0.108 ns on the
-# tree stage's estimate and 0.119 ns on ab08's extraction.
+# 0.15 ns). The tap gets the clock tree stage's split tree instead.
 set clock_split_taps {clk_tap_east_gates}
-set clock_split_span 400.0
+set clock_split_reach 250.0   ;# um from a split tree buffer to each of its loads
