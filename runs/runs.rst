@@ -288,3 +288,27 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - 59.0%
      - :doc:`ab08_release_timing_eco`
+   * - ab09
+     - f57078c
+     - revision ab with shared registers and the first fence rule: placement and tree
+       stage, stopped in detailed routing to free the machine
+     - -1.724 (tree stage)
+     - -2.69
+     - not reached
+     - not reached
+     - not reached
+     - 30,972
+     - 52.3% (placed)
+     - :doc:`ab10_fence_rule_and_liberty`
+   * - ab10
+     - 333b75a
+     - ab09 with the sign-off's Liberty: routed and extracted (final stage), stopped before
+       the ECO round on a fault of the first fence rule
+     - -1.805 (final stage)
+     - -49.21
+     - +0.026 (final stage, fast)
+     - 33 (first global route)
+     - 0 from the router
+     - 30,972
+     - 56.7%
+     - :doc:`ab10_fence_rule_and_liberty`
