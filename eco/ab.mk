@@ -21,7 +21,7 @@ AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
-AB_STAGES := synth floorplan pdn place cts route final eco ecofix feed-points views views-lef views-lib views-reports views-reports-bad
+AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover feed-points views views-lef views-lib views-reports views-reports-bad
 
 # Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
 # group (run ab04's AES state clock edit is in its run record)

@@ -11,7 +11,8 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 
 # SIGNED STAGE
 # The stage whose layout the sign-off reads and the views come from: final, eco for the
-# ECO round on the final stage, or ecofix for the timing ECO on the round's layout.
+# ECO round on the final stage, ecofix for the timing ECO on the round's layout, or recover
+# for the area recovery after the timing ECO.
 SIGNOFF_STAGE ?= eco
 YOSYS ?= yosys
 FLOW_LIB := flow/lib
@@ -19,7 +20,7 @@ FLOW_BLOCK := flow/$(DESIGN)
 FLOW_SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final eco ecofix feed-points frozen-pins check-floorplan check-floorplan-case flow_always
+.PHONY: synth floorplan pdn place cts route final eco ecofix recover feed-points frozen-pins check-floorplan check-floorplan-case flow_always
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage has a
@@ -109,6 +110,16 @@ $(FLOW_BUILD)/ecofix.hash: $(FLOW_BUILD)/eco.gds flow_always
 	$(call stage_hash,$< $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_slow.spef $(FLOW_BUILD)/eco_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/ecofix.tcl $(FLOW_LIB)/ecofix_extract.tcl $(FLOW_LIB)/route_guards.tcl $(wildcard $(FLOW_BLOCK)/ecofix.tcl) $(FLOW_SDC))
 $(FLOW_BUILD)/ecofix.gds: $(FLOW_BUILD)/ecofix.hash
 	$(call run_stage,ecofix,$(OPENROAD) $(FLOW_LIB)/ecofix.tcl)
+
+# AREA RECOVERY
+# Repair buffers taken out and cells sized down on paths with slack, on the timing ECO's
+# routed database, with only the changed nets routed again (flow/lib/recover.tcl). It
+# writes recover.odb and recover.gds.
+recover: $(FLOW_BUILD)/recover.gds
+$(FLOW_BUILD)/recover.hash: $(FLOW_BUILD)/ecofix.gds flow_always
+	$(call stage_hash,$< $(FLOW_BUILD)/ecofix.odb $(FLOW_BUILD)/ecofix_slow.spef $(FLOW_BUILD)/ecofix_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/recover.tcl $(FLOW_LIB)/ecofix_extract.tcl $(FLOW_LIB)/route_guards.tcl $(wildcard $(FLOW_BLOCK)/recover.tcl) $(FLOW_SDC))
+$(FLOW_BUILD)/recover.gds: $(FLOW_BUILD)/recover.hash
+	$(call run_stage,recover,$(OPENROAD) $(FLOW_LIB)/recover.tcl)
 
 # FROZEN PINS
 # Rewrites the pin file that placement copies, from the routed layout named by PINS_DB. It
