@@ -312,3 +312,14 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,972
      - 56.7%
      - :doc:`ab10_fence_rule_and_liberty`
+   * - ab08r
+     - ce9cf35 (the stage; trials on the flow of release 1.1)
+     - area recovery trials on ab08's timing ECO layout, in folders of their own
+     - -0.148 (sign-off, trial 2)
+     - -0.41 (sign-off, trial 2)
+     - +0.010 (flow, fast, trial 2)
+     - not reported
+     - 0 from the router
+     - 30,916
+     - 54.8% (trial 2)
+     - :doc:`ab08r_area_recovery_trial`
