@@ -190,6 +190,7 @@ proc ecofix_size {cells} {
 # routing was started ahead of the changes, so that it follows them.
 proc ecofix_route {changed label} {
     global fill_cells route_layer_adjustments route_end_iterations route_threads build_dir
+    global antenna_cell antenna_ratio_margin antenna_route_rounds
     set block [ord::get_db_block]
     remove_fillers
     set held {}
@@ -217,6 +218,18 @@ proc ecofix_route {changed label} {
     global_route -end_incremental -allow_congestion
     set_thread_count $route_threads
     detailed_route -output_drc [stage_report ecofix_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
+    # Antenna repair as in the route stage: in run ab11 the sizing's route left one net into
+    # A_MEN of line way 3 over the ratio, and the stage's antenna guard stopped it.
+    set round 0
+    while {[check_antennas] && $round < $antenna_route_rounds} {
+        step ecofix_${label}_antenna_round_$round
+        hold_routed_cells
+        repair_antennas_in_fences $antenna_cell -ratio_margin $antenna_ratio_margin -allow_congestion
+        detailed_placement
+        release_routed_cells
+        detailed_route -output_drc [stage_report ecofix_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
+        incr round
+    }
     set_thread_count 4
     check_nets_wired $nets $label
     filler_placement $fill_cells
