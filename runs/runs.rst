@@ -323,3 +323,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,916
      - 54.8% (trial 2)
      - :doc:`ab08r_area_recovery_trial`
+   * - ab11
+     - 0c6dc5a (timing ECO again on 7e55313)
+     - revision ab with shared registers, the corrected fence rule, the sign-off's Liberty
+       and the split east gate tap: routed, ECO round, timing ECO; no sign-off run
+     - -0.216 (flow, sign-off's Liberty)
+     - -0.96
+     - +0.016 (flow, fast)
+     - 0
+     - 0 from the router
+     - 30,972
+     - 56.8%
+     - :doc:`ab11_shared_registers_and_split_tree`

@@ -12,6 +12,12 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
+Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
+by the sign-off command on it. The commits after it carry revision ab's area work, which is
+not released (section *Revision ab*, *Work after release 1.1*): its best build, run ab11,
+routes at 56.8% with 65.6% in the east region against the requirements' 56% and 64%, and
+its setup is open again (-0.216 ns on the flow's extraction after the timing ECO, which now reads the sign-off's Liberty in the sign-off's order; no sign-off run was made on ab11). The base's flow is unchanged in effect.
+
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
 folder (runs r14 and ab08), and both release runs read that checkout at 5283782. The
@@ -113,12 +119,48 @@ way merge, the last address select stage held at the mouths, area recovery in th
 round, a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11),
 and clock driver sizing over every input of a clock net.
 
+### Work after release 1.1 (not released)
+
+The commits after release 1.1 change revision ab to reach the requirements' utilization
+and to pass every check of `make ab-signoff`. None of it is released. The committed ab
+views and its figures in `runs/signoff.csv` are still ab08's, so a sign-off run of the
+present ab flow fails its `rebuilt` and `record` checks until a development build commits
+new ones. The base's flow is unchanged in effect: on the present commit its synthesized
+netlist and its placed and tree databases are byte for byte r14's (compared this
+session), and its ECO round only reads the SDC again ahead of its reports.
+
+| change | where | figure | run |
+|---|---|---|---|
+| GHASH keeps one region's H and H^2 in Y and the register beside it and the other's in a second pair, exchanged at a line or setup of that region; the engine key is a select on `key_region` | `eco/ab/rtl.patch`; specification, sections *Regions* and *Key select*; review rows A1 to A6 | 255 flip-flops and 12,012 um2 less after synthesis; bench 16 of 16 items, coverage 98.9% and 98.1%, mutants 27 of 30 and 19 of 20 | RTL runs |
+| a new cell beside the column joins the nearest channel fence only where its nets have a pin there (`fence_by_nets`) | `flow/lib/common.tcl` | no net between channels after placement's last legalization (ab08: 13); a first form of the rule strung a path through six channel feeds (-1.805 ns) | ab10, ab11 |
+| ab times the standard cells with the sign-off's Liberty (`cell_liberty_dir`) | `flow/nusakan_xip_ab/setup.tcl` | the kit's Liberty read setup 67 ps worse than the sign-off on ab08 | ab08, ab10 |
+| the SDC read after the extraction in the timing ECO and the reports | `flow/lib/ecofix.tcl`, `flow/lib/eco.tcl` | the timing ECO's input of ab08 read -0.090 ns where the sign-off's order reads -0.084 ns | ab08 |
+| the east gate tap's split tree (`clock_split_taps`) | `flow/nusakan_xip/clock.tcl` | on ab08's placement the tap's worst pin 0.087 ns on the final extraction (0.155 ns before) | trial on ab08 |
+| route guards and their bad case (`make route-guards-bad`) | `flow/lib/route_guards.tcl` | FLW-0071 and FLW-0072 seen to stop on bad copies of ab08's layout | ab08 |
+| area recovery stage (`make ab-recover`), not yet the signed stage | `flow/lib/recover.tcl` | on ab08: 55,608 um2 out (54.8%), but -0.148 ns and 17 SRAM input slews over at the sign-off | ab08r |
+| layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | | |
+
+Run ab11 (commit 0c6dc5a, run record ab11) is the first build with all of it but the
+area recovery:
+
+| figure | ab11 | ab08 |
+|---|---|---|
+| cell area after synthesis | 505,690 um2 | 517,702 um2 |
+| `make check-layout` (ECO round) | 56.8% (764,102 um2), east 65.6% | 59.0% (793,570 um2), east 68.3% |
+| `make check-clock-plan`, slow corner (ECO round) | pass: tree slew 0.147 ns, spread 0.398 ns | tree slew 0.151 ns (fail) |
+| setup, flow's extraction after the timing ECO | -0.216 ns (sign-off's Liberty) | +0.048 ns (kit's Liberty; sign-off +0.128 ns) |
+| hold, fast corner, flow | +0.016 ns | +0.019 ns |
+| nets between channels after placement | 0 | 13 |
+
 Open for ab, each a row in `signoff/pending` with its figure, cause and attempts:
-the clock plan's tree slew (0.151 ns in ab08 against 0.15 ns, at the head of a delay chain
-ahead of an east-region clock gate), and the utilization of the outline (59.0% and 68.3%
-against ab's floorplan targets of 58% and 64% and the requirements' plan of about 56%),
-both project checks of `make ab-signoff` that the sign-off does not make; and the two
-mutants, as in the base.
+the clock plan's tree slew in the release build (0.151 ns in ab08 against 0.15 ns; ab11
+passes at 0.147 ns on its ECO round with the split tree, but its final stage read 0.156 ns
+at a leaf of the sequencer's fill clocks), and the utilization of the outline (ab11: 56.8%
+and 65.6% against 56% and 64%; the area recovery stage is not yet clean), both project
+checks of `make ab-signoff` that the sign-off does not make; setup on the present flow
+(ab11), which is not a pending row because the released ab08 passes it; and the two
+mutants of the base's draw and two more of ab's, whose tests the testbench, held in the
+lock, cannot take.
 
 ## Release 1.1
 
@@ -194,6 +236,8 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 | `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO (`AB_SIGNOFF_STAGE=ecofix`), with the frozen-grid check against the base's ECO stage (which it builds first) |
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
 | `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up, and only the changed cells' nets are routed again; revision ab's signed stage |
+| `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out and cells sized down on paths with slack, only the changed nets routed again; not yet ab's signed stage |
+| `make route-guards-bad` | the timing ECO's and the recovery's route guards (nets without wires, antenna violations), each seen to stop on a bad copy of ab's signed layout; a step of `make ab-signoff` |
 | `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
 | `make check-grid-frozen`, `make check-grid-frozen-bad` | revision ab's TopMetal1 straps and feed points against the base's, and its failure on a moved strap |
