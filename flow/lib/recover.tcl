@@ -31,6 +31,13 @@ source flow/lib/route_guards.tcl
 # estimate of the changed nets therefore takes the fitted wire values times
 # recover_estimate_scale. The setup margin keeps the timing ECO's 0.05 ns floor on top of
 # the rest of the estimate's error.
+#
+# Sizing down is off by default (recover_size_down 0). On ab08's layout it sized 3,284 cells
+# down while keeping 0.022 ns of setup slack on the estimate, but once their nets were routed
+# again the extraction read -0.210 ns, and the sign-off -0.148 ns with 17 SRAM input slews
+# over their limit (run record ab08r). Removal alone, with every buffer
+# ahead of an SRAM pin kept, passed the sign-off's slack and electrical checks on that layout.
+set recover_size_down 0
 set recover_setup_margin 0.10   ;# ns of setup slack on the extraction and estimate
 set recover_estimate_scale 1.3
 set recover_electrical_margin 30   ;# percent below the slew and load limits
@@ -479,40 +486,42 @@ if {[llength $removed]} {
 # SIZING DOWN
 # Largest saving first. Sizing keeps the nets, so their extraction stays in use.
 step recover_size
-recover_free_scan
-set candidates {}
-foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[recover_kept [$inst getName]] || [string match sg13g2_tie* [$master getName]]} continue
-    set smaller [recover_smaller_masters [$master getName]]
-    if {![llength $smaller]} continue
-    set saving [expr {[recover_master_area [$master getName]] - [recover_master_area [lindex $smaller 0]]}]
-    lappend candidates [list [get_full_name $cell] $saving $inst]
-}
-set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
-utl::report "cells tried for a smaller size: [llength $candidates]"
-set snapshot [recover_snapshot]
 set sized {}
-set sized_insts {}
-set sized_area 0.0
-foreach candidate $candidates {
-    lassign $candidate name saving inst
-    set master [get_property [get_cells $name] ref_name]
-    set smaller [recover_size $name]
-    if {$smaller eq ""} continue
-    lappend sized "$name $master $smaller"
-    lappend sized_insts $inst
-    set sized_area [expr {$sized_area + [recover_master_area $master] - [recover_master_area $smaller]}]
+if {$recover_size_down} {
+    recover_free_scan
+    set candidates {}
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[recover_kept [$inst getName]] || [string match sg13g2_tie* [$master getName]]} continue
+        set smaller [recover_smaller_masters [$master getName]]
+        if {![llength $smaller]} continue
+        set saving [expr {[recover_master_area [$master getName]] - [recover_master_area [lindex $smaller 0]]}]
+        lappend candidates [list [get_full_name $cell] $saving $inst]
+    }
+    set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
+    utl::report "cells tried for a smaller size: [llength $candidates]"
+    set snapshot [recover_snapshot]
+    set sized_insts {}
+    set sized_area 0.0
+    foreach candidate $candidates {
+        lassign $candidate name saving inst
+        set master [get_property [get_cells $name] ref_name]
+        set smaller [recover_size $name]
+        if {$smaller eq ""} continue
+        lappend sized "$name $master $smaller"
+        lappend sized_insts $inst
+        set sized_area [expr {$sized_area + [recover_master_area $master] - [recover_master_area $smaller]}]
+    }
+    utl::report [format "cells sized down: %d, %.0f um2" [llength $sized] $sized_area]
+    recover_log recover_sized.rpt $sized
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    if {[llength $sized]} {
+        recover_route $sized_insts [recover_changed_nets $snapshot $sized_insts] size 1
+    }
 }
-utl::report [format "cells sized down: %d, %.0f um2" [llength $sized] $sized_area]
-recover_log recover_sized.rpt $sized
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-if {[llength $sized]} {
-    recover_route $sized_insts [recover_changed_nets $snapshot $sized_insts] size 1
-}
-set after [recover_report "after sizing"]
+set after [recover_report "output"]
 
 lassign $before wns0 tns0 hold0 area0 util0 power0
 lassign $after wns1 tns1 hold1 area1 util1 power1
