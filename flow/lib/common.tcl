@@ -184,11 +184,17 @@ proc channel_regions {} {
 # once took a repair buffer 385 um west of its driver and loads. A cell is never given to
 # another channel's fence than the nearest: on run ab10's placement, a fence chosen by the
 # most pins put cells of one net in two channels, and the channel feeds that followed strung
-# a path from the sequencer into a tag way through six of them (-1.805 ns).
+# a path from the sequencer into a tag way through six of them (-1.805 ns). A buffer or an
+# inverter goes where its loads are, so only its output net counts: with its driver's pin
+# counted, each fenced repair buffer took the next one of its chain into the fence, and in run
+# ab11 a wire buffer whose two loads stood east of the column was legalized in C3 at
+# x = 564 um, 410 um west of them, on the worst path (-0.216 ns after the timing ECO).
 proc net_in_channel {inst boxes column_x1 nearest} {
+    set repeater [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$repeater && ![$iterm isOutputSignal]} continue
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
             lassign [$other getAvgXY] located x y

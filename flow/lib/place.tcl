@@ -4,6 +4,20 @@ source flow/lib/report.tcl
 read_stage pdn
 read_constraints func
 set_parasitic_estimate
+
+# SRAM CLOCK LEAD
+# Until the tree is built the clocks are ideal, and the plan puts the SRAM clock pins
+# sram_clock_lead ahead of the registers (specification, section Clock tree). With
+# sram_lead_at_placement the placement times the SRAM clock pins with that lead, so that the
+# timing-driven placement and the setup repair see the paths into the SRAMs as the tree will
+# time them. On run ab11's placement, ideal clocks read fetch_hready into A_MEN of line way 3
+# at +0.215 ns and the lead at -0.585 ns, and after the tree that path was ab11's worst
+# (-0.216 ns after the timing ECO); with the lead, the paths into the SRAMs lead the list.
+if {$sram_lead_at_placement} {
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "name == A_CLK"]
+    if {[llength $sram_clock_pins] != 8} { utl::error FLW 31 "SRAM clock pins found: [llength $sram_clock_pins], expected 8" }
+    set_clock_latency -$sram_clock_lead $sram_clock_pins
+}
 set_dont_use $repair_dont_use
 
 # PIN ORDER

@@ -117,6 +117,7 @@ set mouth_merge_buffer sg13g2_buf_4   ;# the select trees' buffers
 set mouth_address_pins ""   ;# macro pins whose last select stage joins the merge gates (none)
 set signal_layers {Metal2 Metal5}
 set fence_by_nets 0   ;# new cells join the nearest channel fence
+set sram_lead_at_placement 0   ;# placement times the SRAM clock pins with ideal clocks
 
 # CLOCK TREE
 set cts_cluster_size 8

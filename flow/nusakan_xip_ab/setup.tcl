@@ -42,6 +42,11 @@ set clock_leaf_buffer sg13g2_buf_4
 # east of the column was adopted by the nearest fence and legalized 385 um west of them.
 set fence_by_nets 1
 
+# SRAM CLOCK LEAD AT PLACEMENT
+# The placement times the SRAM clock pins sram_clock_lead ahead of the ideal clock, as the
+# tree will clock them (see the placement stage).
+set sram_lead_at_placement 1
+
 # CELL LIBERTY
 # The sign-off times the standard cells with the flow platform's Liberty (revision 0.1.3),
 # and the kit's own files are revision 0.1.4. On run ab08's layout the kit's files read
