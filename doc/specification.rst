@@ -576,6 +576,16 @@ of the signed layouts (+0.072 ns in run r12, from ``fetch_hready`` to ``A_MEN`` 
 lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C3 by about
 0.3 ns (run ab05) lost more on other paths than it gained.
 
+Until the tree is built the clocks are ideal, so the placement would time the paths into
+the SRAMs as if their clock pins came with the registers'. Revision ``ab``'s placement
+(switch ``sram_lead_at_placement``) sets the plan's lead as a clock latency of -0.8 ns on
+the eight ``A_CLK`` pins, so that the timing-driven placement and its setup repair see
+those paths as the tree will time them; the later stages, each a session of its own, read
+the SDC alone. On run ab11's placement the ideal clocks read ``fetch_hready`` into ``A_MEN`` of line way 3 at
++0.215 ns and the lead -0.585 ns (worst -0.790 ns, ``fetch_hsel`` into line way 0), and that
+path was ab11's worst after the tree; run ab13's placement reads -0.035 ns with the lead.
+The base keeps ideal clocks at placement (its databases are byte for byte r14's).
+
 The budget of the fetch port's paths into the line ways follows from the port budget
 (section *Ports*). A fetch input arrives 3.0 ns after the registers' mean clock L, and a
 line way's ``A_CLK`` arrives at L - 0.8 ns, about L - 1.1 ns at the slow corner once the
@@ -925,7 +935,11 @@ region:
   A first form of the rule gave a cell to the channel holding most of its pins, which in
   run ab10 put cells of one net in two channels: the channel feeds that followed strung a
   path from the sequencer into tag way 0 through six of them, and the final stage read
-  -1.805 ns.
+  -1.805 ns. A buffer or an inverter counts only the pins of its output net, since it
+  belongs where its loads are: with its driver's pin counted, each fenced repair buffer
+  took the next one of its chain into the fence, and in run ab11 a wire buffer whose two
+  loads stood east of the column was legalized in C3 410 um west of them, on the worst
+  path after the timing ECO (-0.216 ns).
 * A net whose pins lie in two channels gets, for each channel other than its driver's, a
   buffer at the column's east edge that drives that channel's pins (the fill data and
   addresses of the four line ways, for example).

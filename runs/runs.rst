@@ -335,3 +335,25 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,972
      - 56.8%
      - :doc:`ab11_shared_registers_and_split_tree`
+   * - ab11r
+     - 925ebe4 (on ab11's databases)
+     - area recovery, removal only, on ab11's timing ECO layout; no sign-off run
+     - -0.254 (flow, sign-off's Liberty)
+     - -0.71
+     - +0.011 (flow, fast)
+     - not reported
+     - 0 from the router
+     - 30,972
+     - 54.9% (east region 63.4%)
+     - :doc:`ab11r_recovery_and_relocation`
+   * - ab11m
+     - trial script on 925ebe4 (on ab11's databases; not in the flow)
+     - path cells moved to their nets' best point after the timing ECO's sizing
+     - -0.290 (flow, sign-off's Liberty)
+     - -1.81
+     - +0.016 (flow, fast)
+     - not reported
+     - 0 from the router
+     - 30,972
+     - 56.8%
+     - :doc:`ab11r_recovery_and_relocation`
