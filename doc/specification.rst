@@ -1059,6 +1059,26 @@ the first move took one wire buffer of the round's repair, which the round's leg
 had put in C3 385 um west of its driver and its three loads, back east of the column
 (-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
 +0.128 ns at the sign-off in the release build, run ab08). The base keeps its ECO round as its signed stage.
+
+Revision ``ab`` now signs an area recovery on the timing ECO's layout
+(``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round
+buffers on global routes, and many of its buffers sit on paths with slack on the
+extraction. The stage takes repair buffers out, largest first, where every path through the
+changed nets keeps 0.10 ns of setup slack (or its slack before, if less) on the extraction
+for the nets it leaves and a placement estimate for the merged nets, with the fitted wire
+values times 1.3 (on ab08's layout the router drew merged nets over 50 um long 25 to 28%
+above the estimate at the 90th percentile); hold, slew (30% under the flow's limit), load
+and fanout are guarded as well, and a buffer ahead of an SRAM pin stays. Only the changed
+nets are routed again, with the route guards and antenna rounds, and the stage extracts in
+a session of its own. Sizing cells down is written but off (``recover_size_down``): on
+ab08's layout it left -0.148 ns and 17 SRAM input slews over their limit at the sign-off
+(run record ab08r). On ab11's layout the removal took 1,614 buffers out, 764,323 to
+738,653 um2 (56.8% to 54.9%, east region 63.4%), and the layout and clock plan checks
+passed after it, but its worst path fell from -0.216 to -0.254 ns on the flow's extraction:
+the 4,856 nets routed again change the coupling of nets that it does not time, the clock
+nets among them (run record ab11r). On ab13's layout it took 1,689 buffers out (27,250 um2,
+57.1% to 55.1%) and cost 7 ps (-0.076 to -0.083 ns at the sign-off). The recovery
+therefore needs a few tens of ps of margin on its input.
 The timing ECO stops where a net that it routed again is left without wires, or where the
 layout has an antenna violation (``flow/lib/route_guards.tcl``); ``make route-guards-bad``
 shows each guard stopping on a copy of ab08's layout with one net's wires taken, and with

@@ -27,8 +27,9 @@ AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover feed-p
 # group (run ab04's AES state clock edit is in its run record)
 AB_ECO_EDITS ?=
 
-# ab's signed stage: the timing ECO on its ECO round (the base signs its ECO round)
-AB_SIGNOFF_STAGE := ecofix
+# ab's signed stage: the area recovery after the timing ECO on its ECO round (the base signs
+# its ECO round)
+AB_SIGNOFF_STAGE := recover
 
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)
