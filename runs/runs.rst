@@ -357,3 +357,26 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,972
      - 56.8%
      - :doc:`ab11r_recovery_and_relocation`
+   * - ab12
+     - 925ebe4 with the repeaters' fence rule (now in 0ae4d85)
+     - revision ab from placement, to the ECO round; stopped
+     - -0.829 (flow, ECO round)
+     - -4.56
+     - +0.005 (flow, fast)
+     - 0
+     - 0 from the router
+     - 30,972
+     - 57.3% (ECO round)
+     - :doc:`ab12_repeater_fence_rule`
+   * - ab13
+     - 0ae4d85 (recovery of 925ebe4)
+     - revision ab from synthesis with the SRAM lead at placement, to the area recovery;
+       sign-off's placement, electrical, slack, routing and power checks only
+     - -0.083 (sign-off, recovery stage)
+     - -0.26
+     - +0.017 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,973
+     - 55.1% (east region 64.0%)
+     - :doc:`ab13_sram_lead_at_placement`

@@ -14,9 +14,15 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
-not released (section *Revision ab*, *Work after release 1.1*): its best build, run ab11,
-routes at 56.8% with 65.6% in the east region against the requirements' 56% and 64%, and
-its setup is open again (-0.216 ns on the flow's extraction after the timing ECO, which now reads the sign-off's Liberty in the sign-off's order; no sign-off run was made on ab11). The base's flow is unchanged in effect.
+not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
+area recovery after the timing ECO. Its best build on the present flow, run ab13 (commit
+0ae4d85), routes at 55.1% against the requirements' 56%, but misses setup by 0.083 ns at
+the sign-off (every failing path starts at slot 0's region flag), one SRAM write-enable
+slew, the east region's density (64.0%, just over its 64.0% limit) and the clock plan's tree slew
+(0.172 ns); run ab11r, the recovery on ab11's layout, passed the layout and clock plan
+checks (54.9%, 63.4%, 0.145 ns) but read setup -0.254 ns. Each miss is a row in
+`signoff/pending`. Release 1.2 is not made. The base's flow is unchanged in effect: its
+synthesized netlist, placed and tree databases on commit 0ae4d85 are byte for byte r14's.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -76,11 +82,14 @@ base's signed layout (its ECO stage). The Murphi models of both regions (`make m
 their bad case (`make model-ab-bad`) are described in the specification, section
 *Protocol models*.
 
-The signed stage of revision ab is a timing ECO on its ECO round (`make ab-ecofix`,
-specification, section *Parasitics*): on the paths under 0.05 ns of setup slack it takes a
-cell that a channel fence adopted although all its nets lie east of the macro column out
-of the fence, then sizes cells up one step where that helps, and routes only the changed
-cells' nets. The base's signed stage stays its ECO round.
+In release 1.1 the signed stage of revision ab is a timing ECO on its ECO round (`make
+ab-ecofix`, specification, section *Parasitics*): on the paths under 0.05 ns of setup slack
+it takes a cell that a channel fence adopted although all its nets lie east of the macro
+column out of the fence, then sizes cells up one step where that helps, and routes only the
+changed cells' nets. After release 1.1 ab signs the area recovery on that layout (`make
+ab-recover`, same section), which takes repair buffers out where the paths through them
+keep 0.10 ns of setup slack and routes only the changed nets. The base's signed stage stays
+its ECO round. The table below is release 1.1's (run ab08).
 
 | figure | ab | run |
 |---|---|---|
@@ -137,30 +146,37 @@ session), and its ECO round only reads the SDC again ahead of its reports.
 | the SDC read after the extraction in the timing ECO and the reports | `flow/lib/ecofix.tcl`, `flow/lib/eco.tcl` | the timing ECO's input of ab08 read -0.090 ns where the sign-off's order reads -0.084 ns | ab08 |
 | the east gate tap's split tree (`clock_split_taps`) | `flow/nusakan_xip/clock.tcl` | on ab08's placement the tap's worst pin 0.087 ns on the final extraction (0.155 ns before) | trial on ab08 |
 | route guards and their bad case (`make route-guards-bad`) | `flow/lib/route_guards.tcl` | FLW-0071 and FLW-0072 seen to stop on bad copies of ab08's layout | ab08 |
-| area recovery stage (`make ab-recover`), not yet the signed stage | `flow/lib/recover.tcl` | on ab08: 55,608 um2 out (54.8%), but -0.148 ns and 17 SRAM input slews over at the sign-off | ab08r |
+| area recovery stage (`make ab-recover`), buffer removal only, every SRAM driver kept; ab's signed stage | `flow/lib/recover.tcl`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | on ab08 with sizing down: -0.148 ns and 17 SRAM input slews over at the sign-off; removal only: on ab11 1,614 buffers and 25,670 um2 out (54.9%), on ab13 1,689 and 27,250 um2 (55.1%), -7 ps of setup | ab08r, ab11r, ab13 |
+| the placement times the SRAM clock pins 0.8 ns ahead of the ideal clock (`sram_lead_at_placement`) | `flow/lib/place.tcl` | ab11's placement read the fetch port into the line ways at +0.215 ns with ideal clocks and -0.585 ns with the lead; in ab13 no fetch path fails after the ECO round (-0.089 ns against ab11's -0.227 ns) | ab13 |
+| a buffer or inverter joins a channel fence by its output net's pins only | `flow/lib/common.tcl` | alone (ab12) the ECO round read -0.829 ns; kept with the lead | ab12, ab13 |
 | layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | | |
 
-Run ab11 (commit 0c6dc5a, run record ab11) is the first build with all of it but the
-area recovery:
+The builds of this work, each with its record (flow figures on the flow's extraction, which
+reads the sign-off's to the picosecond on ab13):
 
-| figure | ab11 | ab08 |
-|---|---|---|
-| cell area after synthesis | 505,690 um2 | 517,702 um2 |
-| `make check-layout` (ECO round) | 56.8% (764,102 um2), east 65.6% | 59.0% (793,570 um2), east 68.3% |
-| `make check-clock-plan`, slow corner (ECO round) | pass: tree slew 0.147 ns, spread 0.398 ns | tree slew 0.151 ns (fail) |
-| setup, flow's extraction after the timing ECO | -0.216 ns (sign-off's Liberty) | +0.048 ns (kit's Liberty; sign-off +0.128 ns) |
-| hold, fast corner, flow | +0.016 ns | +0.019 ns |
-| nets between channels after placement | 0 | 13 |
+| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 |
+|---|---|---|---|---|---|
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 |
+| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery |
+| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) |
+| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) |
+| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) |
+| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) |
+| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) |
+| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 |
+| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after |
 
-Open for ab, each a row in `signoff/pending` with its figure, cause and attempts:
-the clock plan's tree slew in the release build (0.151 ns in ab08 against 0.15 ns; ab11
-passes at 0.147 ns on its ECO round with the split tree, but its final stage read 0.156 ns
-at a leaf of the sequencer's fill clocks), and the utilization of the outline (ab11: 56.8%
-and 65.6% against 56% and 64%; the area recovery stage is not yet clean), both project
-checks of `make ab-signoff` that the sign-off does not make; setup on the present flow
-(ab11), which is not a pending row because the released ab08 passes it; and the two
-mutants of the base's draw and two more of ab's, whose tests the testbench, held in the
-lock, cannot take.
+A relocation move in the timing ECO (path cells to their nets' best point, run ab11m) read
+-0.290 ns against -0.216 ns and is not in the flow.
+
+Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
+(`nusakan_xip_ab:slack`, slot 0's region flag, -0.083 ns in ab13), one SRAM input slew
+(`nusakan_xip_ab:electrical`), the east region's density and the clock plan's tree slew in
+ab13 (`check-layout-ab`, `check-clock-plan-ab`; both passed in ab11r, whose setup is
+worse), the committed ab views and recorded figures, still ab08's (`nusakan_xip_ab:rebuilt`,
+`nusakan_xip_ab:record`), and the two mutants of the base's draw and two more of ab's,
+whose tests the testbench, held in the lock, cannot take. No full sign-off run and no
+`make ab-signoff` was made on ab13.
 
 ## Release 1.1
 
