@@ -249,10 +249,10 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO (`AB_SIGNOFF_STAGE=ecofix`), with the frozen-grid check against the base's ECO stage (which it builds first) |
+| `make ab-signoff` | the same for revision ab on its signed stage, the area recovery after the timing ECO (`AB_SIGNOFF_STAGE=recover`; release 1.1 signed the timing ECO), with the frozen-grid check against the base's ECO stage (which it builds first) |
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
-| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up, and only the changed cells' nets are routed again; revision ab's signed stage |
-| `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out and cells sized down on paths with slack, only the changed nets routed again; not yet ab's signed stage |
+| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
+| `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`); revision ab's signed stage after release 1.1 |
 | `make route-guards-bad` | the timing ECO's and the recovery's route guards (nets without wires, antenna violations), each seen to stop on a bad copy of ab's signed layout; a step of `make ab-signoff` |
 | `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
