@@ -1060,6 +1060,50 @@ had put in C3 385 um west of its driver and its three loads, back east of the co
 (-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
 +0.128 ns at the sign-off in the release build, run ab08). The base keeps its ECO round as its signed stage.
 
+From run ab14 the timing ECO makes four more moves first, routed together in one pass, and
+then the move on the launch clock once more after the sizing:
+
+* A dummy load of the tree builder (a buffer or inverter on a clock net whose output drives
+  nothing) that stands east of the column while the other pins of its net lie in one channel
+  moves into that channel's fence, at the median of those pins. The fence rule counts a
+  repeater's output net alone, and a dummy load has none, so the tree stage of run ab13 left
+  20 of them at the column's edge, up to 780 um from their nets' registers; two leaf nets
+  of C1's register tap then crossed the column, and one leaf read 0.191 ns of slew.
+* A tree buffer whose loads read more than 0.135 ns of slew at the slow corner (90% of
+  the plan's 0.15 ns) is sized up to the smallest drive that brings them under it, where the
+  worst setup slack falls by no more than 5 ps and hold keeps the sizing's guard. The leaf
+  rule of the tree stage reads slews on placement parasitics, and in run ab13 107 of its
+  ``sg13g2_buf_4`` leaves read over 0.10 ns at the end of the tree stage and up to 0.179 ns
+  once routed (``clknet_2_0__leaf_u_sequencer.araddr_clock``, seven registers over 863 to
+  1,173 um). The rule's own reading, replayed on ab13's placement, finds only 20 leaves
+  over 0.10 ns; the later steps of the tree stage that raise the others are not yet
+  found.
+* A driver of an SRAM input whose slew reads over the macro's Liberty ``max_transition``
+  less 10% (0.536 ns against 0.595 ns) is sized up the same way. The ECO round's repair
+  reads these nets on global routes, and ``A_WEN`` of line ways 0 and 2, each driven by a
+  ``buf_2`` with 0.13 pF of wire, read 0.618 and 0.645 ns on ab13's extraction.
+* The launch register of a path under the ECO's 0.05 ns margin takes its clock from the
+  input net of its leaf buffer, one tree level earlier (useful skew), where every path
+  into the register keeps 0.05 ns of setup slack after the gain at the slow corner and
+  every path out of it keeps ``hold_margin`` (0.05 ns) of hold slack after the gain at the
+  fast corner, both read on the extraction. On ab13's layout the region flag of slot 0
+  gains 0.183 ns (0.067 ns at the fast corner) with 5.73 ns of setup slack into it and
+  0.222 ns of hold slack out of it. The move is no timing exception: the clock pin stays
+  on the same clock, and the sign-off times the new tree as it is routed.
+
+On ab13's ECO round (run ab14) the first pass moved 12 dummy loads, sized 37 tree buffers
+and two ``A_WEN`` drivers and advanced three launch registers (-0.089 to +0.001 ns on the
+flow's extraction); the sizing then read -0.011 ns once its two nets were routed again,
+and a second advance of two registers of the east region's tap, ``u_sequencer.target``
+and ``u_sequencer.engine[4]`` (0.21 ns each), ended the stage at +0.025 ns. The area
+recovery after it read -0.041 ns at the sign-off, on a path from ``u_config.enable_flag[0]``
+into the AES state whose cells and nets it did not change: its guard times the paths
+through the nets it routes again, not those beside them. Run ab14a, with one advance only,
+ended the stage at -0.011 ns and read -0.013 ns at the sign-off after the recovery. After
+the recovery both runs pass the layout check (55.0%, east region 63.9%) and the clock plan
+(tree slew 0.126 and 0.127 ns, no clock net over the column), and no SRAM input slew is
+over its limit at the sign-off.
+
 Revision ``ab`` now signs an area recovery on the timing ECO's layout
 (``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round
 buffers on global routes, and many of its buffers sit on paths with slack on the

@@ -380,3 +380,27 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,973
      - 55.1% (east region 64.0%)
      - :doc:`ab13_sram_lead_at_placement`
+   * - ab14a
+     - ab13's ECO round, timing ECO with one clock advance, then the recovery
+     - the timing ECO's electrical and clock moves on ab13's ECO round; sign-off's
+       placement, electrical, slack, routing and power checks only
+     - -0.013 (sign-off, recovery stage)
+     - -0.01
+     - +0.017 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,973
+     - 55.0% (east region 63.9%)
+     - :doc:`ab14_timing_eco_moves`
+   * - ab14
+     - the commit of this record, on ab13's ECO round
+     - as ab14a, with the clock advance again after the sizing; sign-off's placement,
+       electrical, slack, routing and power checks only
+     - -0.041 (sign-off, recovery stage)
+     - -0.04
+     - +0.016 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,973
+     - 55.0% (east region 63.9%)
+     - :doc:`ab14_timing_eco_moves`

@@ -4,6 +4,9 @@ source flow/lib/report.tcl
 source flow/lib/gds.tcl
 source flow/lib/route_guards.tcl
 set ecofix_margin 0.05   ;# ns of setup slack on the extraction; a block's ecofix.tcl may set it
+set ecofix_clock_slew [expr {0.9 * $clock_plan_slew}]   ;# ns, slow corner, every clock tree pin
+set ecofix_sram_slew_margin 10   ;# percent below the SRAM inputs' Liberty max_transition
+set ecofix_clock_advance 1   ;# launch registers of failing paths may take their clock a tree level earlier
 if {[file exists $block_dir/ecofix.tcl]} { source $block_dir/ecofix.tcl }
 read_corner_stage eco
 set ::clock_tree_built 1
@@ -33,6 +36,30 @@ set_dont_use $repair_dont_use
 # 2. Each cell on those paths is tried one size up at a time (same function, larger drive),
 #    and kept where the worst setup slack or the TNS at the slow corner improves while the
 #    fast corner's hold slack stays at least min(its value before, 0).
+#
+# Ahead of them, three electrical moves and a clock move, routed together:
+#
+# 3. A dummy load of the tree builder (a buffer or inverter on a clock net whose output
+#    drives nothing) that stands east of the column while its net's other pins lie in a
+#    channel moves into that channel, at the median of those pins. The tree stage's fence
+#    rule counts a buffer's output net alone, and a dummy load has none, so in run ab13 the
+#    tree stage legalized 20 of them at the column's edge, up to 780 um from their nets'
+#    registers (tree slew 0.191 ns at one, and two clock nets across the column).
+# 4. A tree buffer whose loads read more than ecofix_clock_slew of slew at the slow corner is
+#    sized up to the smallest drive that brings them under it, where the worst setup slack
+#    falls by no more than 0.005 ns and hold stays as in move 2. The tree stage's leaf rule
+#    kept sg13g2_buf_4 on leaves that read up to 0.179 ns once routed in run ab13.
+# 5. A driver of an SRAM input whose slew reads over the macro's Liberty max_transition less
+#    ecofix_sram_slew_margin percent is sized up the same way (run ab13: A_WEN of line way 2
+#    at 0.621 ns against 0.595 ns after the area recovery).
+# 6. With ecofix_clock_advance, the launch register of a path under the margin takes its
+#    clock from the input net of its leaf buffer, one tree level earlier, where the setup
+#    slack of every path into the register and the fast corner's hold slack of every path
+#    out of it both keep their margins after the gain (useful skew). In run ab13 the four
+#    failing endpoints all started at slot 0's region flag, whose leaf buffer and wire took
+#    0.18 ns, while paths into the flag had 5.46 ns of setup slack and paths out of it
+#    0.22 ns of hold slack at the fast corner. The move runs again after the sizing below,
+#    on its extraction.
 #
 # Each move is followed by legalization that moves only the changed cells, an incremental
 # global route and detailed route of their nets, and a new extraction, so the next move and
@@ -188,7 +215,7 @@ proc ecofix_size {cells} {
 
 # Legalization of the changed cells alone, and routing of their nets. The incremental global
 # routing was started ahead of the changes, so that it follows them.
-proc ecofix_route {changed label} {
+proc ecofix_route {changed label {extra_nets {}}} {
     global fill_cells route_layer_adjustments route_end_iterations route_threads build_dir
     global antenna_cell antenna_ratio_margin antenna_route_rounds
     set block [ord::get_db_block]
@@ -212,6 +239,12 @@ proc ecofix_route {changed label} {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
+    }
+    foreach net $extra_nets {
+        if {$net in $nets} continue
+        lappend nets $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     utl::report "$label: nets routed again: [llength $nets]"
     dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
@@ -245,9 +278,261 @@ proc ecofix_route {changed label} {
     read_constraints func
 }
 
+
+# TIMING-GRAPH PINS
+proc ecofix_pin {iterm} {
+    return [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc ecofix_is_clock_pin {iterm} {
+    return [expr {[llength [get_property [ecofix_pin $iterm] clocks]] > 0}]
+}
+
+proc ecofix_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc ecofix_worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set worst [expr {max($worst, [get_property [ecofix_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+# Move 3: dummy loads east of the column on a channel's clock net. Returns the moved cells.
+proc ecofix_clock_loads {column_x1} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [channel_regions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] { lappend boxes [list $box $group] }
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+        set input ""
+        set output_used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+            if {[$iterm isOutputSignal]} { set output_used 1 } elseif {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$output_used || $input eq "" || ![ecofix_is_clock_pin $input]} continue
+        lassign [ecofix_pin_center $input] x y
+        if {$x < $column_x1} continue
+        set xs {}
+        set ys {}
+        set channels {}
+        foreach other [[$input getNet] getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [ecofix_pin_center $other] ox oy
+            set channel [pin_channel [list $ox $oy] $boxes $column_x1]
+            if {$channel eq "east"} continue
+            lappend xs $ox
+            lappend ys $oy
+            if {$channel ni $channels} { lappend channels $channel }
+        }
+        if {[llength $channels] != 1} continue
+        set group [[ord::get_db_block] findGroup [lindex $channels 0]]
+        if {$group eq "NULL"} { utl::error FLW 73 "no fence group [lindex $channels 0]" }
+        lassign [$inst getLocation] x0 y0
+        $inst setLocation [ecofix_median $xs] [ecofix_median $ys]
+        $group addInst $inst
+        lappend moved $inst
+        utl::report [format "dummy load %s (%s) from %.1f %.1f into %s at %.1f %.1f" [$inst getName] \
+            [[$inst getMaster] getName] [microns $x0] [microns $y0] [$group getName] \
+            [microns [ecofix_median $xs]] [microns [ecofix_median $ys]]]
+    }
+    return $moved
+}
+
+# Sizes a driver up to the smallest drive whose loads read at most limit of slew, where the
+# worst setup slack falls by no more than 0.005 ns and hold stays as in move 2. Returns 1
+# where the cell was sized.
+proc ecofix_size_for_slew {inst limit loads_of} {
+    set sta_inst [get_cells [string map {\\ ""} [$inst getName]]]
+    set master [[$inst getMaster] getName]
+    set hold_floor [expr {min([ecofix_hold], 0.0)}]
+    set wns_floor [expr {[ecofix_worst] - 0.005}]
+    set before [$loads_of $inst]
+    foreach candidate [ecofix_larger_masters $master] {
+        replace_cell $sta_inst $candidate
+        set slew [$loads_of $inst]
+        if {$slew <= $limit && [ecofix_hold] >= $hold_floor && [ecofix_worst] >= $wns_floor} {
+            utl::report [format "sized %s %s to %s for slew: %.3f to %.3f ns (limit %.3f ns)" \
+                [$inst getName] $master $candidate $before $slew $limit]
+            return 1
+        }
+    }
+    replace_cell $sta_inst $master
+    utl::report [format "slew of %s (%s) at %.3f ns against %.3f ns: no larger drive holds the guards" \
+        [$inst getName] $master $before $limit]
+    return 0
+}
+
+proc ecofix_tree_slew {inst} { return [ecofix_worst_load_slew [[$inst findITerm X] getNet]] }
+
+# Move 4: tree buffers driving loads over ecofix_clock_slew. Nets whose dummy load moved are
+# left to the route, since their wire shrinks.
+proc ecofix_clock_slew {skipped_nets} {
+    global ecofix_clock_slew
+    set sized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [$output getNet] in $skipped_nets} continue
+        if {![ecofix_is_clock_pin $output]} continue
+        if {[ecofix_tree_slew $inst] <= $ecofix_clock_slew} continue
+        if {[ecofix_size_for_slew $inst $ecofix_clock_slew ecofix_tree_slew]} { lappend sized $inst }
+    }
+    return $sized
+}
+
+# The smallest Liberty max_transition of each SRAM's slow view.
+proc ecofix_sram_limits {} {
+    global sram_masters
+    set limits [dict create]
+    foreach file [liberty_files slow] {
+        foreach master $sram_masters {
+            if {![string match *${master}_* [file tail $file]]} continue
+            set in [open $file]
+            set values [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} [read $in]]
+            close $in
+            set found {}
+            foreach {match value} $values { lappend found $value }
+            if {![llength $found]} { utl::error FLW 74 "$file: no max_transition" }
+            dict set limits $master [tcl::mathfunc::min {*}$found]
+        }
+    }
+    return $limits
+}
+
+proc ecofix_sram_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} continue
+            set worst [expr {max($worst, [get_property [ecofix_pin $load] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Move 5: drivers of SRAM inputs over the Liberty limit less the margin.
+proc ecofix_sram_slew {} {
+    global ecofix_sram_slew_margin
+    set limits [ecofix_sram_limits]
+    set drivers {}
+    set limit_of [dict create]
+    foreach macro [macro_instances] {
+        set master [[$macro getMaster] getName]
+        if {![dict exists $limits $master]} continue
+        set limit [expr {[dict get $limits $master] * (1 - $ecofix_sram_slew_margin / 100.0)}]
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+            if {[ecofix_is_clock_pin $iterm]} continue
+            if {[get_property [ecofix_pin $iterm] slew_max] <= $limit} continue
+            set driver [ecofix_driver [$iterm getNet]]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {$inst ni $drivers} { lappend drivers $inst }
+            set known [expr {[dict exists $limit_of [$inst getName]] ? [dict get $limit_of [$inst getName]] : $limit}]
+            dict set limit_of [$inst getName] [expr {min($known, $limit)}]
+        }
+    }
+    set sized {}
+    foreach inst $drivers {
+        if {[ecofix_size_for_slew $inst [dict get $limit_of [$inst getName]] ecofix_sram_load_slew]} { lappend sized $inst }
+    }
+    return $sized
+}
+
+# Move 6: the launch registers of the paths under the margin take their clock one tree level
+# earlier. Returns the nets whose pins changed.
+proc ecofix_advance {margin} {
+    global hold_margin
+    set block [ord::get_db_block]
+    set nets {}
+    # The launch registers are named first: a connection change frees the timing graph's
+    # paths, and a path end read after it stops OpenROAD (run ab14's first try, signal 6).
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+        set start [get_property $path_end startpoint]
+        if {[get_property $start is_port]} continue
+        set name [get_full_name [get_cells -of_objects $start]]
+        if {$name ni $names} { lappend names $name }
+    }
+    foreach name $names {
+        set inst [ecofix_inst $name]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set leaf_net [$clock_pin getNet]
+        set leaf [ecofix_driver $leaf_net]
+        if {$leaf eq "" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} continue
+        set leaf_input [[$leaf getInst] findITerm A]
+        set parent_net [$leaf_input getNet]
+        if {$parent_net eq "NULL"} continue
+        set parent [ecofix_driver $parent_net]
+        if {$parent eq "" || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} continue
+        set sta_clock [ecofix_pin $clock_pin]
+        set sta_input [ecofix_pin $leaf_input]
+        set gain_slow [expr {[get_property $sta_clock arrival_max_rise] - [get_property $sta_input arrival_max_rise]}]
+        set gain_fast [expr {[get_property $sta_clock arrival_min_rise] - [get_property $sta_input arrival_min_rise]}]
+        set setup_in 1e30
+        set hold_out 1e30
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || $iterm eq $clock_pin} continue
+            set pin [ecofix_pin $iterm]
+            if {[$iterm isInputSignal]} {
+                set setup_in [expr {min($setup_in, [get_property $pin slack_max])}]
+            } elseif {[$iterm isOutputSignal]} {
+                set hold_out [expr {min($hold_out, [get_property $pin slack_min])}]
+            }
+        }
+        set ok [expr {$gain_slow > 0 && $setup_in - $gain_slow >= $margin && $hold_out - $gain_fast >= $hold_margin}]
+        utl::report [format "clock advance of %s from %s to %s: gain %.3f ns slow, %.3f ns fast; setup in %.3f ns, hold out %.3f ns: %s" \
+            $name [$leaf_net getName] [$parent_net getName] $gain_slow $gain_fast $setup_in $hold_out [expr {$ok ? "taken" : "refused"}]]
+        if {!$ok} continue
+        $clock_pin disconnect
+        $clock_pin connect $parent_net
+        foreach net [list $leaf_net $parent_net] {
+            if {$net ni $nets} { lappend nets $net }
+        }
+    }
+    return $nets
+}
+
 step ecofix_input
 ecofix_report "input"
 set changes 0
+
+step ecofix_electrical
+global_route -start_incremental
+set moved_loads [ecofix_clock_loads $column_x1]
+set moved_load_nets {}
+foreach inst $moved_loads {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend moved_load_nets [$iterm getNet] }
+    }
+}
+set clock_sized [ecofix_clock_slew $moved_load_nets]
+set sram_sized [ecofix_sram_slew]
+set advanced_nets {}
+if {$ecofix_clock_advance && [ecofix_worst] < $ecofix_margin} { set advanced_nets [ecofix_advance $ecofix_margin] }
+utl::report "dummy loads moved: [llength $moved_loads], tree buffers sized for slew: [llength $clock_sized], SRAM drivers sized for slew: [llength $sram_sized], clock nets changed by clock advance: [llength $advanced_nets]"
+set electrical [concat $moved_loads $clock_sized $sram_sized]
+if {[llength $electrical] || [llength $advanced_nets]} {
+    ecofix_route $electrical electrical [concat $moved_load_nets $advanced_nets]
+    incr changes [expr {[llength $electrical] + [llength $advanced_nets]}]
+    ecofix_report "after the electrical and clock moves"
+} else {
+    global_route -end_incremental -allow_congestion
+}
 
 step ecofix_unfence
 set targets [ecofix_unfence_targets [ecofix_path_cells $ecofix_margin] $column_x1]
@@ -269,6 +554,23 @@ if {[ecofix_worst] < $ecofix_margin} {
         ecofix_route $sized size
         incr changes [llength $sized]
         ecofix_report "after sizing"
+    }
+}
+
+# Move 6 once more, on the extraction after the sizing: in run ab14's first try the sizing's
+# route left u_aes.state[54] at -0.011 ns from u_sequencer.target, a launch register that
+# the first round, before the electrical moves' route, had not found under the margin.
+step ecofix_advance
+if {$ecofix_clock_advance && [ecofix_worst] < $ecofix_margin} {
+    global_route -start_incremental
+    set advanced_nets [ecofix_advance $ecofix_margin]
+    utl::report "clock nets changed by the second clock advance: [llength $advanced_nets]"
+    if {[llength $advanced_nets]} {
+        ecofix_route {} advance $advanced_nets
+        incr changes [llength $advanced_nets]
+        ecofix_report "after the second clock advance"
+    } else {
+        global_route -end_incremental -allow_congestion
     }
 }
 utl::report "ECO fix cells changed: $changes"

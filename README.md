@@ -15,14 +15,15 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
-area recovery after the timing ECO. Its best build on the present flow, run ab13 (commit
-0ae4d85), routes at 55.1% against the requirements' 56%, but misses setup by 0.083 ns at
-the sign-off (every failing path starts at slot 0's region flag), one SRAM write-enable
-slew, the east region's density (64.0%, just over its 64.0% limit) and the clock plan's tree slew
-(0.172 ns); run ab11r, the recovery on ab11's layout, passed the layout and clock plan
-checks (54.9%, 63.4%, 0.145 ns) but read setup -0.254 ns. Each miss is a row in
-`signoff/pending`. Release 1.2 is not made. The base's flow is unchanged in effect: its
-synthesized netlist, placed and tree databases on commit 0ae4d85 are byte for byte r14's.
+area recovery after the timing ECO. Its best build on the present flow, run ab14 (this
+commit's flow on run ab13's ECO round, whose stage inputs are unchanged), routes at 55.0%
+against the requirements' 56% with the east region at 63.9% (limit 64%), passes the clock
+plan (tree slew 0.126 ns, no clock net over the column) and the sign-off's electrical,
+placement and power checks, but misses setup at the sign-off by 0.041 ns on one path
+(run ab14a, one clock advance less: -0.013 ns). The miss, ab's views and recorded figures
+(still ab08's) and four mutants are rows in `signoff/pending`. Release 1.2 is not made.
+The base's flow is unchanged in effect: its synthesized netlist, placed and tree databases
+on this commit are byte for byte r14's.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -149,34 +150,39 @@ session), and its ECO round only reads the SDC again ahead of its reports.
 | area recovery stage (`make ab-recover`), buffer removal only, every SRAM driver kept; ab's signed stage | `flow/lib/recover.tcl`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | on ab08 with sizing down: -0.148 ns and 17 SRAM input slews over at the sign-off; removal only: on ab11 1,614 buffers and 25,670 um2 out (54.9%), on ab13 1,689 and 27,250 um2 (55.1%), -7 ps of setup | ab08r, ab11r, ab13 |
 | the placement times the SRAM clock pins 0.8 ns ahead of the ideal clock (`sram_lead_at_placement`) | `flow/lib/place.tcl` | ab11's placement read the fetch port into the line ways at +0.215 ns with ideal clocks and -0.585 ns with the lead; in ab13 no fetch path fails after the ECO round (-0.089 ns against ab11's -0.227 ns) | ab13 |
 | a buffer or inverter joins a channel fence by its output net's pins only | `flow/lib/common.tcl` | alone (ab12) the ECO round read -0.829 ns; kept with the lead | ab12, ab13 |
-| layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | | |
+| layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | pass on ab14: 55.0%, east region 63.9% | ab14 |
+| the timing ECO moves dummy clock loads into their channel, sizes tree buffers over 0.135 ns and SRAM input drivers over 90% of the Liberty limit, and advances the launch clock of failing paths by one tree level, twice | `flow/lib/ecofix.tcl`; specification, section *Parasitics* | on ab13's round: -0.089 to +0.025 ns on the flow's extraction; after the recovery clock plan 0.126 ns and no SRAM slew over, setup -0.041 ns at the sign-off | ab14a, ab14 |
 
 The builds of this work, each with its record (flow figures on the flow's extraction, which
-reads the sign-off's to the picosecond on ab13):
+reads the sign-off's to the picosecond on ab13 and ab14):
 
-| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 |
-|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 |
-| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery |
-| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) |
-| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) |
-| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) |
-| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) |
-| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) |
-| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 |
-| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after |
+| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 |
+|---|---|---|---|---|---|---|---|
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | this commit, on ab13's ECO round |
+| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery |
+| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) |
+| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) |
+| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% |
+| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) | pass, 0.127 ns | pass, 0.126 ns |
+| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) | 0 over | 0 over |
+| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 | 740,614 um2 | 740,417 um2 |
+| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after | 27.93 mW | 27.91 mW |
 
 A relocation move in the timing ECO (path cells to their nets' best point, run ab11m) read
 -0.290 ns against -0.216 ns and is not in the flow.
 
 Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
-(`nusakan_xip_ab:slack`, slot 0's region flag, -0.083 ns in ab13), one SRAM input slew
-(`nusakan_xip_ab:electrical`), the east region's density and the clock plan's tree slew in
-ab13 (`check-layout-ab`, `check-clock-plan-ab`; both passed in ab11r, whose setup is
-worse), the committed ab views and recorded figures, still ab08's (`nusakan_xip_ab:rebuilt`,
-`nusakan_xip_ab:record`), and the two mutants of the base's draw and two more of ab's,
-whose tests the testbench, held in the lock, cannot take. No full sign-off run and no
-`make ab-signoff` was made on ab13.
+(`nusakan_xip_ab:slack`, -0.041 ns in ab14 from `u_config.enable_flag[0]` into the AES
+state, where the timing ECO before the recovery read +0.025 ns), the committed ab views and
+recorded figures, still ab08's (`nusakan_xip_ab:rebuilt`, `nusakan_xip_ab:record`), and the
+two mutants of the base's draw and two more of ab's, whose tests the testbench, held in the
+lock, cannot take. The layout and clock plan checks and the SRAM input slews pass on ab14
+(their rows are removed). Known weaknesses, read on ab13's tree stage and repaired in the
+timing ECO rather than at their cause: the fence rule leaves the tree builder's dummy
+loads, which drive nothing, east of the column (12 moved back by the ECO in ab14), and the
+leaf buffer rule reads 20 leaves over its 0.10 ns where the tree stage's end reads 107
+(37 tree buffers sized by the ECO). No full sign-off run and no `make ab-signoff` was made
+on ab14.
 
 ## Release 1.1
 
