@@ -393,7 +393,7 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 55.0% (east region 63.9%)
      - :doc:`ab14_timing_eco_moves`
    * - ab14
-     - the commit of this record, on ab13's ECO round
+     - ccdf1b0, on ab13's ECO round
      - as ab14a, with the clock advance again after the sizing; sign-off's placement,
        electrical, slack, routing and power checks only
      - -0.041 (sign-off, recovery stage)

@@ -15,15 +15,16 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
-area recovery after the timing ECO. Its best build on the present flow, run ab14 (this
-commit's flow on run ab13's ECO round, whose stage inputs are unchanged), routes at 55.0%
+area recovery after the timing ECO. Its best build on the present flow, run ab14 (commit
+ccdf1b0's flow on run ab13's ECO round, whose stage inputs are unchanged), routes at 55.0%
 against the requirements' 56% with the east region at 63.9% (limit 64%), passes the clock
 plan (tree slew 0.126 ns, no clock net over the column) and the sign-off's electrical,
 placement and power checks, but misses setup at the sign-off by 0.041 ns on one path
 (run ab14a, one clock advance less: -0.013 ns). The miss, ab's views and recorded figures
 (still ab08's) and four mutants are rows in `signoff/pending`. Release 1.2 is not made.
 The base's flow is unchanged in effect: its synthesized netlist, placed and tree databases
-on this commit are byte for byte r14's.
+on commit 0ae4d85 were compared byte for byte with r14's and matched, and commit
+ccdf1b0 changes none of the base's stage inputs.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -158,7 +159,7 @@ reads the sign-off's to the picosecond on ab13 and ab14):
 
 | figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 |
 |---|---|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | this commit, on ab13's ECO round |
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round |
 | stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery |
 | setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) |
 | hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) |
