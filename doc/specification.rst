@@ -1104,6 +1104,15 @@ the recovery both runs pass the layout check (55.0%, east region 63.9%) and the 
 (tree slew 0.126 and 0.127 ns, no clock net over the column), and no SRAM input slew is
 over its limit at the sign-off.
 
+Revision ``ab`` therefore signs the timing ECO once more, on the recovery's routed
+database (``make ab-reclose``, stage ``reclose``: the same script with ``ECOFIX_STAGE`` set
+to ``recover reclose``). In a trial on ab14's recovery (run ab14r) it sized three tree
+buffers and one ``A_WEN`` driver, advanced the launch clocks of ``u_config.enable_flag[0]``
+and then ``[1]`` (``clk_cfg`` registers whose paths end in the AES state; 0.128 and 0.151 ns
+at the slow corner) and sized one wire buffer: -0.041 to +0.051 ns on the flow's extraction
+and +0.051 ns at the sign-off (hold +0.010 ns), with 72 um2 more cells (55.0%, east region 63.9%) and
+the clock plan passing (tree slew 0.123 ns, ``clk_cfg`` spread 0.196 ns).
+
 Revision ``ab`` now signs an area recovery on the timing ECO's layout
 (``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round
 buffers on global routes, and many of its buffers sit on paths with slack on the

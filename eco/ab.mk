@@ -21,15 +21,15 @@ AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
-AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover feed-points views views-lef views-lib views-reports views-reports-bad
+AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover reclose feed-points views views-lef views-lib views-reports views-reports-bad
 
 # Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
 # group (run ab04's AES state clock edit is in its run record)
 AB_ECO_EDITS ?=
 
-# ab's signed stage: the area recovery after the timing ECO on its ECO round (the base signs
-# its ECO round)
-AB_SIGNOFF_STAGE := recover
+# ab's signed stage: the timing ECO once more after the area recovery, which follows the
+# timing ECO on its ECO round (the base signs its ECO round)
+AB_SIGNOFF_STAGE := reclose
 
 # Read when a stage starts, after ab-rtl has written the files
 AB_RTL_FILES = $(shell LC_ALL=C ls $(AB_BUILD)/rtl/*.v)

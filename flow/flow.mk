@@ -11,8 +11,9 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 
 # SIGNED STAGE
 # The stage whose layout the sign-off reads and the views come from: final, eco for the
-# ECO round on the final stage, ecofix for the timing ECO on the round's layout, or recover
-# for the area recovery after the timing ECO.
+# ECO round on the final stage, ecofix for the timing ECO on the round's layout, recover
+# for the area recovery after the timing ECO, or reclose for the timing ECO once more after
+# the recovery.
 SIGNOFF_STAGE ?= eco
 YOSYS ?= yosys
 FLOW_LIB := flow/lib
@@ -20,7 +21,7 @@ FLOW_BLOCK := flow/$(DESIGN)
 FLOW_SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 FLOW_COMMON := $(FLOW_LIB)/common.tcl $(FLOW_BLOCK)/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final eco ecofix recover feed-points frozen-pins check-floorplan check-floorplan-case flow_always
+.PHONY: synth floorplan pdn place cts route final eco ecofix recover reclose feed-points frozen-pins check-floorplan check-floorplan-case flow_always
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stage has a
@@ -120,6 +121,16 @@ $(FLOW_BUILD)/recover.hash: $(FLOW_BUILD)/ecofix.gds flow_always
 	$(call stage_hash,$< $(FLOW_BUILD)/ecofix.odb $(FLOW_BUILD)/ecofix_slow.spef $(FLOW_BUILD)/ecofix_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/recover.tcl $(FLOW_LIB)/ecofix_extract.tcl $(FLOW_LIB)/route_guards.tcl $(wildcard $(FLOW_BLOCK)/recover.tcl) $(FLOW_SDC))
 $(FLOW_BUILD)/recover.gds: $(FLOW_BUILD)/recover.hash
 	$(call run_stage,recover,$(OPENROAD) $(FLOW_LIB)/recover.tcl)
+
+# TIMING ECO AFTER THE AREA RECOVERY
+# The timing ECO once more (flow/lib/ecofix.tcl), on the area recovery's routed database: the
+# recovery's route changes the coupling of nets beside those it routes again, which its guard
+# does not time. It writes reclose.odb and reclose.gds.
+reclose: $(FLOW_BUILD)/reclose.gds
+$(FLOW_BUILD)/reclose.hash: $(FLOW_BUILD)/recover.gds flow_always
+	$(call stage_hash,$< $(FLOW_BUILD)/recover.odb $(FLOW_BUILD)/recover_slow.spef $(FLOW_BUILD)/recover_fast.spef $(FLOW_COMMON) $(FLOW_LIB)/report.tcl $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/gds.tcl $(FLOW_LIB)/ecofix.tcl $(FLOW_LIB)/ecofix_extract.tcl $(FLOW_LIB)/route_guards.tcl $(wildcard $(FLOW_BLOCK)/ecofix.tcl) $(FLOW_SDC))
+$(FLOW_BUILD)/reclose.gds: $(FLOW_BUILD)/reclose.hash
+	$(call run_stage,reclose,ECOFIX_STAGE="recover reclose" $(OPENROAD) $(FLOW_LIB)/ecofix.tcl)
 
 # FROZEN PINS
 # Rewrites the pin file that placement copies, from the routed layout named by PINS_DB. It

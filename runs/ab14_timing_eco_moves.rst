@@ -111,5 +111,45 @@ Worst path of ab14 after the recovery (slow corner)::
 The clock picture of this run was not made: ``scripts/save_clock_picture.tcl`` marked no
 clock nets on the recovery database (``clock nets: 0``), so its picture would show none.
 
+The timing ECO once more, after the recovery (run ab14r)
+========================================================
+
+A trial of the stage that this record leads to: ``flow/lib/ecofix.tcl`` run by hand on
+ab14's recovery database, in a copy of ab14's folder, with its input stage and extraction
+files changed from the ECO round's to the recovery's (the commit after this record reads
+them from ``ECOFIX_STAGE`` and writes ``reclose`` instead of ``ecofix``; its moves are
+the same). From its log::
+
+    input: wns -0.041 ns, tns -0.041 ns, fast hold wns 0.016 ns
+    sized clkbuf_4_5__f_u_tag_cache.g_way\[0\].capture_clock sg13g2_buf_8 to sg13g2_buf_16 for slew: 0.154 to 0.103 ns (limit 0.135 ns)
+    ...   (3 tree buffers)
+    sized wire9012 sg13g2_buf_2 to sg13g2_buf_4 for slew: 0.550 to 0.291 ns (limit 0.536 ns)
+    clock advance of u_config.enable_flag[0]$_DFFE_PN0P_ ... gain 0.128 ns slow, 0.049 ns fast: taken
+    after the electrical and clock moves: wns -0.035 ns, tns -0.035 ns, fast hold wns 0.016 ns
+    sized wire28130 sg13g2_buf_8 to sg13g2_buf_16: wns -0.023 ns, tns -0.023 ns
+    after sizing: wns 0.030 ns, tns 0.000 ns, fast hold wns 0.010 ns
+    clock advance of u_config.enable_flag[1]$_DFFE_PN0P_ ... gain 0.151 ns slow, 0.057 ns fast: taken
+    after the second clock advance: wns 0.051 ns, tns 0.000 ns, fast hold wns 0.010 ns
+
+Checks on its layout::
+
+    PASS utilization: 55.0% (740489 um2 of cells over 1345649 um2)
+    PASS density_east: 63.9% of 1017322 um2 of rows
+    LAYOUT PASS
+    PASS cfg_spread: clk_cfg registers 2.842 to 3.038 ns, spread 0.196 ns
+    PASS tree_slew: worst slew 0.123 ns on 9831 clock pins
+    PASS column: 0 of 2384 clock nets cross the macro column
+    CLOCK PLAN PASS     (slow, typical and fast)
+
+    signoff run signoff/nusakan_xip_ab.toml -D stage=ecofix --only placement,electrical,slack,routing,power
+    PASS  placement, electrical (19 of 19), power (27.912 mW), routing
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row nusakan_xip_ab:slack: remove the row
+    figures: cell_area_um2=7.4049e+05 power_mw=27.912 setup_slack_ns=0.051046 hold_slack_ns=0.010094
+
+Setup passes at the sign-off (+0.051 ns) and the slack check fails only on the pending row,
+which this trial does not close: the row stays until a build of the committed stage by
+``make`` is signed. No full sign-off was run, and no picture was made of this trial.
+
 .. image:: pictures/ab14_recover.png
    :width: 600

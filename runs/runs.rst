@@ -404,3 +404,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,973
      - 55.0% (east region 63.9%)
      - :doc:`ab14_timing_eco_moves`
+   * - ab14r
+     - ccdf1b0's timing ECO on ab14's recovery (a trial of the reclose stage)
+     - the timing ECO once more after the area recovery; sign-off's placement,
+       electrical, slack, routing and power checks only
+     - +0.051 (sign-off, timing ECO after the recovery)
+     - 0
+     - +0.010 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,973
+     - 55.0% (east region 63.9%)
+     - :doc:`ab14_timing_eco_moves`

@@ -8,14 +8,21 @@ set ecofix_clock_slew [expr {0.9 * $clock_plan_slew}]   ;# ns, slow corner, ever
 set ecofix_sram_slew_margin 10   ;# percent below the SRAM inputs' Liberty max_transition
 set ecofix_clock_advance 1   ;# launch registers of failing paths may take their clock a tree level earlier
 if {[file exists $block_dir/ecofix.tcl]} { source $block_dir/ecofix.tcl }
-read_corner_stage eco
+# The stage reads the ECO round's layout and writes ecofix, or with ECOFIX_STAGE set to
+# "recover reclose" reads the area recovery's layout and writes reclose: the area
+# recovery's route changes the coupling of nets beside those it routes again, which its
+# guard does not time (run ab14: +0.025 ns before the recovery, -0.041 ns after it).
+set ecofix_in eco
+set ecofix_out ecofix
+if {[info exists ::env(ECOFIX_STAGE)]} { lassign $::env(ECOFIX_STAGE) ecofix_in ecofix_out }
+read_corner_stage $ecofix_in
 set ::clock_tree_built 1
 
 # The SDC takes the port budgets' reference registers from the timing loaded when it is read,
 # so it is read after the extraction, as the sign-off reads it. Read before the extraction,
 # run ab08's stage read -0.090 ns on files where this order reads -0.084 ns.
-read_spef -corner slow $build_dir/eco_slow.spef
-read_spef -corner fast $build_dir/eco_fast.spef
+read_spef -corner slow $build_dir/${ecofix_in}_slow.spef
+read_spef -corner fast $build_dir/${ecofix_in}_fast.spef
 read_constraints func
 set_signoff_estimate
 set_dont_use $repair_dont_use
@@ -250,7 +257,7 @@ proc ecofix_route {changed label {extra_nets {}}} {
     dict for {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
     global_route -end_incremental -allow_congestion
     set_thread_count $route_threads
-    detailed_route -output_drc [stage_report ecofix_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
+    detailed_route -output_drc [stage_report ${::ecofix_out}_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
     # Antenna repair as in the route stage: in run ab11 the sizing's route left one net into
     # A_MEN of line way 3 over the ratio, and the stage's antenna guard stopped it.
     set round 0
@@ -260,7 +267,7 @@ proc ecofix_route {changed label {extra_nets {}}} {
         repair_antennas_in_fences $antenna_cell -ratio_margin $antenna_ratio_margin -allow_congestion
         detailed_placement
         release_routed_cells
-        detailed_route -output_drc [stage_report ecofix_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
+        detailed_route -output_drc [stage_report ${::ecofix_out}_${label}_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
         incr round
     }
     set_thread_count 4
@@ -270,11 +277,11 @@ proc ecofix_route {changed label {extra_nets {}}} {
     # extract_parasitics drops the router's patches from the database in memory (run ab08's
     # first try: 9,384 min-area and notch markers at the sign-off), so the layout is written
     # and extracted in a session of its own, and this one reads the result.
-    write_db $build_dir/ecofix_$label.odb
-    set ::env(ECOFIX_DB) $build_dir/ecofix_$label.odb
-    set ::env(ECOFIX_SPEF) $build_dir/ecofix_$label
-    exec openroad -no_init -threads 4 -exit flow/lib/ecofix_extract.tcl > $build_dir/logs/ecofix_${label}_extract.log 2>@1
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/ecofix_${label}_$corner.spef }
+    write_db $build_dir/${::ecofix_out}_$label.odb
+    set ::env(ECOFIX_DB) $build_dir/${::ecofix_out}_$label.odb
+    set ::env(ECOFIX_SPEF) $build_dir/${::ecofix_out}_$label
+    exec openroad -no_init -threads 4 -exit flow/lib/ecofix_extract.tcl > $build_dir/logs/${::ecofix_out}_${label}_extract.log 2>@1
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/${::ecofix_out}_${label}_$corner.spef }
     read_constraints func
 }
 
@@ -578,15 +585,15 @@ utl::report "ECO fix cells changed: $changes"
 # DATABASE, NETLIST AND TIMING
 step reports
 check_placement -verbose
-write_db $build_dir/ecofix.odb
-write_def $build_dir/ecofix.def
-write_verilog -remove_cells $fill_cells $build_dir/ecofix.v
-extract_corners $build_dir/ecofix
+write_db $build_dir/$ecofix_out.odb
+write_def $build_dir/$ecofix_out.def
+write_verilog -remove_cells $fill_cells $build_dir/$ecofix_out.v
+extract_corners $build_dir/$ecofix_out
 read_constraints func
-report_timing_summary ecofix_timing
-report_corner_timing ecofix_corners
-report_clock_latencies ecofix_latency
-report_densities ecofix_density
-check_no_antennas [stage_report ecofix_antennas.rpt] ecofix
-save_layout_image ecofix
-stream_gds ecofix
+report_timing_summary ${ecofix_out}_timing
+report_corner_timing ${ecofix_out}_corners
+report_clock_latencies ${ecofix_out}_latency
+report_densities ${ecofix_out}_density
+check_no_antennas [stage_report ${ecofix_out}_antennas.rpt] $ecofix_out
+save_layout_image $ecofix_out
+stream_gds $ecofix_out

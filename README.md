@@ -15,16 +15,21 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
-area recovery after the timing ECO. Its best build on the present flow, run ab14 (commit
-ccdf1b0's flow on run ab13's ECO round, whose stage inputs are unchanged), routes at 55.0%
-against the requirements' 56% with the east region at 63.9% (limit 64%), passes the clock
-plan (tree slew 0.126 ns, no clock net over the column) and the sign-off's electrical,
-placement and power checks, but misses setup at the sign-off by 0.041 ns on one path
-(run ab14a, one clock advance less: -0.013 ns). The miss, ab's views and recorded figures
-(still ab08's) and four mutants are rows in `signoff/pending`. Release 1.2 is not made.
+timing ECO once more after the area recovery (`make ab-reclose`, from commit
+RECLOSE_COMMIT). Run ab14 (commit ccdf1b0's flow on run ab13's ECO round, whose stage inputs
+are unchanged) routes at 55.0% against the requirements' 56% with the east region at 63.9%
+(limit 64%), passes the clock plan (tree slew 0.126 ns, no clock net over the column) and
+the sign-off's electrical, placement and power checks, but its recovery read setup
+-0.041 ns at the sign-off. The trial of the new stage on it, run ab14r, reads setup
++0.051 ns and hold +0.010 ns at the sign-off, 55.0% and 63.9%, and passes the clock plan
+(0.123 ns); only the sign-off's placement, electrical, slack, routing and power checks were
+run on it. No build of the reclose stage by `make` has been signed: setup stays a row in
+`signoff/pending` until one is, with ab's views and recorded figures (still ab08's) and
+four mutants. Release 1.2 is not made.
+
 The base's flow is unchanged in effect: its synthesized netlist, placed and tree databases
 on commit 0ae4d85 were compared byte for byte with r14's and matched, and commit
-ccdf1b0 changes none of the base's stage inputs.
+ccdf1b0 and RECLOSE_COMMIT change none of the base's stage inputs.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -153,28 +158,29 @@ session), and its ECO round only reads the SDC again ahead of its reports.
 | a buffer or inverter joins a channel fence by its output net's pins only | `flow/lib/common.tcl` | alone (ab12) the ECO round read -0.829 ns; kept with the lead | ab12, ab13 |
 | layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | pass on ab14: 55.0%, east region 63.9% | ab14 |
 | the timing ECO moves dummy clock loads into their channel, sizes tree buffers over 0.135 ns and SRAM input drivers over 90% of the Liberty limit, and advances the launch clock of failing paths by one tree level, twice | `flow/lib/ecofix.tcl`; specification, section *Parasitics* | on ab13's round: -0.089 to +0.025 ns on the flow's extraction; after the recovery clock plan 0.126 ns and no SRAM slew over, setup -0.041 ns at the sign-off | ab14a, ab14 |
+| the timing ECO once more after the area recovery (`make ab-reclose`), ab's signed stage | `flow/lib/ecofix.tcl` (`ECOFIX_STAGE`), `flow/flow.mk`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | trial on ab14's recovery: -0.041 to +0.051 ns at the sign-off, 72 um2 more, clock plan 0.123 ns | ab14r |
 
 The builds of this work, each with its record (flow figures on the flow's extraction, which
 reads the sign-off's to the picosecond on ab13 and ab14):
 
-| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 |
-|---|---|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round |
-| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery |
-| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) |
-| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) |
-| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% |
-| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) | pass, 0.127 ns | pass, 0.126 ns |
-| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) | 0 over | 0 over |
-| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 | 740,614 um2 | 740,417 um2 |
-| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after | 27.93 mW | 27.91 mW |
+| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 | ab14r |
+|---|---|---|---|---|---|---|---|---|
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of RECLOSE_COMMIT's stage) |
+| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery | timing ECO after the recovery |
+| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) | +0.051 ns (sign-off) |
+| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) | +0.010 ns (sign-off) |
+| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% |
+| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) | pass, 0.127 ns | pass, 0.126 ns | pass, 0.123 ns |
+| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) | 0 over | 0 over | 0 over |
+| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 | 740,614 um2 | 740,417 um2 | 740,489 um2 |
+| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after | 27.93 mW | 27.91 mW | 27.91 mW |
 
 A relocation move in the timing ECO (path cells to their nets' best point, run ab11m) read
 -0.290 ns against -0.216 ns and is not in the flow.
 
 Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
-(`nusakan_xip_ab:slack`, -0.041 ns in ab14 from `u_config.enable_flag[0]` into the AES
-state, where the timing ECO before the recovery read +0.025 ns), the committed ab views and
+(`nusakan_xip_ab:slack`: the signed stage is now `reclose`, whose trial ab14r reads +0.051 ns
+at the sign-off, and no build of it by `make` has been signed), the committed ab views and
 recorded figures, still ab08's (`nusakan_xip_ab:rebuilt`, `nusakan_xip_ab:record`), and the
 two mutants of the base's draw and two more of ab's, whose tests the testbench, held in the
 lock, cannot take. The layout and clock plan checks and the SRAM input slews pass on ab14
@@ -256,10 +262,11 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab on its signed stage, the area recovery after the timing ECO (`AB_SIGNOFF_STAGE=recover`; release 1.1 signed the timing ECO), with the frozen-grid check against the base's ECO stage (which it builds first) |
+| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), with the frozen-grid check against the base's ECO stage (which it builds first) |
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
-| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
-| `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`); revision ab's signed stage after release 1.1 |
+| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
+| `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`) |
+| `make ab-reclose` | the timing ECO once more, on the area recovery's routed database (`ECOFIX_STAGE="recover reclose"`), since the recovery's route changes the coupling of nets beside those it routes again; revision ab's signed stage from commit RECLOSE_COMMIT |
 | `make route-guards-bad` | the timing ECO's and the recovery's route guards (nets without wires, antenna violations), each seen to stop on a bad copy of ab's signed layout; a step of `make ab-signoff` |
 | `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
