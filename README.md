@@ -16,7 +16,7 @@ Release 1.1 (commit 5283782) is the latest release, and both revisions stand sig
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
 timing ECO once more after the area recovery (`make ab-reclose`, from commit
-RECLOSE_COMMIT). Run ab14 (commit ccdf1b0's flow on run ab13's ECO round, whose stage inputs
+65841b7). Run ab14 (commit ccdf1b0's flow on run ab13's ECO round, whose stage inputs
 are unchanged) routes at 55.0% against the requirements' 56% with the east region at 63.9%
 (limit 64%), passes the clock plan (tree slew 0.126 ns, no clock net over the column) and
 the sign-off's electrical, placement and power checks, but its recovery read setup
@@ -29,7 +29,7 @@ four mutants. Release 1.2 is not made.
 
 The base's flow is unchanged in effect: its synthesized netlist, placed and tree databases
 on commit 0ae4d85 were compared byte for byte with r14's and matched, and commit
-ccdf1b0 and RECLOSE_COMMIT change none of the base's stage inputs.
+ccdf1b0 and 65841b7 change none of the base's stage inputs.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -165,7 +165,7 @@ reads the sign-off's to the picosecond on ab13 and ab14):
 
 | figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 | ab14r |
 |---|---|---|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of RECLOSE_COMMIT's stage) |
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of 65841b7's stage) |
 | stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery | timing ECO after the recovery |
 | setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) | +0.051 ns (sign-off) |
 | hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) | +0.010 ns (sign-off) |
@@ -266,7 +266,7 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
 | `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
 | `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`) |
-| `make ab-reclose` | the timing ECO once more, on the area recovery's routed database (`ECOFIX_STAGE="recover reclose"`), since the recovery's route changes the coupling of nets beside those it routes again; revision ab's signed stage from commit RECLOSE_COMMIT |
+| `make ab-reclose` | the timing ECO once more, on the area recovery's routed database (`ECOFIX_STAGE="recover reclose"`), since the recovery's route changes the coupling of nets beside those it routes again; revision ab's signed stage from commit 65841b7 |
 | `make route-guards-bad` | the timing ECO's and the recovery's route guards (nets without wires, antenna violations), each seen to stop on a bad copy of ab's signed layout; a step of `make ab-signoff` |
 | `make ab-rtl`, `make ab-eco`, `make ab-views` and the other `ab-` stages | revision ab: the patched RTL in `build/ab/rtl`, and the flow and views on it in `build/nusakan_xip_ab`, inside the base's outline with the frozen pins |
 | `make check-clock-plan`, `make check-clock-plan-bad` | the clock plan measured on the extracted layout (latency and spread per group, SRAM lead, clk_cfg alignment, clock-pin slew), and its failure on a broken tree |
