@@ -232,11 +232,16 @@ again, and a core reset in mid-line, and found them sound.
      - With overlapping windows, a region-1 prefetch of a line in the overlap, where the
        flash holds region 0's image, fails its tag and raises ALARM with no fetch of it.
      - medium
-     - None: not caused by this change. A region-1 line is authenticated with region 1's
-       key and tag wherever it lies, and a mismatch raises the alarm as the requirements
-       ask. The interface document does not yet state this case.
-     - none
-     - open
+     - None in the design: the case does not raise the alarm. A line that was only
+       prefetched and fails its compare is dropped with no fault bit, count or alarm
+       (interface document, section *Tag mismatch*), and the interface document's table of
+       region requests states this prefetch (section *Faults in two regions*). ab_overlap prefetches the
+       overlap's first line as region 1 and then reads FAULT_COUNT, STATUS.ALARM and the
+       alarm output unchanged, and the scoreboard fails any alarm with no demanded
+       mismatch.
+     - ab_overlap (``signoff run signoff/nusakan_xip_ab.toml --only bench`` on commit
+       eb83c10: 16 of 16, the log prints the region-1 prefetch into the overlap)
+     - passes on the ``ab`` RTL
    * - A6
      - "Exchanges the pairs in the cycle that starts it" could be read as an exchange
        during the first multiply step.
