@@ -9,11 +9,13 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from the release 1.1 build, unless another run is named:
-for the ``base`` the routed database of run r14 (its ECO stage, byte for byte run r13's
-layout) and the hand-off views built from it, and for revision ``ab`` run ab08 (its timing
-ECO stage on its ECO round). Both are signed off by the project's sign-off under the release
-bars (section *Status*).
+The layout figures below come from these runs, unless another run is named. For the
+``base`` they are release 1.1's build, the routed database of run r14 (its ECO stage, byte
+for byte run r13's layout) and the hand-off views built from it, signed off under the
+release bars. For revision ``ab`` they are run ab15, a development build of the present
+flow made after release 1.1, and the views built from its signed stage ``reclose`` (the
+timing ECO run once more after the area recovery). Run ab15 is signed off by an ordinary
+sign-off run, and no release has been made from it (section *Status*).
 
 Clocks
 ======
@@ -71,7 +73,7 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - 1.149
      - 1.210
 
-In ``ab`` (run ab08's views, from its timing ECO stage, with the tree laid out from the
+In ``ab`` (run ab15's views, from its ``reclose`` stage, with the tree laid out from the
 floorplan as in the ``base``), in the same order:
 
 .. list-table::
@@ -86,33 +88,33 @@ floorplan as in the ``base``), in the same order:
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 2.002
-     - 2.856
-     - 3.182
-     - 2.706
-     - 2.794
-     - 2.964
+     - 1.982
+     - 2.877
+     - 3.075
+     - 2.707
+     - 2.835
+     - 2.916
    * - typical
-     - 1.247
-     - 1.774
-     - 1.959
-     - 1.699
-     - 1.754
-     - 1.859
+     - 1.237
+     - 1.787
+     - 1.899
+     - 1.702
+     - 1.776
+     - 1.825
    * - fast
-     - 0.839
-     - 1.183
-     - 1.290
-     - 1.156
-     - 1.192
-     - 1.259
+     - 0.834
+     - 1.193
+     - 1.260
+     - 1.159
+     - 1.202
+     - 1.239
 
 The first table's figures are those of run r14's views, which equal run r13's (the same
 layout). The chip's tree is balanced to the revision that it carries. The earliest and latest clock pins include the
 SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
 model, the means count from the clock pin without a driving cell. In r14 the ``clk_cfg``
-registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab08
-within 0.07 ns). That offset is inside the block and is part of its own timing,
+registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab15
+within 0.05 ns). That offset is inside the block and is part of its own timing,
 so the edges must still be aligned at the pins. From run r13 on, the ``clk_core`` pin
 drives one trunk buffer 10 um inside the block (0.010 pF against 0.113 to 0.135 pF in r12),
 and the block's insertion delay is about 0.7 ns longer than r12's at the slow corner,
@@ -124,8 +126,8 @@ arrivals are later than the table's. At the slow corner it finds the ``clk_core`
 registers between 2.671 and 3.030 ns in run r13, a spread of 0.359 ns against 0.6 ns in
 the plan (r12: 0.849 ns, with one branch of the tree across the macros). The clock pins
 load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and 0.011 to 0.012 pF
-(``clk_cfg``) in run r14's views, wire included, and with 0.010 to 0.011 pF and 0.011 to
-0.012 pF in ab08's. The block's own sign-off drives each
+(``clk_cfg``) in run r14's views, wire included, and with 0.0096 to 0.0105 pF and 0.0125
+to 0.0128 pF in ab15's. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
 Resets
@@ -370,10 +372,14 @@ Scan
 Every flip-flop is on one of eight full-scan chains, stitched in placement order. Chains
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths are those of the release build's chain reports (run r14 for
-``base``, the same as runs r05, r06, r09, r11 and r13, and run ab08 for ``ab``, the same as
-run ab02), which the ECO rounds keep. ``make check-scan`` shifted every chain of run r14's
-netlist.
+``scan_out[i]``. The ``base`` lengths are those of the release build's chain report (run
+r14, the same as runs r05, r06, r09, r11 and r13), which the ECO rounds keep.
+``make check-scan`` shifted every chain of run r14's netlist. The ``ab`` lengths were
+traced from each scan input to its scan output on run ab15's signed database, with the
+trace of ``make check-scan``, and every flip-flop on a chain is clocked from that chain's
+clock. Chains 0 to 6 are shorter than in release 1.1 (run ab08: 688 on chains 0 to 5 and
+684 on chain 6), because the GHASH registers shared between the regions after that release
+take out 255 flip-flops. Chain 7 is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -386,19 +392,19 @@ netlist.
    * - 0 to 5
      - ``clk_core``
      - 583
-     - 688
+     - 651
    * - 6
      - ``clk_core``
      - 582
-     - 684
+     - 651
    * - 7
      - ``clk_cfg``
      - 191
      - 342
 
 * Shift: ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks from the tester at 25 MHz in
-  phase, both resets held inactive. A full load takes 583 shift cycles, 23.3 us (688 and
-  27.5 us in ``ab``), and the totals are 4,271 flip-flops (``ab`` 5,154).
+  phase, both resets held inactive. A full load takes 583 shift cycles, 23.3 us (651 and
+  26.0 us in ``ab``), and the totals are 4,271 flip-flops (``ab`` 4,899).
 * ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the
   two reset synchronizers to their ports.
 * In the ``func`` mode the chip must hold ``scan_en`` and ``scan_mode`` at 0. The block's
@@ -451,7 +457,8 @@ Hand-off views
 
 ``make views`` builds every view into ``build/nusakan_xip/views/`` from the signed stage's
 database, netlist and GDS (the ECO round's, ``eco.odb``, ``eco.v`` and ``eco.gds``), and
-``make ab-views`` builds revision ab's into ``build/nusakan_xip_ab/views/``. Each view also
+``make ab-views`` builds revision ab's into ``build/nusakan_xip_ab/views/`` from its
+``reclose`` stage (``reclose.odb``, ``reclose.v`` and ``reclose.gds``). Each view also
 has a target of its own. ``VIEWS_SOURCE`` can name another folder holding the stage's
 files, such as a recorded run, and ``VIEWS_STAGE`` another stage; the views then go to the
 folder's ``views/`` folder.
@@ -507,8 +514,9 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.695 um in runs r12 to r14 (4.655 um in ab08) and covers the rest of
-  the outline, so the chip routes over the block on TopMetal2 alone.
+  block's bounding box, which starts at x = 3.695 um in runs r12 to r14 (10.08 um, the
+  core's edge, in ab15) and covers the rest of the outline, so the chip routes over the
+  block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
   With the slow and fast corners loaded in one session, run r06's fast model had
@@ -534,12 +542,15 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from runs r14 (equal to r13's) and ab08, and the sign-off's rebuilt check
-compares them with a fresh build (``make signoff`` and ``make ab-signoff`` build them ahead
-of the sign-off run). The timing and IR drop reports of both release runs of release 1.1
-(``make signoff`` and ``make ab-signoff`` with ``SIGNOFF_ARGS="--release -j 7"`` on commit
-5283782, runs r14 and ab08) are kept under ``views/reports/``, ``nusakan_xip_*`` and
-``nusakan_xip_ab_*``.
+``views/``, built from run r14 (equal to r13's) and from the ``reclose`` stage of run ab15,
+and the sign-off's rebuilt check compares them with a fresh build (``make signoff`` and
+``make ab-signoff`` build them ahead of the sign-off run). The timing and IR drop reports
+are kept under ``views/reports/``. The ``base`` reports (``nusakan_xip_*``) are those of
+its release run of release 1.1 (``make signoff`` with ``SIGNOFF_ARGS="--release -j 7"`` on
+commit 5283782, run r14). The ``ab`` reports (``nusakan_xip_ab_*``) are those of the
+ordinary sign-off run of run ab15, a development build that has not been released. Release
+1.1's ``ab`` release run (``make ab-signoff`` with the same arguments on the same commit)
+read run ab08's timing ECO stage, and release 1.1 carries ab08's views and reports.
 
 * The timing and IR drop reports are the sign-off run's own (``signoff run``, the
   project's sign-off command), copied by ``views-reports`` with
@@ -563,14 +574,17 @@ Status
   capacitance or fanout miss, 64 ps of clock-pin slew at the typical corner, and the clock
   plan of the specification (spread 0.359 ns, tree slew 0.117 ns, no clock net over the
   macro column). The README gives what is open.
-* The ``ab`` views were built from the timing ECO stage of run ab08, whose release run ends
-  SIGNOFF PASS: setup +0.128 ns and hold +0.041 ns, no electrical miss, 78 ps of clock-pin
-  slew at the typical corner, DRC, LVS and IR drop clean, and the frozen pins, pin order,
-  outline and grid feed points equal to the base's. Its clock trees are laid out from the
-  floorplan as in the ``base``. Two of the project's planning checks miss in ``make
-  ab-signoff``: the clock plan's tree slew (0.151 ns against 0.15 ns at the slow corner)
-  and the utilization (59.0%, 68.3% in the east region, against ab's targets of 58% and
-  64%). The README gives what is open.
+* The ``ab`` views were built from the ``reclose`` stage of run ab15, a development build
+  of the present flow in which the timing ECO runs once more after the area recovery. Its
+  sign-off run is an ordinary one, not a release run, and ends SIGNOFF PASS: setup +0.071 ns
+  and hold +0.028 ns, no electrical miss, 97 ps of clock-pin slew at the typical corner,
+  DRC, LVS and IR drop clean, and the frozen pins, pin order, outline and grid feed points
+  equal to the base's. Its clock trees are laid out from the floorplan as in the ``base``.
+  The project's clock plan check passes on the same layout (spread 0.456 ns, tree slew
+  0.125 ns at the slow corner, no clock net over the macro column), and so does its layout
+  check (54.3% utilization, 63.1% in the east region, against ab's limits of 56% and 64%).
+  Release 1.1's ``ab`` was run ab08's timing ECO stage, whose release run ended SIGNOFF
+  PASS with setup +0.128 ns and hold +0.041 ns. The README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

@@ -939,7 +939,12 @@ region:
   belongs where its loads are: with its driver's pin counted, each fenced repair buffer
   took the next one of its chain into the fence, and in run ab11 a wire buffer whose two
   loads stood east of the column was legalized in C3 410 um west of them, on the worst
-  path after the timing ECO (-0.216 ns).
+  path after the timing ECO (-0.216 ns). A repeater whose output drives nothing, as the
+  tree builder's dummy loads, counts its input net instead: with no net counted, the tree
+  stage of run ab13 left 20 of them east of the column, up to 780 um from their nets'
+  registers (one leaf then read 0.191 ns of slew, and two clock nets crossed the column).
+  With the input net counted, the tree stage of run ab15 adopted 299 cells into the
+  fences (ab13: 287) and kept none east of the column.
 * A net whose pins lie in two channels gets, for each channel other than its driver's, a
   buffer at the column's east edge that drives that channel's pins (the fill data and
   addresses of the four line ways, for example).
@@ -1065,10 +1070,12 @@ then the move on the launch clock once more after the sizing:
 
 * A dummy load of the tree builder (a buffer or inverter on a clock net whose output drives
   nothing) that stands east of the column while the other pins of its net lie in one channel
-  moves into that channel's fence, at the median of those pins. The fence rule counts a
-  repeater's output net alone, and a dummy load has none, so the tree stage of run ab13 left
-  20 of them at the column's edge, up to 780 um from their nets' registers; two leaf nets
-  of C1's register tap then crossed the column, and one leaf read 0.191 ns of slew.
+  moves into that channel's fence, at the median of those pins. The fence rule then counted
+  a repeater's output net alone, and a dummy load has none, so the tree stage of run ab13
+  left 20 of them at the column's edge, up to 780 um from their nets' registers; two leaf
+  nets of C1's register tap then crossed the column, and one leaf read 0.191 ns of slew.
+  From run ab15 the fence rule counts a dummy load's input net (section *Floorplan*), and
+  the move found none to take in ab15's timing ECO or in its run after the recovery.
 * A tree buffer whose loads read more than 0.135 ns of slew at the slow corner (90% of
   the plan's 0.15 ns) is sized up to the smallest drive that brings them under it, where the
   worst setup slack falls by no more than 5 ps and hold keeps the sizing's guard. The leaf
@@ -1112,6 +1119,17 @@ and then ``[1]`` (``clk_cfg`` registers whose paths end in the AES state; 0.128 
 at the slow corner) and sized one wire buffer: -0.041 to +0.051 ns on the flow's extraction
 and +0.051 ns at the sign-off (hold +0.010 ns), with 72 um2 more cells (55.0%, east region 63.9%) and
 the clock plan passing (tree slew 0.123 ns, ``clk_cfg`` spread 0.196 ns).
+
+Run ab15 is the development build of this flow, with the dummy loads fenced by their input
+net at the tree stage. Its ECO round read -0.176 ns, the timing ECO ended at -0.002 ns
+(38 tree buffers and three ``A_WEN`` drivers sized, four launch clocks advanced, three
+cells sized up), the recovery took 2,976 buffers out (769,649 to 730,962 um2, 57.2% to
+54.3%) at no cost in setup, and the reclose stage advanced ``u_config.enable_flag[1]`` and
+sized three cells, to +0.071 ns on the flow's extraction. The full sign-off read the same
++0.071 ns, hold +0.028 ns, 730,991 um2 (54.3%, east region 63.1%) and 27.74 mW on the
+workload, and ended SIGNOFF PASS. A recovery straight after the ECO round, without the
+first timing ECO, ended the reclose stage at +0.001 ns on the same round, so the flow keeps
+both runs of the timing ECO.
 
 Revision ``ab`` now signs an area recovery on the timing ECO's layout
 (``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round

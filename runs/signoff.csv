@@ -17,15 +17,15 @@ nusakan_xip,wire_length_um,3.0197e+06
 nusakan_xip_ab,bench_beat_latency_cycles,2
 nusakan_xip_ab,bench_line_cycles,36
 nusakan_xip_ab,bench_release_latency_cycles,9
-nusakan_xip_ab,cell_area_um2,793570
+nusakan_xip_ab,cell_area_um2,730991
 nusakan_xip_ab,core_area_um2,2.00571e+06
 nusakan_xip_ab,die_area_um2,2.06782e+06
 nusakan_xip_ab,excepted_endpoints,0
 nusakan_xip_ab,exceptions,4
-nusakan_xip_ab,hold_slack_ns,0.041309
+nusakan_xip_ab,hold_slack_ns,0.027885
 nusakan_xip_ab,period_ns,7.5
-nusakan_xip_ab,power_mw,29.0174
-nusakan_xip_ab,setup_slack_ns,0.12779
-nusakan_xip_ab,synth_cells,30916
-nusakan_xip_ab,timed_endpoints,24650
-nusakan_xip_ab,wire_length_um,3.35089e+06
+nusakan_xip_ab,power_mw,27.7407
+nusakan_xip_ab,setup_slack_ns,0.071103
+nusakan_xip_ab,synth_cells,30965
+nusakan_xip_ab,timed_endpoints,23626
+nusakan_xip_ab,wire_length_um,3.26518e+06

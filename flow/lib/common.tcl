@@ -189,8 +189,20 @@ proc channel_regions {} {
 # counted, each fenced repair buffer took the next one of its chain into the fence, and in run
 # ab11 a wire buffer whose two loads stood east of the column was legalized in C3 at
 # x = 564 um, 410 um west of them, on the worst path (-0.216 ns after the timing ECO).
+#
+# A repeater whose output drives nothing, as the tree builder's dummy loads, counts its input
+# net: with none counted, run ab13's tree stage put 20 dummy loads east of the column up to
+# 780 um from their clock nets' registers (0.191 ns of tree slew on one of them, and two
+# clock nets across the column).
 proc net_in_channel {inst boxes column_x1 nearest} {
     set repeater [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+    if {$repeater} {
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set drives 1 }
+        }
+        if {!$drives} { set repeater 0 }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -15,21 +15,23 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
 by the sign-off command on it. The commits after it carry revision ab's area work, which is
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
-timing ECO once more after the area recovery (`make ab-reclose`, from commit
-65841b7). Run ab14 (commit ccdf1b0's flow on run ab13's ECO round, whose stage inputs
-are unchanged) routes at 55.0% against the requirements' 56% with the east region at 63.9%
-(limit 64%), passes the clock plan (tree slew 0.126 ns, no clock net over the column) and
-the sign-off's electrical, placement and power checks, but its recovery read setup
--0.041 ns at the sign-off. The trial of the new stage on it, run ab14r, reads setup
-+0.051 ns and hold +0.010 ns at the sign-off, 55.0% and 63.9%, and passes the clock plan
-(0.123 ns); only the sign-off's placement, electrical, slack, routing and power checks were
-run on it. No build of the reclose stage by `make` has been signed: setup stays a row in
-`signoff/pending` until one is, with ab's views and recorded figures (still ab08's) and
-four mutants. Release 1.2 is not made.
+timing ECO once more after the area recovery (`make ab-reclose`). Run ab15, a development
+build of the present flow by `make` (ab's figures in `runs/signoff.csv` and its views come
+from it), ends its full sign-off run `SIGNOFF PASS nusakan_xip_ab: 30 passed;
+not applicable: lock, levels, faults, record` (an ordinary run, not a release run), with
+setup +0.071 ns, hold +0.028 ns and 27.74 mW on the workload, and routes at 54.3% against
+the requirements' 56%, with 63.1% in the east region (limit 64%). The project's checks of
+`make ab-signoff` pass on it, each run alone: layout, clock plan (tree slew 0.125 ns),
+TopMetal2, frozen grid, route guards and the sign-off reports. `make ab-signoff` was not
+run as one target, and release 1.2, which rebuilds both revisions from a clean checkout,
+is not made. Open: the two surviving mutants of the base's draw, which survive in ab too, and two more
+of ab's (rows in `signoff/pending`).
 
-The base's flow is unchanged in effect: its synthesized netlist, placed and tree databases
-on commit 0ae4d85 were compared byte for byte with r14's and matched, and commit
-ccdf1b0 and 65841b7 change none of the base's stage inputs.
+The base's flow is unchanged in effect: with the dummy-load fence change of run ab15
+(read only under ab's `fence_by_nets`), the base's synthesized netlist is byte for byte
+r13's and its placed and tree databases, written as DEF, equal r13's (which r14 repeats).
+The change alters the base's stage hashes, so a build of this commit runs the base again
+from synthesis.
 
 Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
 clean checkout made at the start of a session, with `build/` linked to a new, empty
@@ -37,7 +39,7 @@ folder (runs r14 and ab08), and both release runs read that checkout at 5283782.
 figures below come from those runs unless another run is named.
 
 - base: signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps, every check of the project with its bad case (run r14).
-- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab08), with setup +0.128 ns. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: two of the project's own planning checks miss, the clock plan's tree slew (0.151 ns against 0.15 ns) and the layout check's utilization (59.0% and 68.3% in the east region, against ab's floorplan targets of 58% and 64%); both are rows in `signoff/pending` (section *Revision ab*).
+- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab08), with setup +0.128 ns. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: two of the project's own planning checks miss, the clock plan's tree slew (0.151 ns against 0.15 ns) and the layout check's utilization (59.0% and 68.3% in the east region, against ab's floorplan targets of 58% and 64%). Both were rows in `signoff/pending` and pass on the present flow (section *Revision ab*, run ab15).
 
 The base's layout in r14 is byte for byte run r13's (synthesized netlist, final and ECO
 stages compared), so r13's record holds the flow's details; the commits since r13 change
@@ -93,10 +95,11 @@ In release 1.1 the signed stage of revision ab is a timing ECO on its ECO round 
 ab-ecofix`, specification, section *Parasitics*): on the paths under 0.05 ns of setup slack
 it takes a cell that a channel fence adopted although all its nets lie east of the macro
 column out of the fence, then sizes cells up one step where that helps, and routes only the
-changed cells' nets. After release 1.1 ab signs the area recovery on that layout (`make
-ab-recover`, same section), which takes repair buffers out where the paths through them
-keep 0.10 ns of setup slack and routes only the changed nets. The base's signed stage stays
-its ECO round. The table below is release 1.1's (run ab08).
+changed cells' nets. After release 1.1 the area recovery follows it (`make ab-recover`,
+same section), which takes repair buffers out where the paths through them keep 0.10 ns of
+setup slack and routes only the changed nets, and ab signs the timing ECO run once more on
+the recovery's layout (`make ab-reclose`). The base's signed stage stays its ECO round.
+The table below is release 1.1's (run ab08).
 
 | figure | ab | run |
 |---|---|---|
@@ -139,9 +142,8 @@ and clock driver sizing over every input of a clock net.
 
 The commits after release 1.1 change revision ab to reach the requirements' utilization
 and to pass every check of `make ab-signoff`. None of it is released. The committed ab
-views and its figures in `runs/signoff.csv` are still ab08's, so a sign-off run of the
-present ab flow fails its `rebuilt` and `record` checks until a development build commits
-new ones. The base's flow is unchanged in effect: on the present commit its synthesized
+views, ab's reports under `views/reports/` and its figures in `runs/signoff.csv` are run
+ab15's, the development build of the present flow. The base's flow is unchanged in effect: on the present commit its synthesized
 netlist and its placed and tree databases are byte for byte r14's (compared this
 session), and its ECO round only reads the SDC again ahead of its reports.
 
@@ -153,43 +155,47 @@ session), and its ECO round only reads the SDC again ahead of its reports.
 | the SDC read after the extraction in the timing ECO and the reports | `flow/lib/ecofix.tcl`, `flow/lib/eco.tcl` | the timing ECO's input of ab08 read -0.090 ns where the sign-off's order reads -0.084 ns | ab08 |
 | the east gate tap's split tree (`clock_split_taps`) | `flow/nusakan_xip/clock.tcl` | on ab08's placement the tap's worst pin 0.087 ns on the final extraction (0.155 ns before) | trial on ab08 |
 | route guards and their bad case (`make route-guards-bad`) | `flow/lib/route_guards.tcl` | FLW-0071 and FLW-0072 seen to stop on bad copies of ab08's layout | ab08 |
-| area recovery stage (`make ab-recover`), buffer removal only, every SRAM driver kept; ab's signed stage | `flow/lib/recover.tcl`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | on ab08 with sizing down: -0.148 ns and 17 SRAM input slews over at the sign-off; removal only: on ab11 1,614 buffers and 25,670 um2 out (54.9%), on ab13 1,689 and 27,250 um2 (55.1%), -7 ps of setup | ab08r, ab11r, ab13 |
+| area recovery stage (`make ab-recover`), buffer removal only, every SRAM driver kept, ahead of ab's signed stage | `flow/lib/recover.tcl`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | on ab08 with sizing down: -0.148 ns and 17 SRAM input slews over at the sign-off; removal only: on ab11 1,614 buffers and 25,670 um2 out (54.9%), on ab13 1,689 and 27,250 um2 (55.1%), -7 ps of setup | ab08r, ab11r, ab13 |
 | the placement times the SRAM clock pins 0.8 ns ahead of the ideal clock (`sram_lead_at_placement`) | `flow/lib/place.tcl` | ab11's placement read the fetch port into the line ways at +0.215 ns with ideal clocks and -0.585 ns with the lead; in ab13 no fetch path fails after the ECO round (-0.089 ns against ab11's -0.227 ns) | ab13 |
 | a buffer or inverter joins a channel fence by its output net's pins only | `flow/lib/common.tcl` | alone (ab12) the ECO round read -0.829 ns; kept with the lead | ab12, ab13 |
 | layout check at the requirements' 56% (east region 64%) | `flow/nusakan_xip_ab/setup.tcl` | pass on ab14: 55.0%, east region 63.9% | ab14 |
 | the timing ECO moves dummy clock loads into their channel, sizes tree buffers over 0.135 ns and SRAM input drivers over 90% of the Liberty limit, and advances the launch clock of failing paths by one tree level, twice | `flow/lib/ecofix.tcl`; specification, section *Parasitics* | on ab13's round: -0.089 to +0.025 ns on the flow's extraction; after the recovery clock plan 0.126 ns and no SRAM slew over, setup -0.041 ns at the sign-off | ab14a, ab14 |
 | the timing ECO once more after the area recovery (`make ab-reclose`), ab's signed stage | `flow/lib/ecofix.tcl` (`ECOFIX_STAGE`), `flow/flow.mk`, `eco/ab.mk`, `signoff/nusakan_xip_ab.toml` | trial on ab14's recovery: -0.041 to +0.051 ns at the sign-off, 72 um2 more, clock plan 0.123 ns | ab14r |
+| a repeater whose output drives nothing (the tree builder's dummy loads) joins a channel fence by its input net's pins | `flow/lib/common.tcl` (`net_in_channel`, under `fence_by_nets`) | tree stage: 299 cells adopted by fences and none left east of the column (ab13: 287 and 12); the timing ECO's dummy-load move finds none; full sign-off SIGNOFF PASS at +0.071 ns, 54.3%, east region 63.1% | ab15 |
 
 The builds of this work, each with its record (flow figures on the flow's extraction, which
 reads the sign-off's to the picosecond on ab13 and ab14):
 
-| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 | ab14r |
-|---|---|---|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of 65841b7's stage) |
-| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery | timing ECO after the recovery |
-| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) | +0.051 ns (sign-off) |
-| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) | +0.010 ns (sign-off) |
-| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% |
-| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) | pass, 0.127 ns | pass, 0.126 ns | pass, 0.123 ns |
-| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) | 0 over | 0 over | 0 over |
-| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 | 740,614 um2 | 740,417 um2 | 740,489 um2 |
-| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after | 27.93 mW | 27.91 mW | 27.91 mW |
+| figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 | ab14r | ab15 |
+|---|---|---|---|---|---|---|---|---|---|
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of 65841b7's stage) | the dummy-load fence change on b3def11, the flow of the commit that adds run record ab15 |
+| stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery | timing ECO after the recovery | timing ECO after the recovery (signed), full sign-off |
+| setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) | +0.051 ns (sign-off) | +0.071 ns (sign-off) |
+| hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) | +0.010 ns (sign-off) | +0.028 ns (sign-off) |
+| `make check-layout` | 59.0%, east 68.3% | 56.8%, 65.6% (ECO round) | pass: 54.9%, 63.4% | 57.3%, 66.1% (ECO round) | 55.1%, east 64.0% over its limit (fail) | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% | pass: 55.0%, 63.9% | pass: 54.3%, 63.1% |
+| `make check-clock-plan`, slow corner | 0.151 ns (fail) | pass, 0.147 ns (ECO round) | pass, 0.145 ns | not run | 0.172 ns, 2 nets over the column (fail) | pass, 0.127 ns | pass, 0.126 ns | pass, 0.123 ns | pass, 0.125 ns |
+| slew, sign-off | 0 over | not run | not run | not run | 1 over: A_WEN of line way 2, 0.621 ns (0.595) | 0 over | 0 over | 0 over | 0 over |
+| cell area | 793,570 um2 | 764,323 um2 | 738,653 um2 | not reported | 741,418 um2 | 740,614 um2 | 740,417 um2 | 740,489 um2 | 730,991 um2 |
+| power, workload, typical corner (sign-off) | 29.02 mW | not run | not run | not run | 28.50 mW before the recovery, 28.05 mW after | 27.93 mW | 27.91 mW | 27.91 mW | 27.74 mW |
 
 A relocation move in the timing ECO (path cells to their nets' best point, run ab11m) read
 -0.290 ns against -0.216 ns and is not in the flow.
 
-Open for ab, each a row in `signoff/pending` with its figure, cause and attempts: setup
-(`nusakan_xip_ab:slack`: the signed stage is now `reclose`, whose trial ab14r reads +0.051 ns
-at the sign-off, and no build of it by `make` has been signed), the committed ab views and
-recorded figures, still ab08's (`nusakan_xip_ab:rebuilt`, `nusakan_xip_ab:record`), and the
-two mutants of the base's draw and two more of ab's, whose tests the testbench, held in the
-lock, cannot take. The layout and clock plan checks and the SRAM input slews pass on ab14
-(their rows are removed). Known weaknesses, read on ab13's tree stage and repaired in the
-timing ECO rather than at their cause: the fence rule leaves the tree builder's dummy
-loads, which drive nothing, east of the column (12 moved back by the ECO in ab14), and the
-leaf buffer rule reads 20 leaves over its 0.10 ns where the tree stage's end reads 107
-(37 tree buffers sized by the ECO). No full sign-off run and no `make ab-signoff` was made
-on ab14.
+On run ab15 every check of the sign-off and every project check of `make ab-signoff`
+passes, each run alone, and the rows for ab's setup, views and recorded figures are
+removed. Open for ab: the two mutants of the base's draw and two more of ab's, whose tests
+the testbench, held in the lock, cannot take (rows in `signoff/pending`), and release 1.2.
+The dummy loads that the fence rule left east of the column are now fenced at the tree
+stage (run ab15). A known weakness stays, repaired in the timing ECO rather than at its
+cause: the leaf buffer rule of the tree stage reads 20 leaves over its 0.10 ns on ab13's
+placement where the tree stage's end reads 107, and the timing ECO sizes the tree buffers
+over 0.135 ns (38 in ab15).
+
+A release build of ab runs every stage from synthesis, about five hours on four threads a
+stage and eight for detailed routing (ab15's stage times: place 568 s, tree 456 s, route
+3,906 s, ECO round 4,710 s, timing ECO 3,078 s, recovery 3,933 s, reclose 1,356 s, on a
+shared machine). Its sign-off run took 22 minutes in release 1.1 and 48 minutes on ab15
+(`-j 10`, DRC the longest item).
 
 ## Release 1.1
 
@@ -217,19 +223,22 @@ against r14 and the TopMetal2 check, and misses two of the project's planning ch
 `make ab-signoff`: the clock plan's tree slew, 0.151 ns against 0.15 ns at the slow
 corner (the sign-off's own clock-pin slew bar, 150 ps at the typical corner, passes at
 78 ps), and the layout check's utilization, 59.0% with 68.3% in the east region against
-ab's floorplan targets of 58% and 64%. Each is a row in `signoff/pending` with its cause
-and three attempts. The two surviving mutants of the base's draw stay listed for both.
+ab's floorplan targets of 58% and 64%. Each was a row in `signoff/pending` with its cause
+and three attempts in release 1.1. The two surviving mutants of the base's draw stay listed for both.
 The 1.0 rows below are kept as history.
 
-The timing and IR drop reports of both release runs are in `views/reports/`, copied by
+The timing and IR drop reports of both release runs were copied to `views/reports/` by
 the `views-reports` step of each target (integration notes, section *Hand-off views*).
+The base's are still there, and ab's are now run ab15's (not a release run).
 The commits after 5283782 add those reports, the run records r14 and ab08 and these
 documents, and bring the text of the two pending rows of ab's planning checks to ab08's
 figures; they change no input of the flow.
 
-To rebuild a revision and its views from a clean checkout: `make eco views` for the base,
-and `make ab-ecofix ab-views` for ab (about two and a half hours each on eight threads), then
-`make signoff SIGNOFF_ARGS=--release` and `make ab-signoff SIGNOFF_ARGS=--release`.
+To rebuild release 1.1's revisions and views from a clean checkout of it: `make eco views`
+for the base, and `make ab-ecofix ab-views` for ab (about two and a half hours each on
+eight threads), then `make signoff SIGNOFF_ARGS=--release` and `make ab-signoff
+SIGNOFF_ARGS=--release`. On the present commit ab's signed stage is `reclose`, so `make
+ab-reclose ab-views` builds it (about five hours).
 
 ## Release 1.0
 
