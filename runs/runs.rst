@@ -417,8 +417,7 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 55.0% (east region 63.9%)
      - :doc:`ab14_timing_eco_moves`
    * - ab15
-     - b3def11 with dummy loads fenced by their input net (the flow of the commit that adds
-       this row)
+     - 3838642 (b3def11 with dummy loads fenced by their input net)
      - the timing ECO once more after the area recovery, built by make from the floorplan;
        full sign-off with ``--record``, SIGNOFF PASS (not a release run)
      - +0.071 (sign-off)

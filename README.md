@@ -17,7 +17,7 @@ by the sign-off command on it. The commits after it carry revision ab's area wor
 not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
 timing ECO once more after the area recovery (`make ab-reclose`). Run ab15, a development
 build of the present flow by `make` (ab's figures in `runs/signoff.csv` and its views come
-from it), ends its full sign-off run `SIGNOFF PASS nusakan_xip_ab: 30 passed;
+from it, with the flow of commit 3838642), ends its full sign-off run `SIGNOFF PASS nusakan_xip_ab: 30 passed;
 not applicable: lock, levels, faults, record` (an ordinary run, not a release run), with
 setup +0.071 ns, hold +0.028 ns and 27.74 mW on the workload, and routes at 54.3% against
 the requirements' 56%, with 63.1% in the east region (limit 64%). The project's checks of
@@ -168,7 +168,7 @@ reads the sign-off's to the picosecond on ab13 and ab14):
 
 | figure | ab08 (release 1.1) | ab11 | ab11r | ab12 | ab13 | ab14a | ab14 | ab14r | ab15 |
 |---|---|---|---|---|---|---|---|---|---|
-| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of 65841b7's stage) | the dummy-load fence change on b3def11, the flow of the commit that adds run record ab15 |
+| commit | 77ce628 | 0c6dc5a | 925ebe4 on ab11 | 925ebe4 and the fence rule | 0ae4d85 | ecofix.tcl with one clock advance, on ab13's ECO round | ccdf1b0, on ab13's ECO round | ab14's recovery, the timing ECO again (trial of 65841b7's stage) | 3838642 |
 | stage reached | timing ECO (signed) | timing ECO | recovery | ECO round | recovery | recovery | recovery | timing ECO after the recovery | timing ECO after the recovery (signed), full sign-off |
 | setup, worst | +0.128 ns (sign-off) | -0.216 ns | -0.254 ns | -0.829 ns | -0.083 ns (sign-off) | -0.013 ns (sign-off) | -0.041 ns (sign-off) | +0.051 ns (sign-off) | +0.071 ns (sign-off) |
 | hold, fast corner | +0.041 ns (sign-off) | +0.016 ns | +0.011 ns | +0.005 ns | +0.017 ns (sign-off) | +0.017 ns (sign-off) | +0.016 ns (sign-off) | +0.010 ns (sign-off) | +0.028 ns (sign-off) |
