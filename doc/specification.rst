@@ -1765,7 +1765,9 @@ tree and repair, with 61.6% in the east region, so its floorplan targets were fi
 753,563 um2 of cells over the 1,345,649 um2 outside the macros, and keeps 64% in the east
 region, where the ``base`` reaches 58% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
 the east region, over both targets and the requirements' 56%, because the ``base``
-itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area.
+itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area. With the
+register sharing, the area recovery and the timing ECO after it, run ab15 routes at 54.3%
+with 63.1% in the east region.
 
 Area by unit
 ~~~~~~~~~~~~
@@ -1914,7 +1916,7 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
      - 170,111
      - 696,461
 
-.. list-table:: ``ab``, run ab08 (synthesis and the timing ECO stage)
+.. list-table:: ``ab``, run ab15 (synthesis and the timing ECO after the area recovery)
    :header-rows: 1
    :widths: 16 12 12 12 12 12 12 12
 
@@ -1927,141 +1929,142 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
      - buffers added
      - routed total
    * - u_ghash
-     - 62,132
-     - 130,454
-     - 81,566
-     - 130,786
-     - 19,767
-     - 46,867
-     - 259,219
+     - 55,849
+     - 130,292
+     - 73,331
+     - 130,564
+     - 17,753
+     - 29,615
+     - 233,509
    * - u_sequencer
      - 91,217
-     - 34,079
-     - 119,567
-     - 35,009
-     - 29,280
-     - 27,659
-     - 182,236
+     - 34,072
+     - 119,522
+     - 34,954
+     - 29,187
+     - 17,584
+     - 172,060
    * - u_aes
      - 19,198
-     - 59,045
-     - 26,238
-     - 59,596
-     - 7,591
-     - 15,725
-     - 101,559
+     - 61,229
+     - 25,830
+     - 61,872
+     - 7,275
+     - 11,777
+     - 99,479
    * - u_line_cache
      - 25,922
-     - 9,471
-     - 34,637
-     - 9,656
-     - 8,900
-     - 5,553
-     - 49,846
+     - 9,519
+     - 34,011
+     - 9,690
+     - 8,259
+     - 5,603
+     - 49,304
    * - u_fetch_port
      - 6,626
-     - 16,117
-     - 9,016
-     - 16,722
-     - 2,994
-     - 8,857
-     - 34,595
-   * - u_key_store
-     - 21,276
-     - 2,571
-     - 27,524
-     - 2,571
-     - 6,249
-     - 4,054
-     - 34,149
+     - 16,879
+     - 8,970
+     - 17,435
+     - 2,900
+     - 6,531
+     - 32,937
    * - u_config
      - 17,797
-     - 3,882
-     - 22,959
-     - 3,997
-     - 5,277
-     - 3,729
-     - 30,686
-   * - ports
-     - 0
-     - 2,768
-     - 0
-     - 3,019
-     - 251
-     - 24,393
-     - 27,412
+     - 3,919
+     - 22,896
+     - 4,023
+     - 5,203
+     - 2,617
+     - 29,536
+   * - u_key_store
+     - 14,974
+     - 247
+     - 19,365
+     - 254
+     - 4,398
+     - 2,193
+     - 21,812
    * - u_tag_cache
      - 11,115
-     - 3,820
-     - 14,599
-     - 3,984
-     - 3,647
-     - 2,230
-     - 20,813
-   * - u_rst_core
-     - 98
+     - 3,866
+     - 14,544
+     - 4,029
+     - 3,591
+     - 1,884
+     - 20,457
+   * - ports
      - 0
-     - 127
+     - 2,718
      - 0
-     - 29
-     - 43
-     - 170
+     - 2,967
+     - 249
+     - 16,267
+     - 19,233
    * - u_rst_cfg
      - 98
      - 0
      - 127
      - 0
      - 29
-     - 43
-     - 170
+     - 72
+     - 199
+   * - u_rst_core
+     - 98
+     - 0
+     - 127
+     - 0
+     - 29
+     - 21
+     - 148
    * - clock tree
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 46,510
-     - 46,510
+     - 45,197
+     - 45,197
    * - tie cells
      - 0
      - 15
      - 0
      - 0
      - 0
-     - 9,972
-     - 9,972
+     - 9,689
+     - 9,689
    * - antenna diodes
      - 0
      - 0
      - 0
      - 0
      - 0
-     - 1,067
-     - 1,067
+     - 1,181
+     - 1,181
    * - total
-     - 255,480
-     - 262,222
-     - 336,361
-     - 265,341
-     - 84,014
-     - 196,703
-     - 798,404
+     - 242,896
+     - 262,755
+     - 318,723
+     - 265,787
+     - 78,874
+     - 150,231
+     - 734,741
 
-``ab`` routes 101,943 um2 more than the ``base`` in these runs. Its added flip-flops (58,876
-um2 more after scan) are the second region's registers: GHASH's per-region H, H^2 and
-L * H and its Y register (``u_ghash``, +29,290), the region-1 key words and the engine key
-register (``u_key_store``, +16,692) and the region registers (``u_config``, +10,271). The
-flow adds a quarter as much again: repair buffers 139,154 against 114,555 (+24,599, most
-of them in ``u_ghash``, ``u_sequencer`` and ``u_aes``), the clock tree +1,106, tie cells
-+348 and antenna diodes +539. The fetch port's repair buffers are 4,456 less than the
-``base``'s, from the way merge at the channel mouths. Tie cells are 36,818 um2 in run r12
-(5,073 cells, one for each tied reset pin of a flip-flop without a reset) and 9,624 in
-run r14, since from run r13 placement lets each tie cell serve up to eight loads within
-20 um (section *Floorplan*). In ``ab``, run ab07 took 5,353 um2 from the clock tree with
-leaf buffers of ``sg13g2_buf_4``.
+``ab`` routes 38,280 um2 more than the ``base`` in these runs. Its added flip-flops (41,238
+um2 more after scan) are the second region's registers: GHASH's second pair of hash key
+powers and L * H (``u_ghash``, +21,055), the region-1 key words (``u_key_store``, +8,533)
+and the region registers (``u_config``, +10,208). The flow adds less than in the ``base``:
+repair buffers are 94,164 um2 against 114,555 (-20,391), because the area recovery takes
+out repair buffers on paths with slack (2,976 buffers, 38,687 um2 in run ab15), and the
+clock tree is 207 um2 smaller. Tie cells are 36,818 um2 in run r12 (5,073 cells, one for
+each tied reset pin of a flip-flop without a reset) and 9,624 in run r14, since from run
+r13 placement lets each tie cell serve up to eight loads within 20 um (section
+*Floorplan*). In ``ab``, run ab07 took 5,353 um2 from the clock tree with leaf buffers of
+``sg13g2_buf_4``.
 
-Both tables are of the RTL before the register sharing of sections *Regions* and
-*Key select*, which takes 255 flip-flops (12,012 um2 after synthesis) from ``u_ghash`` and
+In release 1.1 (run ab08, the timing ECO stage on the RTL before the register sharing of
+sections *Regions* and *Key select*) ``ab`` routed 798,404 um2 by the same count: 58,876
+um2 more flip-flops than the ``base`` and 139,154 um2 of repair buffers. The register
+sharing takes 255 flip-flops (12,012 um2 after synthesis) from ``u_ghash`` and
 ``u_key_store``.
 
 The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
