@@ -96,8 +96,9 @@ route-guards-bad: ab-rtl
 
 # REVISION AB SIGN-OFF
 # As make signoff for the base, on ab's signed stage (AB_SIGNOFF_STAGE): its views, the full
-# signoff run and the project's checks, with the frozen grid against the base's signed layout
-# (SIGNOFF_STAGE), which must be built first.
+# signoff run and the project's checks, with the frozen items and grid against the base's
+# signed layout (SIGNOFF_STAGE). The base's stage is built after ab's, under the lock that
+# make signoff also takes, so that the two targets can run side by side.
 AB_CONFIG := signoff/$(AB_DESIGN).toml
 AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
 AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
@@ -111,9 +112,9 @@ ab-signoff:
 	@summary=(); failed=0; \
 	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
 	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
-	step base-$(SIGNOFF_STAGE) $(STEP_MAKE) $(SIGNOFF_STAGE); \
 	step ab-$(AB_SIGNOFF_STAGE) $(STEP_MAKE) ab-$(AB_SIGNOFF_STAGE); \
 	step ab-views $(STEP_MAKE) ab-views-lef ab-views-lib; \
+	step base-$(SIGNOFF_STAGE) flock $(BASE_STAGE_LOCK) $(STEP_MAKE) $(SIGNOFF_STAGE); \
 	echo "=== signoff: signoff run $(AB_CONFIG) -D stage=$(AB_SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
 	signoff run $(AB_CONFIG) -D stage=$(AB_SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(AB_SIGNOFF_LOGS)/signoff.log; \
 	status=$${PIPESTATUS[0]}; \

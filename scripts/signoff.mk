@@ -100,12 +100,16 @@ SIGNOFF_LOGS ?= build/signoff_steps
 SIGNOFF_ARGS ?=
 STEP_MAKE = $(MAKE) --no-print-directory
 
+# make signoff and make ab-signoff both build the base's signed stage, and a release runs
+# them side by side in one build folder, so each takes this lock around that step.
+BASE_STAGE_LOCK = build/.base_stage.lock
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@summary=(); failed=0; \
 	record() { summary+=("$$1 $$2"); case $$2 in PASS) ;; *) failed=$$((failed + 1)) ;; esac; }; \
 	step() { local name=$$1; shift; echo "=== $$name: $$*"; if "$$@"; then record $$name PASS; else record $$name FAIL; fi; }; \
-	step $(SIGNOFF_STAGE) $(STEP_MAKE) $(SIGNOFF_STAGE); \
+	step $(SIGNOFF_STAGE) flock $(BASE_STAGE_LOCK) $(STEP_MAKE) $(SIGNOFF_STAGE); \
 	step views $(STEP_MAKE) views-lef views-lib VIEWS_STAGE=$(SIGNOFF_STAGE); \
 	echo "=== signoff: signoff run $(CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS)"; \
 	signoff run $(CONFIG) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \

@@ -271,7 +271,7 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), with the frozen-grid check against the base's ECO stage (which it builds first) |
+| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), with the frozen items and grid checked against the base's ECO stage, which it builds after ab's stages under a lock that `make signoff` also takes, so that the two targets can run side by side in one build folder |
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
 | `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
 | `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`) |
