@@ -1082,9 +1082,12 @@ then the move on the launch clock once more after the sizing:
   rule of the tree stage reads slews on placement parasitics, and in run ab13 107 of its
   ``sg13g2_buf_4`` leaves read over 0.10 ns at the end of the tree stage and up to 0.179 ns
   once routed (``clknet_2_0__leaf_u_sequencer.araddr_clock``, seven registers over 863 to
-  1,173 um). The rule's own reading, replayed on ab13's placement, finds only 20 leaves
-  over 0.10 ns; the later steps of the tree stage that raise the others are not yet
-  found.
+  1,173 um). The rule reads most ``clk_core`` leaves on a timing graph that still holds
+  the replaced ``sg13g2_buf_8`` arcs after ``replace_cell``, and sees their slews as
+  a ``buf_8`` gives them (19 over 0.10 ns); the first balancing step brings the graph up
+  to date. A replay of run ab15's tree stage with ``sta::network_changed_non_sdc`` after
+  the swap kept 129 leaves at ``buf_8`` and left 5 over 0.10 ns in the balanced tree;
+  that change is not yet in the flow.
 * A driver of an SRAM input whose slew reads over the macro's Liberty ``max_transition``
   less 10% (0.536 ns against 0.595 ns) is sized up the same way. The ECO round's repair
   reads these nets on global routes, and ``A_WEN`` of line ways 0 and 2, each driven by a

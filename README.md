@@ -187,9 +187,15 @@ removed. Open for ab: the two mutants of the base's draw and two more of ab's, w
 the testbench, held in the lock, cannot take (rows in `signoff/pending`), and release 1.2.
 The dummy loads that the fence rule left east of the column are now fenced at the tree
 stage (run ab15). A known weakness stays, repaired in the timing ECO rather than at its
-cause: the leaf buffer rule of the tree stage reads 20 leaves over its 0.10 ns on ab13's
-placement where the tree stage's end reads 107, and the timing ECO sizes the tree buffers
-over 0.135 ns (38 in ab15).
+cause: the leaf buffer rule of the tree stage reads the slews of most `clk_core` leaves on a
+timing graph that still holds the replaced `sg13g2_buf_8` arcs, so it keeps `sg13g2_buf_4`
+on 107 leaves that read over its 0.10 ns at the tree stage's end, and the timing ECO sizes
+the tree buffers over 0.135 ns (38 in ab15). Rebuilding the graph after the swap
+(`sta::network_changed_non_sdc`) left 5 leaves over 0.10 ns (worst 0.104 ns) in a replay
+of ab15's tree stage up to its balanced tree, with 129 leaves kept at `sg13g2_buf_8`
+instead of 24 (about 955 um2 more, estimated). It is not in the flow, since it changes ab's
+tree stage and so the signed build; the rest of the stage, routing and the sign-off were
+not run with it.
 
 A release build of ab runs every stage from synthesis, about five hours on four threads a
 stage and eight for detailed routing (ab15's stage times: place 568 s, tree 456 s, route
