@@ -428,3 +428,16 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,973
      - 54.3% (east region 63.1%)
      - :doc:`ab15_dummy_loads_and_reclose`
+   * - r15
+     - 53dcab9 (clean checkout at a session's start, empty build folder; the release
+       commit, not moved)
+     - release 1.2 build of the base, side by side with ab16: routed, ECO round, GDS,
+       views, release sign-off; byte for byte run r13's layout
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,498
+     - 51.5%
+     - :doc:`r15_release_base`
