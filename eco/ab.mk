@@ -101,8 +101,11 @@ route-guards-bad: ab-rtl
 # make signoff also takes, so that the two targets can run side by side.
 AB_CONFIG := signoff/$(AB_DESIGN).toml
 AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
+# The RTL list is read by the shell when each check step starts: make expands the whole
+# recipe before its first step, when a build from an empty folder has no ab RTL yet, and
+# ab's settings refuse an empty list (release 1.2's make ab-signoff failed both checks so).
 AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
-	RTL_FILES="$(AB_RTL_FILES)" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab \
+	RTL_FILES="$$(LC_ALL=C ls $(AB_BUILD)/rtl/*.v | tr '\n' ' ')" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab \
 	SIGNOFF_STAGE=$(AB_SIGNOFF_STAGE)
 
 .PHONY: ab-signoff
