@@ -9,9 +9,10 @@ way. Rows S1 to S6 come from a second review of the plan by reading, with nothin
 Every finding was shown to hold for the plan, and every fix is now part of the
 specification. The column *covered by* names the testbench run that covers the row, as
 listed in the specification, section *Verification*. A row passes when every run that covers it
-passes; run r14 (see the run records), whose release sign-off ran the testbench on the RTL
-and on the ECO stage's netlist, is the latest such run for ``base``, and run ab08, on the
-RTL and on its signed stage's netlist (the timing ECO), for ``ab``. The counterexamples of the protocol
+passes; run r15 (see the run records), whose release sign-off of release 1.2 ran the
+testbench on the RTL and on the ECO stage's netlist, is the latest such run for ``base``,
+and run ab16, on the RTL and on its signed stage's netlist (the timing ECO after the area
+recovery), for ``ab``. The counterexamples of the protocol
 models, with their tests, are in the specification, section *Protocol models*.
 
 .. list-table::
@@ -40,7 +41,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - RREADY holds beat 0 until KS1, beat 2 until KS2 and a line's beat 0 until the
        GHASH is free. Beat latency counts from the R handshake.
      - latency
-     - passes (run r14)
+     - passes (run r15)
    * - R3
      - With a two-stage round paired (KS1 n, KS2 n), (mask n, KS1 n+1), the mask of line
        n comes 23 cycles after its last beat.
@@ -49,7 +50,7 @@ models, with their tests, are in the specification, section *Protocol models*.
        one-cycle round the sequencer orders a line's blocks KS1, mask, KS2 at d = 32, so
        the mask is ahead of KS2 there too.
      - latency
-     - passes (run r14)
+     - passes (run r15)
    * - R4
      - A fetch of a prefetched line whose state was read in the cycle before its release
        goes out poisoned after the only release, and the core stalls.
@@ -58,7 +59,7 @@ models, with their tests, are in the specification, section *Protocol models*.
        stage looks at the slots, and the line state is written no later than the edge at
        which the strobe rises.
      - prefetch
-     - passes (run r14)
+     - passes (run r15)
    * - R5
      - A lone core reset clears keys and H while ENABLE0 stays 1, and key writes are
        refused while enabled, so every line decrypts under a zero key.
@@ -66,7 +67,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - The core reset clears RUNNING0. Only a new write of 1 to ENABLE0 starts the region
        again, and keys are accepted while RUNNING0 = 0.
      - reset_core
-     - passes (run r14)
+     - passes (run r15)
    * - R6
      - A fetch in the first cycle after the core reset meets a port still in reset with
        HREADYOUT high and completes with reset values.
@@ -74,7 +75,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Resets are released synchronously by the chip, and the port registers leave reset
        with the port and insert wait states until the domain is ready.
      - reset_core, reset_cfg
-     - passes (run r14)
+     - passes (run r15)
    * - R7
      - A faulted line is evicted by four later misses to its set and a refetch can
        succeed. A disable of one region sweeps the other's fault bits.
@@ -82,7 +83,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Replacement never evicts a faulted entry, a miss to a fully faulted set gets
        ERROR, and a disable sweeps only its own region.
      - faults, and in ``ab`` also ab_sweep and ab_faults
-     - passes (run r14), and in ``ab`` on its RTL and signed stage's netlist (run ab08)
+     - passes (run r15), and in ``ab`` on its RTL and signed stage's netlist (run ab16)
    * - R8
      - If ``base`` defines region-1 writes as ignored, the ``base`` testbench checks it
        and fails on the ``ab`` netlist.
@@ -91,7 +92,7 @@ models, with their tests, are in the specification, section *Protocol models*.
        undefined.
      - all base runs, which never touch region 1, on the ``ab`` netlist (gatesim),
        and on the ``ab`` RTL within ``tb/runs_ab.txt``, ahead of its ``ab_`` tests
-     - passes (run r14), and on the ``ab`` RTL and signed stage's netlist (run ab08)
+     - passes (run r15), and on the ``ab`` RTL and signed stage's netlist (run ab16)
    * - R9
      - Without fences the channels hold about 48,500 um2 of cells, which puts the east
        region at 61% in ``base`` and 67% in ``ab``.
@@ -99,11 +100,13 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Cache-side logic that serves one channel's macros is fenced into that channel, the
        floorplan and layout checks report the east-region density, and the outline is set
        at RTL freeze from the routed cell area.
-     - the run records r01 to r14 and ab01 to ab08 under ``runs/``
-     - ``base`` passes: run r14 (r13's layout) routed at 51.5% with 58.0% in the east
-       region (floorplan 59.0%) and at most 64.3% in a channel (C3); open in ``ab``: run
-       ab08 at 59.0% with 68.3% in the east region (its own targets 58% and 64%), and the
-       layout check fails there
+     - the run records r01 to r15 and ab01 to ab16 under ``runs/``
+     - ``base`` passes: run r15 (r13's layout) routed at 51.5% with 58.0% in the east
+       region (floorplan 59.0%) and at most 64.3% in a channel (C3); ``ab`` passes: run
+       ab16 routed at 54.3% with 63.1% in the east region (the requirements' 56% and the
+       east region's 64%; the layout check run alone on the release build), after the
+       area recovery; release 1.1's ab08 had 59.0% and
+       68.3%
    * - R10
      - ``rst_cfg_n`` falls just before a ``clk_core`` edge, and the asynchronous clear of
        the enable and window registers reaches core flip-flops inside their setup window.
@@ -111,14 +114,14 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Registers whose outputs cross to the other clock take their domain's synchronized
        reset, which changes only on clock edges.
      - reset_core, reset_cfg, reset_both, and the crossings check on the final netlist
-     - passes (run r14, bench runs and the crossings check on the routed netlist)
+     - passes (run r15, bench runs and the crossings check on the routed netlist)
    * - S1
      - After a core reset a region can be enabled with an all-zero or partial key.
      - high
      - A loaded flag per key word. The enable is refused until all four are set, and
        STATUS.REFUSED0 shows the refusal.
      - enable, and ab_keys for region 1
-     - passes (run r14), and in ``ab`` on its RTL and signed stage's netlist (run ab08)
+     - passes (run r15), and in ``ab`` on its RTL and signed stage's netlist (run ab16)
    * - S2
      - Next-line prefetch past the end of the image reads erased flash, which raises a
        false tamper alarm, and it can leave the window.
@@ -126,7 +129,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - Prefetch stops at the window end. A mismatch of a line that was only prefetched is
        dropped without fault, count or alarm, and the line is released with error.
      - prefetch
-     - passes (run r14)
+     - passes (run r15)
    * - S3
      - In ``ab``, faulted lines of a bad update image fill every way of a set and lock the
        good image out of it.
@@ -135,21 +138,21 @@ models, with their tests, are in the specification, section *Protocol models*.
        Beyond that only that region's own misses to the set get ERROR.
      - ab_limit and ab_faults (``ab`` only), and the ``ab`` protocol models
        (``make model-ab``, cut to a quota of one in two ways)
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab08), and in the
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16), and in the
        ``ab`` protocol models
    * - S4
      - A disable in mid-line leaves the core waiting for a release that never comes.
      - high
      - Every line in flight is released with error once its burst has ended.
      - enable
-     - passes (run r14)
+     - passes (run r15)
    * - S5
      - An enable write accepted while the core domain is in reset is lost.
      - medium
      - The AXI4-Lite write channel is not ready while STATUS.BUSY = 1, and the enable
        request stays pending until the core domain answers it.
      - enable
-     - passes (run r14)
+     - passes (run r15)
    * - S6
      - Asynchronously cleared AXI4-Lite handshake registers feed configuration registers
        that are still running, so a write half happens at reset.
@@ -157,7 +160,7 @@ models, with their tests, are in the specification, section *Protocol models*.
      - The handshake registers are reset only while both the port and its synchronized
        copy are low.
      - reset_cfg
-     - passes (run r14)
+     - passes (run r15)
 
 Found sound in the first review: the 393 port count and the pins against the edges, the
 macro area and the 1.30:1 outline, the 51.5% and 56% utilization arithmetic, the SRAM
@@ -202,7 +205,7 @@ again, and a core reset in mid-line, and found them sound.
        the engine and GHASH are idle (section *Engine states*). Section *Regions* now
        says so.
      - ab_keys and ab_random
-     - passes on the ``ab`` RTL
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A2
      - A line of the other region whose multiply 1 starts right after a multiply 2 would
        exchange the pairs at the edge of the swap back, and store H^2 as H.
@@ -210,7 +213,7 @@ again, and a core reset in mid-line, and found them sound.
      - None in the design: GHASH takes a line's C1 only once the line before has finished
        its compare, so an exchange never meets a swap. Section *Regions* now says so.
      - ab_alias and ab_random
-     - passes on the ``ab`` RTL
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A3
      - A compare that selected L * H by the region in Y would use the next line's region
        when that line starts in the compare's cycle.
@@ -218,7 +221,7 @@ again, and a core reset in mid-line, and found them sound.
      - The compare uses the line's own region bit, registered when its multiply 1 starts
        (section *Regions*).
      - ab_alias and ab_random
-     - passes on the ``ab`` RTL
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A4
      - A key word of a disabled region written while its lines still start blocks would
        enter the key of a block.
@@ -227,7 +230,7 @@ again, and a core reset in mid-line, and found them sound.
        drain, once no line is live and the engine is idle, and its key words stay refused
        until then.
      - ab_sweep
-     - passes on the ``ab`` RTL
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A5
      - With overlapping windows, a region-1 prefetch of a line in the overlap, where the
        flash holds region 0's image, fails its tag and raises ALARM with no fetch of it.
@@ -241,7 +244,7 @@ again, and a core reset in mid-line, and found them sound.
        mismatch.
      - ab_overlap (``signoff run signoff/nusakan_xip_ab.toml --only bench`` on commit
        eb83c10: 16 of 16, the log prints the region-1 prefetch into the overlap)
-     - passes on the ``ab`` RTL
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A6
      - "Exchanges the pairs in the cycle that starts it" could be read as an exchange
        during the first multiply step.

@@ -9,13 +9,14 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from these runs, unless another run is named. For the
-``base`` they are release 1.1's build, the routed database of run r14 (its ECO stage, byte
-for byte run r13's layout) and the hand-off views built from it, signed off under the
-release bars. For revision ``ab`` they are run ab15, a development build of the present
-flow made after release 1.1, and the views built from its signed stage ``reclose`` (the
-timing ECO run once more after the area recovery). Run ab15 is signed off by an ordinary
-sign-off run, and no release has been made from it (section *Status*).
+The layout figures below come from these runs, unless another run is named: release 1.2's
+builds of both revisions from one clean checkout of its commit, signed off under the
+release bars. For the ``base`` that is the routed database of run r15 (its ECO stage, byte
+for byte run r13's and r14's layout) and the hand-off views built from it. For revision
+``ab`` it is run ab16 and the views built from its signed stage ``reclose`` (the timing ECO
+run once more after the area recovery), whose layout is byte for byte run ab15's, the
+development build that the release commit's views and figures came from (section
+*Status*).
 
 Clocks
 ======
@@ -542,15 +543,13 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from run r14 (equal to r13's) and from the ``reclose`` stage of run ab15,
-and the sign-off's rebuilt check compares them with a fresh build (``make signoff`` and
-``make ab-signoff`` build them ahead of the sign-off run). The timing and IR drop reports
-are kept under ``views/reports/``. The ``base`` reports (``nusakan_xip_*``) are those of
-its release run of release 1.1 (``make signoff`` with ``SIGNOFF_ARGS="--release -j 7"`` on
-commit 5283782, run r14). The ``ab`` reports (``nusakan_xip_ab_*``) are those of the
-ordinary sign-off run of run ab15, a development build that has not been released. Release
-1.1's ``ab`` release run (``make ab-signoff`` with the same arguments on the same commit)
-read run ab08's timing ECO stage, and release 1.1 carries ab08's views and reports.
+``views/``, built from run r13 (which r14 and r15 repeat) and from the ``reclose`` stage of
+run ab15 (which ab16 repeats), and the sign-off's rebuilt check compares them with a fresh
+build (``make signoff`` and ``make ab-signoff`` build them ahead of the sign-off run). The
+timing and IR drop reports are kept under ``views/reports/``: those of the two release runs
+of release 1.2 (``make signoff`` and ``make ab-signoff`` with ``SIGNOFF_ARGS="--release -j
+7"`` on commit 53dcab9, runs r15 and ab16). Release 1.1 carried run ab08's ``ab`` views and
+reports.
 
 * The timing and IR drop reports are the sign-off run's own (``signoff run``, the
   project's sign-off command), copied by ``views-reports`` with
@@ -568,23 +567,25 @@ read run ab08's timing ECO stage, and release 1.1 carries ab08's views and repor
 Status
 ======
 
-* The ``base`` views were built from the ECO stage of run r14, whose layout is byte for
-  byte run r13's. Its release run ends SIGNOFF PASS, and it passes every check of ``make
-  signoff``: setup +0.055 ns and hold +0.049 ns at every corner and mode, no slew,
-  capacitance or fanout miss, 64 ps of clock-pin slew at the typical corner, and the clock
-  plan of the specification (spread 0.359 ns, tree slew 0.117 ns, no clock net over the
-  macro column). The README gives what is open.
-* The ``ab`` views were built from the ``reclose`` stage of run ab15, a development build
-  of the present flow in which the timing ECO runs once more after the area recovery. Its
-  sign-off run is an ordinary one, not a release run, and ends SIGNOFF PASS: setup +0.071 ns
-  and hold +0.028 ns, no electrical miss, 97 ps of clock-pin slew at the typical corner,
-  DRC, LVS and IR drop clean, and the frozen pins, pin order, outline and grid feed points
-  equal to the base's. Its clock trees are laid out from the floorplan as in the ``base``.
-  The project's clock plan check passes on the same layout (spread 0.456 ns, tree slew
-  0.125 ns at the slow corner, no clock net over the macro column), and so does its layout
-  check (54.3% utilization, 63.1% in the east region, against ab's limits of 56% and 64%).
-  Release 1.1's ``ab`` was run ab08's timing ECO stage, whose release run ended SIGNOFF
-  PASS with setup +0.128 ns and hold +0.041 ns. The README gives what is open.
+* The ``base`` views were built from the ECO stage of run r15, whose layout is byte for
+  byte run r13's. Its release run of release 1.2 ends SIGNOFF PASS, and it passes every
+  check of ``make signoff``: setup +0.055 ns and hold +0.049 ns at every corner and mode,
+  no slew, capacitance or fanout miss, 64 ps of clock-pin slew at the typical corner, and
+  the clock plan of the specification (spread 0.359 ns, tree slew 0.117 ns, no clock net
+  over the macro column). The README gives what is open.
+* The ``ab`` views were built from the ``reclose`` stage of run ab16, in which the timing
+  ECO runs once more after the area recovery. Its release run of release 1.2 ends SIGNOFF
+  PASS: setup +0.071 ns and hold
+  +0.028 ns, no electrical miss, 97 ps of clock-pin slew at the typical corner, DRC, LVS
+  and IR drop clean, and the frozen pins, pin order, outline and grid feed points equal to
+  the base's. Its clock trees are laid out from the floorplan as in the ``base``. The
+  project's clock plan check passes (spread 0.456 ns, tree slew 0.125 ns at the slow
+  corner, no clock net over the macro column), and so does its layout check (54.3%
+  utilization, 63.1% in the east region, against ab's limits of 56% and 64%), both run
+  alone on the release build, since ``make ab-signoff`` stopped them on a fault of the
+  target (README, section *Release 1.2*). Release
+  1.1's ``ab`` was run ab08's timing ECO stage (setup +0.128 ns, 59.0% utilization). The
+  README gives what is open.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

@@ -1132,7 +1132,9 @@ sized three cells, to +0.071 ns on the flow's extraction. The full sign-off read
 +0.071 ns, hold +0.028 ns, 730,991 um2 (54.3%, east region 63.1%) and 27.74 mW on the
 workload, and ended SIGNOFF PASS. A recovery straight after the ECO round, without the
 first timing ECO, ended the reclose stage at +0.001 ns on the same round, so the flow keeps
-both runs of the timing ECO.
+both runs of the timing ECO. Release 1.2's build of ``ab`` (run ab16), from a clean checkout of its
+commit with an empty build folder, repeats ab15's databases byte for byte and ends SIGNOFF
+PASS under the release bars.
 
 Revision ``ab`` now signs an area recovery on the timing ECO's layout
 (``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round

@@ -14,7 +14,10 @@ routing). The checkout did not move during the build. Stage times::
 The build repeats run r13 exactly: the synthesized netlist and the final and ECO stages'
 databases are byte for byte r13's (md5 of ``synth.v``, ``final.odb`` and ``eco.odb``
 compared against r13's build folder), as they were in release 1.1's run r14, and the LEF
-and Liberty views built from it equal the committed ones. The commits after release 1.1
+and Liberty views built from it equal the committed ones. The signed GDS differs from
+r13's only in the dates that the writer puts in the library and structure headers (read
+record by record: 5,190,053 records each, and only the one ``BGNLIB`` and 256 ``BGNSTR``
+records differ). The commits after release 1.1
 change the base's stage hashes (the fence rule of run ab15 is read only under revision
 ab's ``fence_by_nets``), so this build ran every stage from synthesis. The layout and clock
 pictures are r13's (``pictures/r13_route.png`` and ``pictures/r13_clock.png``).

@@ -441,3 +441,16 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,498
      - 51.5%
      - :doc:`r15_release_base`
+   * - ab16
+     - 53dcab9 (same checkout and build as r15; the release commit, not moved)
+     - release 1.2 build of revision ab from synthesis to the reclose stage, views, release
+       sign-off SIGNOFF PASS; byte for byte ab15's layout; ``make ab-signoff`` FAIL 2 on
+       the target's RTL list (both checks pass run alone)
+     - +0.071 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,973
+     - 54.3% (east region 63.1%)
+     - :doc:`ab16_release_reclose`

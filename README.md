@@ -12,43 +12,29 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-Release 1.1 (commit 5283782) is the latest release, and both revisions stand signed off
-by the sign-off command on it. The commits after it carry revision ab's area work, which is
-not released (section *Revision ab*, *Work after release 1.1*). ab's signed stage is now the
-timing ECO once more after the area recovery (`make ab-reclose`). Run ab15, a development
-build of the present flow by `make` (ab's figures in `runs/signoff.csv` and its views come
-from it, with the flow of commit 3838642), ends its full sign-off run `SIGNOFF PASS nusakan_xip_ab: 30 passed;
-not applicable: lock, levels, faults, record` (an ordinary run, not a release run), with
-setup +0.071 ns, hold +0.028 ns and 27.74 mW on the workload, and routes at 54.3% against
-the requirements' 56%, with 63.1% in the east region (limit 64%). The project's checks of
-`make ab-signoff` pass on it, each run alone: layout, clock plan (tree slew 0.125 ns),
-TopMetal2, frozen grid, route guards and the sign-off reports. `make ab-signoff` was not
-run as one target, and release 1.2, which rebuilds both revisions from a clean checkout,
-is not made. Open: the two surviving mutants of the base's draw, which survive in ab too, and two more
-of ab's (rows in `signoff/pending`).
+Release 1.2 (commit 53dcab9) is the latest release, and both revisions stand signed off by
+the sign-off command on it under the release bars (section *Release 1.2*). The base
+passes every check of `make signoff`; `make ab-signoff` ended `MAKE AB-SIGNOFF FAIL 2`
+on a fault of the target itself, fixed after the release (commit d716790), and the two
+checks that it could not run pass on the same build when run alone. Both were built from one clean checkout of 53dcab9 made
+at the start of a session, with `build/` linked to a new, empty folder, by `make signoff`
+and `make ab-signoff` with `SIGNOFF_ARGS="--release -j 7"`, side by side (runs r15 and
+ab16). The figures below come from those runs unless another run is named.
 
-The base's flow is unchanged in effect: with the dummy-load fence change of run ab15
-(read only under ab's `fence_by_nets`), the base's synthesized netlist is byte for byte
-r13's and its placed and tree databases, written as DEF, equal r13's (which r14 repeats).
-The change alters the base's stage hashes, so a build of this commit runs the base again
-from synthesis.
+- base: signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps (run r15, whose layout is byte for byte r13's and r14's).
+- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab16, byte for byte ab15's layout), with setup +0.071 ns, hold +0.028 ns, 730,991 um2 of cells (54.3%, east region 63.1%, against the requirements' 56% and the east region's 64%) and 27.74 mW on the workload. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: its clock plan and layout check steps stopped on ab's settings (`no ab RTL`) without reading the layout, since make expanded the recipe, and ab's RTL list with it, before the first step had made the RTL in the empty build folder. Run alone on the same checkout and build with the RTL list named, both pass (tree slew 0.125 ns; 54.3%, east 63.1%). The target is fixed in commit d716790; a release run of the fixed target is open (row `make-ab-signoff-release` in `signoff/pending`).
 
-Release 1.1 is commit 5283782 (section *Release 1.1*). Both revisions were built from one
-clean checkout made at the start of a session, with `build/` linked to a new, empty
-folder (runs r14 and ab08), and both release runs read that checkout at 5283782. The
-figures below come from those runs unless another run is named.
+Open for both: the two surviving mutants of the base's draw, which show at no port, and in
+ab two more of its own, whose tests the testbench, held in the lock, cannot take (rows in
+`signoff/pending`), and for ab the release run of the fixed `make ab-signoff`. A known weakness of ab's tree stage (the leaf buffer rule, section
+*Revision ab*) is documented and not repaired in the flow.
 
-- base: signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps, every check of the project with its bad case (run r14).
-- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab08), with setup +0.128 ns. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: two of the project's own planning checks miss, the clock plan's tree slew (0.151 ns against 0.15 ns) and the layout check's utilization (59.0% and 68.3% in the east region, against ab's floorplan targets of 58% and 64%). Both were rows in `signoff/pending` and pass on the present flow (section *Revision ab*, run ab15).
+RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the
+pins of the freeze run r06 are a committed pin file that both revisions copy. Release 1.1
+is commit 5283782 and release 1.0 is commit fa1de4e (sections *Release 1.1* and *Release
+1.0*, kept as history).
 
-The base's layout in r14 is byte for byte run r13's (synthesized netlist, final and ECO
-stages compared), so r13's record holds the flow's details; the commits since r13 change
-revision ab's flow through switches that stay off for the base. RTL freeze stands at
-commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the pins of the freeze run
-r06 are a committed pin file that both revisions copy. Release 1.0 is commit fa1de4e
-(section *Release 1.0*).
-
-Closed on the base (r14): setup and hold at every corner and mode, clock slew and port
+Closed on the base (r15, whose figures equal r13's and r14's): setup and hold at every corner and mode, clock slew and port
 skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
 grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
 coverage and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure,
@@ -63,21 +49,21 @@ Open on the base: the two surviving mutants, which show at no port (rows in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r14 |
-| hold | WNS >= 0 at every corner and mode | +0.049 ns | r14 |
-| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r14 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r14 |
-| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r14 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r14, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r14, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r14, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r14 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,916) | r14 |
-| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r14 |
-| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r14 |
-| power, workload, typical corner | to be measured | 28.41 mW | r14 |
-| LVS, DRC | clean | pass | r14 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r14 |
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r15 |
+| hold | WNS >= 0 at every corner and mode | +0.049 ns | r15 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r15 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r15 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r15 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r15, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r15, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r15, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r15 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,965, run ab16) | r15 |
+| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r15 |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r15 |
+| power, workload, typical corner | to be measured | 28.41 mW | r15 |
+| LVS, DRC | clean | pass | r15 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r15 |
 
 ## Revision ab
 
@@ -91,7 +77,7 @@ base's signed layout (its ECO stage). The Murphi models of both regions (`make m
 their bad case (`make model-ab-bad`) are described in the specification, section
 *Protocol models*.
 
-In release 1.1 the signed stage of revision ab is a timing ECO on its ECO round (`make
+In release 1.1 the signed stage of revision ab was a timing ECO on its ECO round (`make
 ab-ecofix`, specification, section *Parasitics*): on the paths under 0.05 ns of setup slack
 it takes a cell that a channel fence adopted although all its nets lie east of the macro
 column out of the fence, then sizes cells up one step where that helps, and routes only the
@@ -138,14 +124,14 @@ way merge, the last address select stage held at the mouths, area recovery in th
 round, a sizing pass on the extraction in the ECO round (OpenROAD stopped with signal 11),
 and clock driver sizing over every input of a clock net.
 
-### Work after release 1.1 (not released)
+### Work of release 1.2
 
-The commits after release 1.1 change revision ab to reach the requirements' utilization
-and to pass every check of `make ab-signoff`. None of it is released. The committed ab
-views, ab's reports under `views/reports/` and its figures in `runs/signoff.csv` are run
-ab15's, the development build of the present flow. The base's flow is unchanged in effect: on the present commit its synthesized
-netlist and its placed and tree databases are byte for byte r14's (compared this
-session), and its ECO round only reads the SDC again ahead of its reports.
+The commits between releases 1.1 and 1.2 change revision ab to reach the requirements'
+utilization and to pass every check of `make ab-signoff`. Release 1.2 (run ab16) signs it.
+The committed ab views and its figures in `runs/signoff.csv` are run ab15's, the
+development build of the release commit's flow, which ab16 repeats byte for byte; ab's
+reports under `views/reports/` are ab16's. The base's flow is unchanged in effect: its
+synthesized netlist and its final and ECO stages are byte for byte r13's (run r15).
 
 | change | where | figure | run |
 |---|---|---|---|
@@ -182,9 +168,9 @@ A relocation move in the timing ECO (path cells to their nets' best point, run a
 -0.290 ns against -0.216 ns and is not in the flow.
 
 On run ab15 every check of the sign-off and every project check of `make ab-signoff`
-passes, each run alone, and the rows for ab's setup, views and recorded figures are
-removed. Open for ab: the two mutants of the base's draw and two more of ab's, whose tests
-the testbench, held in the lock, cannot take (rows in `signoff/pending`), and release 1.2.
+passed, each run alone, and the release build ab16 repeats it (section *Release 1.2*).
+Open for ab: the two mutants of the base's draw and two more of ab's, whose tests the
+testbench, held in the lock, cannot take (rows in `signoff/pending`).
 The dummy loads that the fence rule left east of the column are now fenced at the tree
 stage (run ab15). A known weakness stays, repaired in the timing ECO rather than at its
 cause: the leaf buffer rule of the tree stage reads the slews of most `clk_core` leaves on a
@@ -198,10 +184,68 @@ tree stage and so the signed build; the rest of the stage, routing and the sign-
 not run with it.
 
 A release build of ab runs every stage from synthesis, about five hours on four threads a
-stage and eight for detailed routing (ab15's stage times: place 568 s, tree 456 s, route
-3,906 s, ECO round 4,710 s, timing ECO 3,078 s, recovery 3,933 s, reclose 1,356 s, on a
-shared machine). Its sign-off run took 22 minutes in release 1.1 and 48 minutes on ab15
-(`-j 10`, DRC the longest item).
+stage and eight for detailed routing (run ab16's stage times are in its record). Its
+sign-off run took 22 minutes in release 1.1, 48 minutes on ab15 (`-j 10`) and 13 minutes
+in release 1.2 (`-j 7`, run ab16, with the machine otherwise idle), DRC and the mutants the
+longest items.
+
+## Release 1.2
+
+Release 1.2 is commit 53dcab9, which holds the recorded figures and views of the
+development builds r13 (base) and ab15 (ab) with the same flow inputs. At the start of a
+session a clean checkout of 53dcab9 itself was made, with `build/` linked to a new, empty
+folder, and `make signoff SIGNOFF_ARGS="--release -j 7"` and `make ab-signoff
+SIGNOFF_ARGS="--release -j 7"` were started side by side (runs r15 and ab16; four threads a
+stage, eight for detailed routing). Each target built its revision from synthesis; ab's
+target took the base's ECO stage, under the shared lock, after the base had built it. The
+checkout did not move. Both builds repeat their development builds byte for byte
+(synthesized netlists and the signed stages' databases compared by md5; the GDS files
+differ only in the dates of their library and structure headers).
+
+| revision | command | verdict | `make` summary | main figures | run |
+|---|---|---|---|---|---|
+| base | `make signoff SIGNOFF_ARGS="--release -j 7"` | `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults` | `MAKE SIGNOFF PASS: eco PASS, views PASS, signoff PASS, views-reports PASS, check-clock-slew PASS, check-clock-plan PASS, check-scan PASS, check-floorplan PASS, check-layout PASS, check-topmetal2 PASS, reset-x PASS, check-scan-bad PASS, reset-x-bad PASS, check-floorplan-case PASS, check-clock-plan-bad PASS, check-layout-bad PASS, check-topmetal2-bad PASS, views-reports-bad PASS` | setup +0.055 ns, hold +0.049 ns, 0 electrical misses, IR 0.080%, DRC and LVS clean, 693,199 um2 (51.5%, east 58.0%), 28.41 mW | r15 |
+| ab | `make ab-signoff SIGNOFF_ARGS="--release -j 7"` | `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` | `MAKE AB-SIGNOFF FAIL 2: ab-reclose PASS, ab-views PASS, base-eco PASS, signoff PASS, ab-views-reports PASS, check-grid-frozen PASS, check-clock-plan FAIL, check-layout FAIL, check-topmetal2 PASS, route-guards-bad PASS` | setup +0.071 ns, hold +0.028 ns, 0 electrical misses (worst slew 0.514 ns, 0.595), clock pin 97 ps (150), IR 0.082%, DRC and LVS clean, frozen pins, pin order, outline and grid pass, 730,991 um2 (54.3%, east 63.1%), 27.74 mW | ab16 |
+
+The first run of `make signoff` ended `MAKE SIGNOFF PASS` on all 18 steps, but its
+sign-off run read the lock as not applicable (`SIGNOFF PASS nusakan_xip: 30 passed; not
+applicable: lock, frozen, levels, faults`), since the checkout had no locked copy beside it.
+The locked copy was put beside the checkout (outside it, the checkout and build folder
+unchanged) before ab's sign-off run, and `make signoff` was run a second time on the same
+checkout and build; its ECO and views steps found everything up to date, and it gives the
+base's line above. Run r15's record has both.
+
+Closed for the base: every check of the sign-off under the release bars and every check
+of `make signoff` with its bad cases. Closed for ab: every check of the sign-off under the release bars, including the
+frozen pins, pin order and outline against the base, and the steps of `make ab-signoff`
+that ran: the frozen grid, TopMetal2, the sign-off reports and the route guards' bad cases.
+The two steps that failed, `check-clock-plan` and `check-layout`, stopped on ab's settings
+(`FAIL settings: no ab RTL: run make ab-rtl`) before reading the layout: the target's
+recipe passed ab's RTL list as make expanded it when the target started, before its first
+step had made the RTL in the empty build folder (release 1.1's build had made it before the
+target ran, so the fault did not show there). Run alone on the same checkout and build,
+with the RTL list named as the target means to, both pass: `CLOCK PLAN PASS` at the slow,
+typical and fast corners (tree slew 0.125 ns, spread 0.456 ns, `clk_cfg` offset -0.002 ns,
+0 of 2,384 clock nets over the column) and `LAYOUT PASS` (54.3%, east region 63.1%).
+Commit d716790 makes the shell read the list when each check step starts (seen to pass on
+this build with the RTL and to fail without it); `make ab-signoff` as one target on an
+empty build folder with that fix has not been run, and its release run is the open row
+`make-ab-signoff-release` in `signoff/pending`. Open for both: the
+surviving mutants (two of the base's draw, two more of ab's), listed in `signoff/pending`;
+the testbench is held in the lock, so the tests that would catch them are rows there.
+
+The timing and IR drop reports of both release runs are in `views/reports/` (copied by the
+`views-reports` and `ab-views-reports` steps). The commits after 53dcab9 add those
+reports, the run records r15 and ab16 and these documents, and commit d716790 changes
+`make ab-signoff` (no input of a flow stage, and no stage hash, changes).
+
+To rebuild release 1.2 from a clean checkout of 53dcab9: `make signoff
+SIGNOFF_ARGS=--release` and `make ab-signoff SIGNOFF_ARGS=--release` (side by side in one
+build folder: about three hours for the base, run r15's `make signoff` ended at 2 h 43 min,
+and five and a half for ab, run ab16's target ended at 5 h 21 min), or `make eco views`
+and `make ab-reclose ab-views` for the layouts and views alone. On 53dcab9 ab's target
+fails its two check steps as above unless ab's RTL was made before it starts (`make
+ab-rtl`).
 
 ## Release 1.1
 
@@ -235,7 +279,7 @@ The 1.0 rows below are kept as history.
 
 The timing and IR drop reports of both release runs were copied to `views/reports/` by
 the `views-reports` step of each target (integration notes, section *Hand-off views*).
-The base's are still there, and ab's are now run ab15's (not a release run).
+Both have since been replaced by release 1.2's (runs r15 and ab16).
 The commits after 5283782 add those reports, the run records r14 and ab08 and these
 documents, and bring the text of the two pending rows of ab's planning checks to ab08's
 figures; they change no input of the flow.
