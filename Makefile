@@ -11,6 +11,7 @@ all: place
 -include scripts/signoff.mk
 -include scripts/views.mk
 -include eco/ab.mk
+-include tb/digits.mk
 
 # FUNCTION
 bench:

@@ -61,8 +61,8 @@
     "plusargs": [
       "+test=workload",
       "+test=realistic",
-      "+test=latency,tag_victim",
-      "+test=prefetch,line_victim,fill_bypass",
+      "+test=latency,tag_victim,miss_beat_latency",
+      "+test=prefetch,line_victim,fill_bypass,prefetch_idle",
       "+test=faults,prefetch_demand",
       "+test=errors",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+7",

@@ -270,11 +270,11 @@ module nusakan_xip_tb;
   // Each test runs from a process of its own, which keeps the generated code of
   // any one process small enough to compile quickly. A run may name several tests,
   // separated by commas, which then run in turn on one power-up.
-  string test_names [24] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
+  string test_names [26] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
                             "registers", "enable", "reset_core", "reset_cfg", "reset_both", "random",
                             "tag_victim", "line_victim", "prefetch_demand", "fill_bypass",
                             "ab_keys", "ab_alias", "ab_sweep", "ab_fill", "ab_faults", "ab_limit", "ab_random",
-                            "ab_overlap"};
+                            "ab_overlap", "prefetch_idle", "miss_beat_latency"};
   int    test_list [$];
   int    active_test = -1;
 
@@ -335,6 +335,8 @@ module nusakan_xip_tb;
   initial forever begin wait (active_test == 21); test_ab_limit(); active_test = -1; end
   initial forever begin wait (active_test == 22); test_ab_random(); active_test = -1; end
   initial forever begin wait (active_test == 23); test_ab_overlap(); active_test = -1; end
+  initial forever begin wait (active_test == 24); test_prefetch_idle(); active_test = -1; end
+  initial forever begin wait (active_test == 25); test_miss_beat_latency(); active_test = -1; end
 
   always @(posedge clk_core) begin
     if (now > watchdog_cycles) begin
@@ -718,6 +720,7 @@ module nusakan_xip_tb;
     u_score.worst_beat_latency = 0;
     u_score.worst_release_latency = 0;
     u_score.check_beat_bound = 1;
+    u_score.check_wait_bound = 1;
     u_score.check_release_bound = 1;
     queue_lines(0, 256);
     drain("workload");
@@ -761,8 +764,9 @@ module nusakan_xip_tb;
   endtask
 
   // LATENCY BOUNDS (R1, R2, R3)
-  // Beats arrive as soon as the engine takes them, so the 4-cycle beat bound and the
-  // release bound of 2 * 128/d + 3 cycles are checked on every beat and every line.
+  // Beats arrive as soon as the engine takes them, so the 4-cycle beat bound, the 2-cycle
+  // bound of a fetch past its lookup and the release bound of 2 * 128/d + 3 cycles are
+  // checked on every beat and every line.
 
   task automatic test_latency();
     base0 = 32'h2000_0000;
@@ -771,6 +775,7 @@ module nusakan_xip_tb;
     flash_zero();
     bring_up(512);
     u_score.check_beat_bound = 1;
+    u_score.check_wait_bound = 1;
     u_score.check_release_bound = 1;
 
     // isolated lines, in order and in reverse
@@ -911,7 +916,10 @@ module nusakan_xip_tb;
       expected = models[pick].predict(line);
       start = now;
       fetch_expect(address, 1'b0, "replacement", result);
-      drain("replacement", 24);
+
+      // The quiet time must outlast the release latency of 2 * 128/d + 3 cycles, so it is
+      // 24 cycles at d = 32 and grows at the smaller digits.
+      drain("replacement", 16 + 256 / u_score.ghash_digit);
       missed = u_score.data_burst_since(address[31:5], start);
       if (missed && !result.poison) fail("replacement", $sformatf("fetch %h issued a data burst but was not poisoned", address));
       if (!missed && result.poison) fail("replacement", $sformatf("fetch %h was poisoned without a data burst", address));
@@ -1755,6 +1763,9 @@ module nusakan_xip_tb;
         core_reset(4, random_phase());
         u_fetch.wait_done();
         u_fetch.clear_results();
+
+        // An RRESP error left for line 10 would answer the recovery fetch with ERROR.
+        u_flash.clear_inject(line_address(10));
         recover("random core reset", 10);
         enable_region();
       end else begin
@@ -2018,6 +2029,164 @@ module nusakan_xip_tb;
         fail("fill bypass", $sformatf("sweep of beat %0d missed offsets of -2 to 2 (reached %b)", beat, reached[beat]));
     end
     expect_faults(0, 0, "fill bypass");
+  endtask
+
+  // PREFETCH WITH THE PORT IDLE
+  // Line L misses and L + 1 is prefetched. A fetch of L + 1 finds it in its slot, in flight
+  // or released, and names L + 2, and the port then stays idle. Each step starts that fetch
+  // a few cycles later after L's, so the steps cover L + 1's flight and release. L + 2 must
+  // go out soon after the later of the naming fetch's end and the first free slot, and a
+  // demand miss to an unrelated line that follows must issue its own bursts first.
+
+  // The candidate takes the probe of a miss (four cycles, interface document, section
+  // *Hits and misses*), its victim's state write and the AR cycle, eight cycles with the
+  // naming. The state write may also wait for the GHASH result of the line in flight,
+  // which is due within the release bound of 2 * 128/d + 3 cycles.
+  function automatic int prefetch_idle_bound();
+    return 11 + 256 / u_score.ghash_digit;
+  endfunction
+
+  task automatic test_prefetch_idle();
+    fetch_result_t result;
+    fetch_result_t named;
+    int worst = -99;
+    int late = 0;
+    base0 = 32'h1901_0000;
+    mask0 = 24'h00_ffff;
+    tag0 = 32'h190c_0000;
+    restart(0);
+    u_flash.set_timing(3, 1, 1, 0, 0);
+
+    for (int step = 0; step < 14; step++) begin
+      int first = 68 * step;
+      int unrelated = first + 16;
+      int delay = 3 * step;
+      bit [26:0] candidate = line_address(first + 2) >> 5;
+      bit [26:0] line;
+      longint unsigned release_edge;
+      longint unsigned last_beat;
+      longint unsigned free_edge = 0;
+      longint unsigned reference;
+      longint unsigned ar_edge;
+      bit error;
+      int waited = 0;
+      build_image(first, 4);
+      build_image(unrelated, 4);
+
+      // L, then the fetch of L + 1 that names L + 2
+      fetch_expect(line_address(first), 1'b0, "prefetch idle", result);
+      if (delay > 0) cycles(delay);
+      fetch_expect(line_address(first + 1) + 7, 1'b0, "prefetch idle", named);
+
+      // first free slot: the earlier release of L and L + 1
+      while (waited < 400) begin
+        bit released = 0;
+        for (int index = first; index < first + 2; index++) begin
+          if (u_score.release_of(line_address(index) >> 5, release_edge, error, last_beat)) begin
+            if (!released || release_edge < free_edge) free_edge = release_edge;
+            released = 1;
+          end
+        end
+        if (released) break;
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 400) fail("prefetch idle", $sformatf("neither %h nor the next line was released", line_address(first)));
+      reference = free_edge > named.end_edge ? free_edge : named.end_edge;
+
+      // the candidate's burst, with no transfer on the port
+      while (!u_score.data_burst_since(candidate, named.start_edge) && now < reference + 200) cycles(1);
+      if (!u_score.data_burst_since(candidate, named.start_edge)) begin
+        fail("prefetch idle", $sformatf("candidate %h named at edge %0d not fetched in 200 cycles with a slot free from edge %0d",
+                                        {candidate, 5'b0}, named.end_edge, free_edge));
+        late++;
+      end else begin
+        int wait_cycles = int'(longint'(u_score.data_ar_edge[candidate]) - longint'(reference));
+        $display("prefetch idle: fetch of L + 1 at %0d after L, candidate burst %0d cycles after edge %0d",
+                 delay, wait_cycles, reference);
+        if (wait_cycles > worst) worst = wait_cycles;
+        if (wait_cycles > prefetch_idle_bound()) begin
+          fail("prefetch idle", $sformatf("candidate %h fetched %0d cycles after the naming fetch's end or a free slot (edge %0d), bound %0d",
+                                          {candidate, 5'b0}, wait_cycles, reference, prefetch_idle_bound()));
+          late++;
+        end
+      end
+      cycles(8);
+
+      // a demand miss elsewhere issues its own bursts before any other data burst
+      fetch_expect(line_address(unrelated) + 24, 1'b0, "prefetch idle demand", result);
+      if (!u_score.first_data_burst_since(result.start_edge, line, ar_edge))
+        fail("prefetch idle demand", $sformatf("demand miss %h issued no data burst", line_address(unrelated) + 24));
+      else if (line != line_address(unrelated) >> 5)
+        fail("prefetch idle demand", $sformatf("data burst of %h at edge %0d, %0d cycles after the address phase of miss %h and ahead of its own",
+                                               {line, 5'b0}, ar_edge, ar_edge - result.start_edge, line_address(unrelated) + 24));
+      drain("prefetch idle");
+    end
+    $display("prefetch idle: worst %0d cycles from the naming fetch's end or a free slot to the candidate's burst, bound %0d, %0d late",
+             worst, prefetch_idle_bound(), late);
+    expect_faults(0, 0, "prefetch idle");
+  endtask
+
+  // MISS OVERTAKEN BY A PREFETCH OF ITS LINE
+  // Lines F to F + 3 share a tag group. F + 1 misses, so that it and F + 2 stay in the two
+  // slots after their releases. F then misses into the first slot, and while its C2 is in
+  // the GHASH a fetch of F + 2 meets that line in its slot and names F + 3, which is fetched
+  // next. That lookup misses, and the candidate's probe can allocate F + 3 before the miss
+  // is answered, with the victim's state write held behind the GHASH result. The fetch is
+  // then past its lookup when beat 0 arrives and must complete two edges after the R
+  // handshake. The gap before the fetch of F + 2 and the flash's first-beat delay are swept.
+
+  task automatic test_miss_beat_latency();
+    bit checking = u_score.check_wait_bound;
+    int group = 0;
+    int judged = 0;
+    base0 = 32'h1a00_0000;
+    mask0 = 24'h00_ffff;
+    tag0 = 32'h1a0c_0000;
+
+    // The miss of F + 3 prefetches F + 4 and caches the tags of its group, so the image is
+    // sealed ahead of the sweep, and F moves on by two groups to be uncached.
+    restart(8 * 36 + 8);
+    u_score.check_wait_bound = 1;
+
+    for (int latency = 1; latency <= 3; latency++) begin
+      for (int gap = 0; gap < 12; gap++) begin
+        int first = 8 * group;
+        bit judge = 0;
+        bit [31:0] address = line_address(first + 3);
+        fetch_result_t result;
+        longint unsigned beat_edge;
+        group++;
+        u_flash.set_timing(latency, 1, 1, 0, 0);
+
+        fetch_check(line_address(first + 1), 1'b0, "miss beat latency");
+        drain("miss beat latency");
+
+        u_fetch.fetch(line_address(first) + 24);
+        if (gap > 0) u_fetch.idle(gap);
+        u_fetch.fetch(line_address(first + 2) + 8);
+        u_fetch.fetch(address);
+        u_fetch.wait_done();
+        if (u_fetch.results.size() != 3 || u_fetch.results[2].address != address) begin
+          fail("miss beat latency", $sformatf("fetch %h did not complete", address));
+          continue;
+        end
+        result = u_fetch.results[2];
+        judge = u_score.last_wait_line == address[31:5] && u_score.last_wait_end == result.end_edge;
+        if (judge) judged++;
+        if (result.error || !result.poison)
+          fail("miss beat latency", $sformatf("fetch %h answered %s, expected a poisoned beat", address, result.error ? "ERROR" : "OKAY without poison"));
+        else if (u_score.beat_edge_of(address[31:5], 0, beat_edge))
+          $display("miss beat latency: first beat after %0d, gap %0d: address phase %0d, R handshake %0d, complete %0d%s",
+                   latency, gap, result.start_edge, beat_edge, result.end_edge, judge ? ", past its lookup" : "");
+        drain("miss beat latency");
+      end
+    end
+    $display("miss beat latency: %0d of %0d misses past their lookup at the R handshake, worst %0d edges, bound %0d",
+             judged, group, u_score.worst_wait_latency, u_score.wait_bound);
+    if (judged == 0) fail("miss beat latency", "no miss was past its lookup when its beat arrived");
+    u_score.check_wait_bound = checking;
+    expect_faults(0, 0, "miss beat latency");
   endtask
 
   // TWO REGIONS

@@ -71,6 +71,10 @@ module xip_flash_model (
     inject_count[address[31:5]] = count;
   endfunction
 
+  function automatic void clear_inject(bit [31:0] address);
+    inject_count.delete(address[31:5]);
+  endfunction
+
   function automatic bit idle();
     return bursts.size() == 0 && !rvalid;
   endfunction

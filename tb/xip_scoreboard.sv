@@ -58,6 +58,21 @@ module xip_scoreboard (
   int beat_bound = 4;
   bit record_releases = 0;
 
+  // A fetch whose lookup is over when its beat arrives has been handed to the sequencer or
+  // waits on a slot, and completes two edges after the R handshake.
+  bit check_wait_bound = 0;
+  int wait_bound = 2;
+  int worst_wait_latency = 0;
+  int unsigned wait_samples = 0;
+  bit [26:0] last_wait_line = 0;          // last fetch judged past its lookup
+  longint unsigned last_wait_end = 0;
+
+  // +beat_bound and +wait_bound turn the checks on for every test of the run.
+  initial begin
+    if ($test$plusargs("beat_bound")) check_beat_bound = 1;
+    if ($test$plusargs("wait_bound")) check_wait_bound = 1;
+  end
+
   // The design runs at its default GHASH_DIGIT, because the bench overrides no parameter.
   // +release_bound=N replaces the derived bound, to see the check fail on a tight value.
   int ghash_digit = 32;
@@ -198,6 +213,7 @@ module xip_scoreboard (
   longint unsigned last_beat_edge = 0;
   longint unsigned write_events [$];      // edges of beats, bursts issued and releases, for hit timing
   longint unsigned last_ar_edge = 0;
+  bit              ar_held = 0;           // ARVALID high and not yet taken
   longint unsigned last_release_edge = 0;
   logic            alarm_history [16];
 
@@ -360,6 +376,7 @@ module xip_scoreboard (
   endfunction
 
   function automatic void forget_traffic();
+    ar_held = 0;
     flights.delete();
     tag_bursts.delete();
     order.delete();
@@ -638,9 +655,15 @@ module xip_scoreboard (
     bit [31:0] address = flash_araddr;
     int region = -1;
     bit tag_burst = 0;
+
+    // An allocation's state write comes before ARVALID rises, which can be well ahead of
+    // the handshake while ARREADY is low, so the hit timing takes the edge of the rise.
+    if (flash_arvalid && !ar_held) begin
+      last_ar_edge = now;
+      write_events.push_back(now);
+    end
+    ar_held = flash_arvalid && !flash_arready;
     if (!(flash_arvalid && flash_arready)) return;
-    last_ar_edge = now;
-    write_events.push_back(now);
     if (!engine_known[0] && !(two_regions && engine_known[1])) begin
       tag_burst_t burst;
       fail("flash AR", $sformatf("burst at %h while the configuration is unknown to the bench", address));
@@ -926,7 +949,7 @@ module xip_scoreboard (
   // cycle for each such collision.
   function automatic int writes_between(longint unsigned first, longint unsigned last);
     int count = 0;
-    while (write_events.size() > 0 && write_events[0] + 64 < now) void'(write_events.pop_front());
+    while (write_events.size() > 0 && write_events[0] + 256 < now) void'(write_events.pop_front());
     foreach (write_events[i]) if (write_events[i] >= first && write_events[i] <= last) count++;
     return count;
   endfunction
@@ -948,6 +971,21 @@ module xip_scoreboard (
     if (latency > worst_beat_latency) worst_beat_latency = latency;
     if (check_beat_bound && latency > beat_bound)
       fail("fetch", $sformatf("%s beat reached the port %0d cycles after it arrived, bound %0d", what, latency, beat_bound));
+
+    // Without SRAM writes a lookup decides at s + 2, and each write that meets it adds a
+    // cycle. Every beat, burst and release from two edges before s is taken as such a write.
+    // One cycle more covers a victim's state write whose burst is held behind three
+    // outstanding ones, so the fetch is surely past its lookup. The write record reaches
+    // 256 cycles back, which limits the fetches judged.
+    if (s >= 2 && c < s + 250 && arrival >= s + 4 + longint'(writes_between(s - 2, arrival))) begin
+      wait_samples++;
+      last_wait_line = flights[id].line;
+      last_wait_end = c;
+      if (latency > worst_wait_latency) worst_wait_latency = latency;
+      if (check_wait_bound && latency > wait_bound)
+        fail("fetch", $sformatf("%s waited past its lookup, but its beat reached the port %0d edges after the R handshake at %0d, bound %0d",
+                                what, latency, arrival, wait_bound));
+    end
   endfunction
 
   // KEY BUS
@@ -1043,6 +1081,21 @@ module xip_scoreboard (
 
   function automatic bit data_burst_since(bit [26:0] line, longint unsigned first);
     return data_ar_edge.exists(line) && data_ar_edge[line] >= first;
+  endfunction
+
+  // Line and edge of the earliest data burst issued at or after an edge.
+  function automatic bit first_data_burst_since(longint unsigned first, output bit [26:0] line, output longint unsigned ar_edge);
+    bit found = 0;
+    line = 0;
+    ar_edge = 0;
+    foreach (flights[id]) begin
+      if (flights[id].ar_edge >= first && (!found || flights[id].ar_edge < ar_edge)) begin
+        found = 1;
+        line = flights[id].line;
+        ar_edge = flights[id].ar_edge;
+      end
+    end
+    return found;
   endfunction
 
   function automatic bit tag_burst_since(bit [26:0] group, longint unsigned first, int region = 0);
