@@ -424,6 +424,8 @@ module nusakan_xip #(
     .fetch_hold          (fetch_hold),
     .region_active       (region_active),
     .port_read           (port_read),
+    .port_retry          (port_retry),
+    .port_start          (port_start),
     .miss_request        (miss_request),
     .miss_line           (miss_line),
     .answer_valid        (answer_valid),

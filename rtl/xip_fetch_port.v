@@ -171,8 +171,12 @@ module xip_fetch_port (
   wire filled = |done_match;
   wire compare_slot = in_flight ? live_match[1] : done_match[1];
 
-  // A live slot's line never hits in the store, so the slot check needs no hit term.
-  assign demand_valid = compare & ~refused & (in_flight | filled);
+  // A live slot's line never hits in the store, so the slot check needs no hit term. A
+  // miss whose line is allocated to a slot before its answer waits on that slot at once,
+  // so that its beat is never taken ahead of the answer.
+  wire missed_in_flight = (state == STATE_MISS) & active & in_flight;
+
+  assign demand_valid = (compare & ~refused & (in_flight | filled)) | missed_in_flight;
   assign demand_line = line;
   assign slot_touch[0] = (compare & ~refused & live_match[0]) | ((state == STATE_WAIT) & ~wait_slot);
   assign slot_touch[1] = (compare & ~refused & live_match[1]) | ((state == STATE_WAIT) & wait_slot);
@@ -267,6 +271,9 @@ module xip_fetch_port (
       STATE_MISS:
         if (~active) begin
           state_next = STATE_ERROR;
+        end else if (in_flight) begin
+          new_wait_slot = live_match[1];
+          state_next = STATE_WAIT;
         end else if (answer_valid) begin
           new_wait_slot = answer_slot;
           if (answer_kind == ANSWER_WAIT)

@@ -28,6 +28,8 @@ module xip_sequencer #(
   output reg         fetch_hold,
   output reg         region_active,
   input              port_read,
+  input              port_retry,
+  input              port_start,
   input              miss_request,
   input      [26:0]  miss_line,
   output reg         answer_valid,
@@ -347,12 +349,18 @@ module xip_sequencer #(
   wire reprobe_slot = ~reprobe_slots[0];
   wire demand_want = miss_request & ~answer_valid;
   wire prefetch_want = candidate_valid & ~candidate_in_slot & (|free);
-  // The fetch port books the line state store a cycle ahead (port_read), and a probe
-  // that reads it takes only the other cycles. A reprobe reads the tag cache alone, so
+  // The fetch port books the line state store a cycle ahead (port_read). An idle port
+  // reads it only when a transfer starts, so a probe takes the store in the port's other
+  // cycles and in its idle cycles without a start. A reprobe reads the tag cache alone, so
   // it never waits for the port.
   wire probe_store_free = ~line_request & ~tag_request & ~tag_word_write & ~inv_pending & ~tag_inv_pending & ~tag_valid_pending;
-  wire probe_ready = run_ok & (probe_stage == STAGE_IDLE) & probe_store_free;
-  wire probe_issue = probe_ready & (reprobe_want | (~port_read & (demand_want | prefetch_want)));
+  wire port_leaves_store = ~port_read | (~port_retry & ~port_start);
+
+  // A demand that misses takes the pipeline from a prefetch probe that has not decided,
+  // so an older candidate never delays it.
+  wire prefetch_yield = (probe_stage != STAGE_IDLE) & (probe_kind == PROBE_PREFETCH) & demand_want;
+  wire probe_ready = run_ok & ((probe_stage == STAGE_IDLE) | prefetch_yield) & probe_store_free;
+  wire probe_issue = probe_ready & (reprobe_want | (port_leaves_store & (demand_want | prefetch_want)));
 
   wire [1:0]  issue_kind = reprobe_want ? PROBE_REPROBE : demand_want ? PROBE_DEMAND : PROBE_PREFETCH;
   wire [26:0] issue_line = reprobe_want ? line[27*reprobe_slot +: 27] : demand_want ? miss_line : candidate_line;
@@ -377,7 +385,7 @@ module xip_sequencer #(
   end
 
   wire store_write = line_request | tag_request | tag_valid_pending;
-  wire decide = (probe_stage == STAGE_DECIDE) & ~probe_conflict & ~store_write & run_ok;
+  wire decide = (probe_stage == STAGE_DECIDE) & ~probe_conflict & ~store_write & run_ok & ~prefetch_yield;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
