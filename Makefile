@@ -19,17 +19,22 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
+# The design file names the RTL (design_ab.json for revision ab).
+RESET_X_DESIGN ?= design.json
+RESET_X_CHECK ?= build/reset_x
+RESET_X_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESET_X_DESIGN)
+
 reset-x:
-	scripts/check_reset_x.sh
+	OUT=$(RESET_X_CHECK) RESET_X_DESIGN=$(RESET_X_DESIGN) scripts/check_reset_x.sh
 
 # The check must fail on a design whose alarm register has no reset.
 reset-x-bad:
-	rm -rf build/reset_x_bad
-	mkdir -p build/reset_x_bad
-	cp -r rtl build/reset_x_bad/
-	patch -s -d build/reset_x_bad -p1 < tests/cases/reset_x_alarm_without_reset.patch
-	! OUT=build/reset_x_bad/run scripts/check_reset_x.sh $$(python3 -c 'import json; print(" ".join("build/reset_x_bad/" + f for f in json.load(open("design.json"))["files"]))')
-	grep -q "^RESET-X FAIL" build/reset_x_bad/run/run.log
+	rm -rf $(RESET_X_CHECK)_bad
+	mkdir -p $(RESET_X_CHECK)_bad/rtl
+	files=$$($(RESET_X_LIST)) && cp $$files $(RESET_X_CHECK)_bad/rtl/
+	patch -s -d $(RESET_X_CHECK)_bad -p1 --no-backup-if-mismatch < tests/cases/reset_x_alarm_without_reset.patch
+	! OUT=$(RESET_X_CHECK)_bad/run scripts/check_reset_x.sh $(RESET_X_CHECK)_bad/rtl/*.v
+	grep -q "^RESET-X FAIL" $(RESET_X_CHECK)_bad/run/run.log
 
 # AREA BY UNIT
 # The rows of the specification's area tables, from a revision's synthesized netlist and its
@@ -51,19 +56,25 @@ clean:
 # SCAN
 .PHONY: check-scan check-scan-bad
 
+# SCAN_ODB and SCAN_REPORT name the database and chain report (empty: the base's final
+# stage or placement, see the script).
+SCAN_CHECK ?= build/scan_check
+SCAN_ODB ?=
+SCAN_REPORT ?=
+
 check-scan:
-	scripts/check_scan.sh
+	OUT=$(SCAN_CHECK) SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) scripts/check_scan.sh
 
 # The check must fail on a placed database whose chains 2 and 5 cross and whose clk_cfg chain
 # has a flop on clk_core.
 check-scan-bad:
-	rm -rf build/scan_check_bad
-	mkdir -p build/scan_check_bad
-	SCAN_ODB=build/nusakan_xip/place.odb SCAN_REPORT=build/nusakan_xip/reports/scan_chains.txt \
-	SCAN_BAD_ODB=build/scan_check_bad/broken.odb \
-	$(OPENROAD) tests/cases/scan_broken_chains.tcl > build/scan_check_bad/edit.log 2>&1
-	! OUT=build/scan_check_bad/run scripts/check_scan.sh build/scan_check_bad/broken.odb build/nusakan_xip/reports/scan_chains.txt
-	grep -q "^SCAN FAIL" build/scan_check_bad/run/check.log
-	grep -q "^SHIFT FAIL both clocks chain 2" build/scan_check_bad/run/check.log
-	grep -q "^SHIFT FAIL clk_cfg alone chain 7" build/scan_check_bad/run/check.log
-	grep -q "^TRACE FAIL chain 7: 1 flops not on clk_cfg" build/scan_check_bad/run/check.log
+	rm -rf $(SCAN_CHECK)_bad
+	mkdir -p $(SCAN_CHECK)_bad
+	SCAN_ODB=$(FLOW_BUILD)/place.odb SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt \
+	SCAN_BAD_ODB=$(SCAN_CHECK)_bad/broken.odb \
+	$(OPENROAD) tests/cases/scan_broken_chains.tcl > $(SCAN_CHECK)_bad/edit.log 2>&1
+	! OUT=$(SCAN_CHECK)_bad/run scripts/check_scan.sh $(SCAN_CHECK)_bad/broken.odb $(FLOW_BUILD)/reports/scan_chains.txt
+	grep -q "^SCAN FAIL" $(SCAN_CHECK)_bad/run/check.log
+	grep -q "^SHIFT FAIL both clocks chain 2" $(SCAN_CHECK)_bad/run/check.log
+	grep -q "^SHIFT FAIL clk_cfg alone chain 7" $(SCAN_CHECK)_bad/run/check.log
+	grep -q "^TRACE FAIL chain 7: 1 flops not on clk_cfg" $(SCAN_CHECK)_bad/run/check.log

@@ -1,10 +1,13 @@
 #!/bin/bash
 set -uo pipefail
 
+# The arguments, or else SCAN_ODB and SCAN_REPORT, name the database and chain report.
+# Without them the check reads the base's build: its final stage, or its placement before
+# routing.
 DESIGN_BUILD=build/nusakan_xip
 if [ -f $DESIGN_BUILD/final.odb ]; then ODB=$DESIGN_BUILD/final.odb; else ODB=$DESIGN_BUILD/place.odb; fi
-ODB=${1:-$ODB}
-REPORT=${2:-$DESIGN_BUILD/reports/scan_chains.txt}
+ODB=${1:-${SCAN_ODB:-$ODB}}
+REPORT=${2:-${SCAN_REPORT:-$DESIGN_BUILD/reports/scan_chains.txt}}
 OUT=${OUT:-build/scan_check}
 SEED=${SEED:-1}
 
