@@ -21,7 +21,8 @@ AB_DESIGN := nusakan_xip_ab
 AB_FLOW_BUILD ?= build/$(AB_DESIGN)
 FROZEN_PINS := flow/nusakan_xip/pins.txt
 BASE_DB ?= build/nusakan_xip/$(SIGNOFF_STAGE).odb
-AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover reclose feed-points views views-lef views-lib views-reports views-reports-bad
+AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover reclose feed-points views views-lef views-lib views-reports views-reports-bad \
+	check-floorplan check-floorplan-case
 
 # Edits of revision ab's ECO round, in the base's round: none since the tree is balanced by
 # group (run ab04's AES state clock edit is in its run record)
@@ -96,9 +97,10 @@ route-guards-bad: ab-rtl
 
 # REVISION AB SIGN-OFF
 # As make signoff for the base, on ab's signed stage (AB_SIGNOFF_STAGE): its views, the full
-# signoff run and the project's checks, with the frozen items and grid against the base's
-# signed layout (SIGNOFF_STAGE). The base's stage is built after ab's, under the lock that
-# make signoff also takes, so that the two targets can run side by side.
+# signoff run and every check of make signoff with its bad case, with the frozen items and
+# grid against the base's signed layout (SIGNOFF_STAGE). The base's stage is built after
+# ab's, under the lock that make signoff also takes, so that the two targets can run side by
+# side. For the same reason every check writes to a folder of its own.
 AB_CONFIG := signoff/$(AB_DESIGN).toml
 AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
 # The RTL list is read by the shell when each check step starts: make expands the whole
@@ -106,7 +108,15 @@ AB_SIGNOFF_LOGS ?= build/signoff_steps_ab
 # ab's settings refuse an empty list (release 1.2's make ab-signoff failed both checks so).
 AB_CHECK = $(MAKE) --no-print-directory DESIGN=$(AB_DESIGN) FLOW_BUILD=$(AB_FLOW_BUILD) \
 	RTL_FILES="$$(LC_ALL=C ls $(AB_BUILD)/rtl/*.v | tr '\n' ' ')" LAYOUT_CHECK=build/layout_check_ab CLOCK_PLAN_CHECK=build/clock_plan_check_ab \
-	SIGNOFF_STAGE=$(AB_SIGNOFF_STAGE)
+	SCAN_ODB=$(AB_FLOW_BUILD)/$(AB_SIGNOFF_STAGE).odb SCAN_REPORT=$(AB_FLOW_BUILD)/reports/scan_chains.txt SCAN_CHECK=build/scan_check_ab \
+	RESET_X_DESIGN=design_ab.json RESET_X_CHECK=build/reset_x_ab SIGNOFF_STAGE=$(AB_SIGNOFF_STAGE)
+
+# The checks of make signoff, in its order. Those named ab-* run through the ab stage
+# targets, because the floorplan checks depend on the placed database, and under AB_CHECK,
+# which lacks ab's flow settings, its stage hashes would change and the placement would be
+# built again.
+AB_SIGNOFF_CHECKS := check-clock-slew check-clock-plan check-scan ab-check-floorplan check-layout check-topmetal2 reset-x \
+	check-scan-bad reset-x-bad ab-check-floorplan-case check-clock-plan-bad check-layout-bad check-topmetal2-bad ab-views-reports-bad
 
 .PHONY: ab-signoff
 
@@ -125,9 +135,10 @@ ab-signoff:
 	case "$$status $$verdict" in "0 PASS"|"0 OPEN") record signoff $$verdict ;; *) record signoff FAIL ;; esac; \
 	step ab-views-reports $(STEP_MAKE) ab-views-reports; \
 	step check-grid-frozen $(STEP_MAKE) check-grid-frozen; \
-	for target in check-clock-plan check-layout check-topmetal2; do \
-		step $$target $(AB_CHECK) $$target; \
+	for target in $(AB_SIGNOFF_CHECKS); do \
+		case $$target in ab-*) step $$target $(STEP_MAKE) $$target ;; *) step $$target $(AB_CHECK) $$target ;; esac; \
 	done; \
+	step check-grid-frozen-bad $(STEP_MAKE) check-grid-frozen-bad; \
 	step route-guards-bad $(STEP_MAKE) route-guards-bad; \
 	line=$$(IFS=,; echo "$${summary[*]}" | sed 's/,/, /g'); \
 	if [ $$failed -eq 0 ]; then echo "MAKE AB-SIGNOFF PASS: $$line"; else echo "MAKE AB-SIGNOFF FAIL $$failed: $$line"; exit 1; fi
