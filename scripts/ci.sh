@@ -21,9 +21,18 @@ step() {
   fi
 }
 
+# FUNCTION
 step model-test python3 -m pytest -q model
 step function signoff run signoff/nusakan_xip.toml --only lock,design,bench,coverage,mutants -j 6
 step reset-x scripts/check_reset_x.sh
+
+# REVISION AB
+# ab's design file names the patched copy of the RTL, which make ab-rtl writes.
+step ab-rtl make ab-rtl
+step ab-bench signoff run signoff/nusakan_xip_ab.toml --only lock,design,bench -j 6
+step ab-reset-x make reset-x RESET_X_DESIGN=design_ab.json RESET_X_CHECK=build/reset_x_ab
+
+# PLACEMENT
 step place make place
 step early signoff run signoff/nusakan_xip.toml --early build/nusakan_xip/place.odb
 step floorplan-check make check-floorplan
