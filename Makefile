@@ -56,10 +56,11 @@ clean:
 # SCAN
 .PHONY: check-scan check-scan-bad
 
-# SCAN_ODB and SCAN_REPORT name the database and chain report (empty: the base's final
-# stage or placement, see the script).
+# SCAN_ODB and SCAN_REPORT name the database and chain report. The shift runs on the
+# signed stage, so the ECO round's cells are in the chains (an empty report name takes the
+# base's, see the script).
 SCAN_CHECK ?= build/scan_check
-SCAN_ODB ?=
+SCAN_ODB ?= $(FLOW_BUILD)/$(SIGNOFF_STAGE).odb
 SCAN_REPORT ?=
 
 check-scan:
