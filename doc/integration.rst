@@ -249,6 +249,9 @@ Key manager
 * All four words must be written after each core reset and before ENABLE0 is set. Words
   written while the region is running or H is being computed are ignored without notice,
   so software should check STATUS.KEYS0_LOADED and STATUS.REFUSED0.
+* Words sampled at the first two ``clk_core`` edges after ``rst_core_n`` rises are also
+  dropped without notice, since the key store leaves reset through the synchronizer. From
+  the third edge on they are kept, also during the sweep.
 * ``key_sel[2]`` selects region 1, which is ignored in the ``base`` revision and used by
   ``ab``.
 * ``alarm`` is a registered level on ``clk_core``, set by a tag mismatch of a demanded line
@@ -264,8 +267,8 @@ The flash controller must be an AXI4 read slave that meets these rules:
 * Every burst is INCR of four 8-byte beats (ARLEN = 3, ARSIZE = 3, ARBURST = INCR), tied
   at the interconnect, at a 32-byte aligned address. ARADDR is the line's own address or
   the tag address. The block does not translate addresses.
-* Up to three bursts may be outstanding. The block issues them one at a time, with
-  ARVALID low for at least one cycle between them.
+* Up to three bursts may be outstanding (interface document, section *Flash port*). The
+  block issues them one at a time, with ARVALID low for at least one cycle between them.
 * RREADY is low whenever no burst is outstanding. After the last beat of a burst it stays
   high only when the next burst is a tag burst or is being dropped.
 * RREADY is paced by the block. Beat 0 and beat 2 of a data burst may wait for tens of

@@ -439,7 +439,9 @@ response is OKAY (BRESP = RRESP = 0).
 * The write lock uses ENABLE0 and RUNNING0 as they are in the handshake cycle.
 * A byte lane whose ``cfg_wstrb`` bit is 0 is not written. CTRL and STATUS use
   ``cfg_wstrb[0]`` only.
-* A STATUS read samples RUNNING0, KEYS0_LOADED, BUSY and ALARM in the ARREADY cycle.
+* A STATUS read returns RUNNING0, KEYS0_LOADED, BUSY and ALARM as they are in the second
+  ``clk_core`` cycle of the ``clk_cfg`` cycle in which ARREADY is high, because the read
+  data is loaded at the ``clk_cfg`` edge that ends that cycle.
 * RUNNING0, KEYS0_LOADED, BUSY, ALARM and FAULT_COUNT come from the core domain and are
   cleared by ``rst_core_n``. CTRL, the nonce, window and tag-base registers and REFUSED0
   are cleared by ``rst_cfg_n``.
@@ -504,6 +506,9 @@ Key bus
   flags are set.
 * Acceptance ends in the first cycle of the H computation and returns when RUNNING0
   falls at the end of a disable.
+* After ``rst_core_n`` rises, a word sampled at the first or second ``clk_core`` edge is
+  dropped without notice, because the key store leaves reset through the synchronizer.
+  Words sampled from the third edge on are accepted, also during the sweep.
 * The keys and the loaded flags are cleared by ``rst_core_n`` only. A disable and
   ``rst_cfg_n`` keep them.
 * A word with ``key_sel[2]`` = 1 (region 1) is ignored in ``base``. In ``ab`` it is
@@ -576,8 +581,8 @@ Every ERROR is the two-cycle AHB response (``fetch_hreadyout`` = 0 with ``fetch_
    * - a write, an address outside window 0, a faulted line, a miss to a set whose four
        ways are all faulted
      - wait, wait, ERROR, ERROR
-   * - region 0 not running and not starting (including the drain and sweep after a
-       disable)
+   * - any transfer, also a write or an address outside window 0, while region 0 is not
+       running and not starting (including the drain and sweep after a disable)
      - ERROR, ERROR
    * - the core domain in its reset sweep or computing H
      - wait until that ends, then looked up, or ERROR, ERROR if region 0 is not running
@@ -648,8 +653,8 @@ The flash port is an AXI4 read master on ``clk_core``.
   address given in section *Byte and bit order*.
 * Bursts are issued one at a time: ``flash_arvalid`` stays high until ``flash_arready``
   and is then low for at least one cycle.
-* At most three bursts are outstanding (address accepted, RLAST beat not yet received).
-  Bursts must return in order.
+* A burst is outstanding from the cycle in which ARVALID is raised until its RLAST beat
+  has been received. At most three bursts are outstanding, and they must return in order.
 * Bursts are issued in line-slot order, which is the order of allocation (a demand
   before its prefetch): the older line's tag burst, its data burst, then the younger
   line's bursts. A line's tag burst is issued only when its tag is neither in the tag
@@ -667,8 +672,9 @@ The flash port is an AXI4 read master on ``clk_core``.
 Prefetch
 --------
 
-* Every demand miss, and every fetch that finds its line in a line slot, names the next
-  line as the prefetch candidate. A newer demand replaces it.
+* Every demand miss, and every fetch whose line a line slot holds (in flight or released,
+  also when the line hits in the cache), names the next line as the prefetch candidate. A
+  newer demand replaces it.
 * The candidate is fetched as soon as a slot is free. It is dropped if it lies outside the
   window, or is cached, faulted or in flight, or its set is all faulted. A prefetch
   therefore never leaves the window.
@@ -854,7 +860,7 @@ never waits for a release. All figures are in ``clk_core`` cycles and count cloc
      - Over a stretch of sequential misses with tags cached, the mean interval between
        consecutive ``fetch_release`` strobes, leaving out the first four lines of the
        stretch.
-     - 36
+     - 36 (48 at ``GHASH_DIGIT`` = 8)
    * - ``FIGURE beat_latency_cycles``
      - Over data beats for which a fetch was waiting, the worst count from the edge that
        samples ``flash_rvalid`` and ``flash_rready`` high to the edge that completes the
@@ -942,8 +948,10 @@ Region-1 keys
 A word with ``key_sel[2]`` = 1 is written to region-1 key word ``key_sel[1:0]``, in the
 byte order of section *Byte and bit order*, if region 1 accepts keys in the cycle after it
 is sampled. Region 1 accepts keys while RUNNING1 = 0 and no start of region 1 is in
-progress. KEYS1_LOADED is set when all four region-1 words have been loaded since the last
-core reset. An enable of region 1 without all four words is refused with REFUSED1 (S1).
+progress. Each region's acceptance depends on its own start and RUNNING bit alone, so its
+words are kept while the other region starts, runs or stops. KEYS1_LOADED is set when all
+four region-1 words have been loaded since the last core reset. An enable of region 1
+without all four words is refused with REFUSED1 (S1).
 
 To enable region 1, software writes NONCE1_HI, NONCE1_LO, WINDOW1_BASE, WINDOW1_MASK and
 TAG1_BASE, loads the four region-1 key words, writes CTRL with ENABLE1 = 1 and ENABLE0 at
@@ -980,6 +988,10 @@ from the accepted request until it has ended, so control writes are held meanwhi
   otherwise. Hits of the running region are answered during the sweep with at most two
   more wait states in three cycles, and its misses wait until the sweep has ended.
   RUNNINGr falls at the end of the sweep.
+* A region whose start request waits behind the other region's start or disable is not
+  running until its own start begins, and its fetches get ERROR, ERROR. A fetch held by
+  the other region's start gets ERROR once that start has ended, also when its own start
+  has begun by then.
 * ``rst_cfg_n`` clears both regions' registers. The core disables region 0 and then
   region 1.
 

@@ -199,9 +199,9 @@ Pseudo-LRU is updated at allocation and, one cycle late, on hits. Without the in
 exclusion a demand miss in the set of a prefetch in flight takes the prefetch's way, and
 two fills write one way (finding M2 under *Protocol models*).
 
-The tag-cache victim is never a way whose tag burst is outstanding (ARVALID raised, RLAST
-not yet received). Among the other ways an invalid one is taken first, else the way that
-the set's LRU bit names. The victim entry is written invalid before its tag burst is
+The tag-cache victim is never a way whose tag burst is outstanding (interface document,
+section *Flash port*). Among the other ways an invalid one is taken first, else the way
+that the set's LRU bit names. The victim entry is written invalid before its tag burst is
 issued, and the LRU bit is updated on allocation and on tag hits. A way whose burst is
 outstanding reads invalid, so without the exclusion two tag bursts can take one way, and a
 later demand reads another group's tag and faults an authentic line (M1).
@@ -237,9 +237,13 @@ and the GHASH takes the next line's C1 no earlier than that cycle.
 
 The figures follow from these rules:
 
-* line rate = max(3 * 12, 2 * 128/d) = 36 cycles at every allowed d
-* throughput = 32 bytes * 133 MHz / 36 = 118 MB/s, against 100 MB/s from the flash (one
-  line per 43 cycles), so the flash sets the rate in the system
+* line rate = max(3 * 12, 2 * 128/d + 6) cycles, which is 36 at d = 32 and 16 and 38 at
+  d = 8. A data burst's beat 0 waits until the sequencer has seen the GHASH result of the
+  line before, so the GHASH term counts, besides the two multiplies, three cycles ahead of
+  multiply 1 (beats 0 and 1 and the C1 handover) and three after multiply 2 (the compare,
+  the result and the RREADY register of the next beat 0).
+* throughput = 32 bytes * 133 MHz / 36 = 118 MB/s (112 MB/s at d = 8), against 100 MB/s
+  from the flash (one line per 43 cycles), so the flash sets the rate in the system
 * beat latency = 2 cycles from the R handshake for a fetch that is waiting (fill buffer
   at the handshake edge, HRDATA register at the next), and at most 4 for a fetch that is
   still in its lookup when the beat arrives
@@ -261,7 +265,7 @@ The figures follow from these rules:
    * - 8
      - 16
      - 32
-     - 36
+     - 38
      - 35
      - 36
    * - 16
@@ -276,6 +280,9 @@ The figures follow from these rules:
      - 36
      - 11
      - 12
+
+At d = 8 the workload run of ``make bench-digits``, with the testbench built at
+``GHASH_DIGIT`` = 8, measures a line rate of 38 cycles.
 
 The tag mask must be ready when the GHASH result is. The sequencer takes the block order
 from the parameter: KS1, KS2, mask at d = 8 and 16, and KS1, mask, KS2 at d = 32. At 32
