@@ -108,8 +108,8 @@ module xip_line_cache (
 
   // LINE STATE STORE
   wire [63:0] state_read_data;
-  // A probe reads in an idle port cycle only when no transfer starts.
-  wire        state_bus = port_read & ~port_retry & ~entry_write & ~probe_read;
+  // A probe reads in an idle port cycle, unless a transfer starts in it.
+  wire        state_bus = port_read & ~port_retry & ~entry_write & (~probe_read | port_start);
   wire [5:0]  state_other = entry_write ? entry_set : ((port_read & port_retry) ? held_address[7:2] : probe_set);
   wire [5:0]  state_address = state_bus ? bus_address[7:2] : state_other;
   wire [63:0] state_mask = {{16{entry_ways[3]}}, {16{entry_ways[2]}}, {16{entry_ways[1]}}, {16{entry_ways[0]}}};

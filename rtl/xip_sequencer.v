@@ -354,20 +354,25 @@ module xip_sequencer #(
   // cycles and in its idle cycles without a start. A reprobe reads the tag cache alone, so
   // it never waits for the port.
   wire probe_store_free = ~line_request & ~tag_request & ~tag_word_write & ~inv_pending & ~tag_inv_pending & ~tag_valid_pending;
-  wire port_leaves_store = ~port_read | (~port_retry & ~port_start);
+  wire port_not_reading = ~port_read | ~port_retry;
 
   // A demand that misses takes the pipeline from a prefetch probe that has not decided,
   // so an older candidate never delays it.
   wire prefetch_yield = (probe_stage != STAGE_IDLE) & (probe_kind == PROBE_PREFETCH) & demand_want;
   wire probe_ready = run_ok & ((probe_stage == STAGE_IDLE) | prefetch_yield) & probe_store_free;
-  wire probe_issue = probe_ready & (reprobe_want | (port_leaves_store & (demand_want | prefetch_want)));
+  wire probe_request = probe_ready & (reprobe_want | (port_not_reading & (demand_want | prefetch_want)));
+
+  // The SRAM enables and the probe line register take the request, so the AHB start stays
+  // off their paths. A transfer that starts in an idle port cycle keeps the store, and the
+  // probe requested in that cycle does not enter the pipeline.
+  wire probe_issue = probe_request & ~(port_read & port_start & ~reprobe_want);
 
   wire [1:0]  issue_kind = reprobe_want ? PROBE_REPROBE : demand_want ? PROBE_DEMAND : PROBE_PREFETCH;
   wire [26:0] issue_line = reprobe_want ? line[27*reprobe_slot +: 27] : demand_want ? miss_line : candidate_line;
 
-  assign line_probe_read = probe_issue & ~reprobe_want;
+  assign line_probe_read = probe_request & ~reprobe_want;
   assign line_probe_set = issue_line[5:0];
-  assign tag_probe_read = probe_issue;
+  assign tag_probe_read = probe_request;
   assign tag_probe_set = issue_line[7:2] & window_mask0[12:7];
   assign tag_probe_word = issue_line[1:0];
 
@@ -375,7 +380,7 @@ module xip_sequencer #(
 
   xip_clock_gate u_probe_line_gate (
     .clk         (clk),
-    .enable      (probe_issue),
+    .enable      (probe_request),
     .test_enable (scan_en),
     .gated_clock (probe_line_clock)
   );
