@@ -28,6 +28,8 @@ module xip_sequencer #(
   output reg         fetch_hold,
   output reg         region_active,
   input              port_read,
+  input              port_retry,
+  input              port_start,
   input              miss_request,
   input      [26:0]  miss_line,
   output reg         answer_valid,
@@ -347,19 +349,30 @@ module xip_sequencer #(
   wire reprobe_slot = ~reprobe_slots[0];
   wire demand_want = miss_request & ~answer_valid;
   wire prefetch_want = candidate_valid & ~candidate_in_slot & (|free);
-  // The fetch port books the line state store a cycle ahead (port_read), and a probe
-  // that reads it takes only the other cycles. A reprobe reads the tag cache alone, so
+  // The fetch port books the line state store a cycle ahead (port_read). An idle port
+  // reads it only when a transfer starts, so a probe takes the store in the port's other
+  // cycles and in its idle cycles without a start. A reprobe reads the tag cache alone, so
   // it never waits for the port.
   wire probe_store_free = ~line_request & ~tag_request & ~tag_word_write & ~inv_pending & ~tag_inv_pending & ~tag_valid_pending;
-  wire probe_ready = run_ok & (probe_stage == STAGE_IDLE) & probe_store_free;
-  wire probe_issue = probe_ready & (reprobe_want | (~port_read & (demand_want | prefetch_want)));
+  wire port_not_reading = ~port_read | ~port_retry;
+
+  // A demand that misses takes the pipeline from a prefetch probe that has not decided,
+  // so an older candidate never delays it.
+  wire prefetch_yield = (probe_stage != STAGE_IDLE) & (probe_kind == PROBE_PREFETCH) & demand_want;
+  wire probe_ready = run_ok & ((probe_stage == STAGE_IDLE) | prefetch_yield) & probe_store_free;
+  wire probe_request = probe_ready & (reprobe_want | (port_not_reading & (demand_want | prefetch_want)));
+
+  // The SRAM enables and the probe line register take the request, so the AHB start stays
+  // off their paths. A transfer that starts in an idle port cycle keeps the store, and the
+  // probe requested in that cycle does not enter the pipeline.
+  wire probe_issue = probe_request & ~(port_read & port_start & ~reprobe_want);
 
   wire [1:0]  issue_kind = reprobe_want ? PROBE_REPROBE : demand_want ? PROBE_DEMAND : PROBE_PREFETCH;
   wire [26:0] issue_line = reprobe_want ? line[27*reprobe_slot +: 27] : demand_want ? miss_line : candidate_line;
 
-  assign line_probe_read = probe_issue & ~reprobe_want;
+  assign line_probe_read = probe_request & ~reprobe_want;
   assign line_probe_set = issue_line[5:0];
-  assign tag_probe_read = probe_issue;
+  assign tag_probe_read = probe_request;
   assign tag_probe_set = issue_line[7:2] & window_mask0[12:7];
   assign tag_probe_word = issue_line[1:0];
 
@@ -367,7 +380,7 @@ module xip_sequencer #(
 
   xip_clock_gate u_probe_line_gate (
     .clk         (clk),
-    .enable      (probe_issue),
+    .enable      (probe_request),
     .test_enable (scan_en),
     .gated_clock (probe_line_clock)
   );
@@ -377,7 +390,7 @@ module xip_sequencer #(
   end
 
   wire store_write = line_request | tag_request | tag_valid_pending;
-  wire decide = (probe_stage == STAGE_DECIDE) & ~probe_conflict & ~store_write & run_ok;
+  wire decide = (probe_stage == STAGE_DECIDE) & ~probe_conflict & ~store_write & run_ok & ~prefetch_yield;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
