@@ -703,6 +703,7 @@ module nusakan_xip_tb;
     int count;
     int tags_before;
     real line_cycles;
+    real line_limit;
     base0 = 32'h1000_0000;
     mask0 = 24'h00_3fff;
     tag0 = 32'h1008_0000;
@@ -739,7 +740,10 @@ module nusakan_xip_tb;
     $display("FIGURE beat_latency_cycles %0d", u_score.worst_beat_latency);
     $display("FIGURE release_latency_cycles %0d", u_score.worst_release_latency);
     $display("release bound %0d cycles at GHASH_DIGIT %0d", u_score.release_bound, u_score.ghash_digit);
-    if (line_cycles > 36.0) fail("workload", $sformatf("%0.2f cycles a line, limit 36", line_cycles));
+    // The limit is 36 cycles, and 48 at GHASH_DIGIT = 8 (interface document, section *Cycle
+    // figures*).
+    line_limit = u_score.ghash_digit == 8 ? 48.0 : 36.0;
+    if (line_cycles > line_limit) fail("workload", $sformatf("%0.2f cycles a line, limit %0.0f", line_cycles, line_limit));
     if (u_score.beat_samples == 0) fail("workload", "no beat for which a fetch waited");
     if (u_score.release_samples == 0) fail("workload", "no release measured");
     expect_faults(0, 0, "workload");
