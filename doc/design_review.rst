@@ -172,6 +172,48 @@ it. The changes made with ``GHASH_DIGIT`` = 32 (the block order, the registered 
 compare and the lookup stall on a fill write in another set) have not yet had such a
 review.
 
+Prefetch and miss answers after release 1.2
+-------------------------------------------
+
+Two faults of the RTL of release 1.2 were found after it, by stimulus at the ports. Both
+broke rules of the interface document and neither corrupted data. The fixes are in the RTL
+of both revisions from commit 72aade5, with the SRAM enable path of commit 678566f. Rows
+P1 and P2 pass on that RTL in the sign-off bench and in ``make bench-digits``. Neither
+revision has a signed layout of it yet (see the run records from r16 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - An idle fetch port books the line state store in every cycle, and a prefetch probe
+       took only the cycles that a transfer left free. A candidate named just before the
+       port went idle waited for the next transfer and then went out ahead of that
+       transfer's own miss, which completed 82 cycles after its address phase instead of
+       47.
+     - medium
+     - A probe may read the store in an idle port cycle in which no transfer starts, and
+       a demand miss preempts a prefetch probe that has not decided.
+     - prefetch (prefetch_idle), also in ``make bench-digits``
+     - passes on the RTL of 678566f
+   * - P2
+     - At d = 8 a prefetch allocated a demand's line after the demand's lookup, and the
+       victim's state write waited behind a GHASH result. The demand's own probe waited
+       for that write, so beat 0 came before the answer and reached the port up to five
+       edges after its R handshake (two required).
+     - medium
+     - A fetch waiting for its miss answer waits on its line's slot as soon as the line
+       is live in a slot, and names the next line.
+     - latency (miss_beat_latency) in ``make bench-digits`` at d = 8; the sign-off bench
+       runs it at d = 32, where the fault did not occur
+     - passes on the RTL of 678566f
+
 Revision ab register sharing
 ----------------------------
 

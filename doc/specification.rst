@@ -1434,6 +1434,12 @@ Verification
   The first ``ab_`` test switches it to two regions: each region has its own registers,
   enable handshake, keys, STATUS bits and engine copy of its configuration, and a line or
   tag group belongs to the region whose window holds it.
+* Other digits. The sign-off bench overrides no parameter, so ``make bench-digits``
+  builds the testbench at ``GHASH_DIGIT`` = 8 and 16 from a copy of the RTL with the
+  default changed, and runs ``tb/runs_digits.txt`` (workload, latency with
+  miss_beat_latency, prefetch with prefetch_idle, faults, realistic and four random
+  seeds) with ``+ghash_digit``, so that the scoreboard's release bound, line-rate limit
+  and prefetch bound follow the digit. It is part of CI.
 * Four-state reset check. ``make reset-x`` simulates the RTL in Icarus with the kit's cell
   and SRAM models, asserts both resets together for three ``clk_cfg`` cycles (the minimum
   of ``rst_cfg_n``, five ``clk_core`` edges for ``rst_core_n``) and fails if any of 23
@@ -1458,10 +1464,20 @@ Verification
    * - latency
      - Zero-latency flash: isolated lines, beats fetched in reverse, a stream with a cold
        tag cache, a jittery flash and a 100 MB/s flash, with the beat and release bounds
-       on every beat and line (R1 to R3).
+       on every beat and line (R1 to R3). Then miss_beat_latency: a miss whose line a
+       prefetch allocates while the victim's state write waits behind a GHASH result,
+       swept over 12 gaps and first-beat delays of 1 to 3 cycles. A fetch that the
+       scoreboard judges past its lookup from port timing (the R handshake at least 4
+       cycles after the address phase, plus one for each beat, burst or release seen
+       from two edges before it) must complete two edges after the handshake. This
+       two-edge bound also holds in the workload run.
    * - prefetch
      - A prefetched line fetched in each cycle around its release (R4), one extra burst
-       for a miss, prefetch past the image end and at the window end (S2).
+       for a miss, prefetch past the image end and at the window end (S2). Then
+       prefetch_idle: a fetch that meets L + 1 in its slot names L + 2 and the port goes
+       idle. The data burst of L + 2 must follow the later of that fetch's end and the
+       first free slot within 11 + 256/d cycles (19 at d = 32), and a later demand miss
+       must issue its own bursts before any other data burst.
    * - faults
      - Demanded mismatch, ALARM clear, a faulted way kept while misses fill its set (R7),
        altered ciphertext, a fully faulted set, RRESP errors on data and tag bursts, a

@@ -454,3 +454,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,973
      - 54.3% (east region 63.1%)
      - :doc:`ab16_release_reclose`
+   * - r16
+     - 72aade5
+     - base from synthesis to the ECO round, first layout of the prefetch and miss fixes;
+       no sign-off run
+     - -0.463 (flow, ECO round)
+     - -3.65
+     - +0.036 (flow)
+     - 0
+     - 0 from the router
+     - not kept
+     - 51.9%
+     - :doc:`r16_prefetch_fix_probe_start`

@@ -25,6 +25,7 @@ step() {
 step model-test python3 -m pytest -q model
 step function signoff run signoff/nusakan_xip.toml --only lock,design,bench,coverage,mutants -j 6
 step reset-x scripts/check_reset_x.sh
+step bench-digits make bench-digits
 
 # REVISION AB
 # ab's design file names the patched copy of the RTL, which make ab-rtl writes.

@@ -12,29 +12,53 @@ The block is hardened flat in IHP SG13G2 at 133 MHz.
 
 ## Status
 
-Release 1.2 (commit 53dcab9) is the latest release, and both revisions stand signed off by
-the sign-off command on it under the release bars (section *Release 1.2*). The base
-passes every check of `make signoff`; `make ab-signoff` ended `MAKE AB-SIGNOFF FAIL 2`
-on a fault of the target itself, fixed after the release (commit d716790), and the two
-checks that it could not run pass on the same build when run alone. Both were built from one clean checkout of 53dcab9 made
-at the start of a session, with `build/` linked to a new, empty folder, by `make signoff`
-and `make ab-signoff` with `SIGNOFF_ARGS="--release -j 7"`, side by side (runs r15 and
-ab16). The figures below come from those runs unless another run is named.
+Release 1.2 (commit 53dcab9) is the latest release, and both revisions stand signed off
+by the sign-off command on it under the release bars (section *Release 1.2*). Main has
+moved on from it in the frozen RTL that both revisions build from, so main itself is not
+signed off:
 
-- base: signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps (run r15, whose layout is byte for byte r13's and r14's).
-- ab: signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab16, byte for byte ab15's layout), with setup +0.071 ns, hold +0.028 ns, 730,991 um2 of cells (54.3%, east region 63.1%, against the requirements' 56% and the east region's 64%) and 27.74 mW on the workload. `make ab-signoff` ends `MAKE AB-SIGNOFF FAIL 2`: its clock plan and layout check steps stopped on ab's settings (`no ab RTL`) without reading the layout, since make expanded the recipe, and ab's RTL list with it, before the first step had made the RTL in the empty build folder. Run alone on the same checkout and build with the RTL list named, both pass (tree slew 0.125 ns; 54.3%, east 63.1%). The target is fixed in commit d716790; a release run of the fixed target is open (row `make-ab-signoff-release` in `signoff/pending`).
+- RTL after release 1.2 (commits 72aade5 and 678566f, in `rtl/` and in ab's patch): a
+  prefetch candidate is now probed in an idle fetch-port cycle, so it no longer waits for
+  the next transfer and then goes out ahead of that transfer's own miss; a demand miss
+  takes the probe pipeline from a prefetch probe that has not decided; and a fetch waiting
+  for its miss answer waits on its line's slot as soon as a prefetch allocates it, so a
+  missed beat reaches the port two edges after its R handshake also at `GHASH_DIGIT` = 8
+  (it took up to five). The testbench has a test for each (`prefetch_idle` and
+  `miss_beat_latency`, specification, section *Verification*), each seen to fail on the
+  RTL of release 1.2, and `make bench-digits` runs the testbench at `GHASH_DIGIT` = 8 and
+  16.
+- Layout of that RTL: open for both revisions. The first base layout (run r16, commit
+  72aade5) routed clean but ended its ECO round at -0.463 ns on a path from
+  `fetch_htrans[1]` through the probe issue into the SRAM enables, which commit 678566f
+  takes off that path. Run r17 lays out 678566f; this README's landing holds it up to the
+  stage given in its record, and no sign-off run has been made on it. Revision ab has not
+  been laid out with the new RTL.
+- `make ab-signoff` now runs every check of `make signoff` with its bad cases on ab's own
+  database, netlist and RTL (scan shift through ab's eight chains, four-state reset,
+  floorplan and clock slew added), and the base's scan shift runs on its signed ECO stage.
+  CI builds ab's RTL and runs ab's testbench and reset check. The new steps on ab's routed
+  stage have not run yet, since no routed ab layout of the current RTL exists.
 
-Open for both: the two surviving mutants of the base's draw, which show at no port, and in
-ab two more of its own, whose tests the testbench, held in the lock, cannot take (rows in
-`signoff/pending`), and for ab the release run of the fixed `make ab-signoff`. A known weakness of ab's tree stage (the leaf buffer rule, section
-*Revision ab*) is documented and not repaired in the flow.
+The figures below are release 1.2's, on the RTL before those commits: they come from runs
+r15 and ab16, built from one clean checkout of 53dcab9 made at the start of a session,
+with `build/` linked to a new, empty folder, by `make signoff` and `make ab-signoff` with
+`SIGNOFF_ARGS="--release -j 7"`, side by side, unless another run is named.
+
+- base (release 1.2): signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps (run r15, whose layout is byte for byte r13's and r14's).
+- ab (release 1.2): signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab16), with setup +0.071 ns, hold +0.028 ns, 730,991 um2 of cells (54.3%, east region 63.1%, against the requirements' 56% and the east region's 64%) and 27.74 mW on the workload. `make ab-signoff` ended `MAKE AB-SIGNOFF FAIL 2` on a fault of the target (its RTL list, fixed in d716790); the two checks pass on the same build run alone.
+
+Open: new layouts of both revisions with the current RTL and their sign-off runs with
+`make signoff` and `make ab-signoff` passing every step; the release run of the extended
+`make ab-signoff` (row `make-ab-signoff-release` in `signoff/pending`); the surviving
+mutants listed in `signoff/pending`. A known weakness of ab's tree stage (the leaf buffer rule,
+section *Revision ab*) is documented and not repaired in the flow.
 
 RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the
 pins of the freeze run r06 are a committed pin file that both revisions copy. Release 1.1
 is commit 5283782 and release 1.0 is commit fa1de4e (sections *Release 1.1* and *Release
 1.0*, kept as history).
 
-Closed on the base (r15, whose figures equal r13's and r14's): setup and hold at every corner and mode, clock slew and port
+Closed on the base in release 1.2 (r15, whose figures equal r13's and r14's): setup and hold at every corner and mode, clock slew and port
 skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
 grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
 coverage and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure,
@@ -44,8 +68,8 @@ against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over the column
 (utilization 51.5%, east region 58.0% against 59.0%), scan shift, TopMetal2, clock slew,
 floorplan and four-state reset checks, with every bad case.
 
-Open on the base: the two surviving mutants, which show at no port (rows in
-`signoff/pending`).
+Open on the base in release 1.2: the two surviving mutants, which show at no port (rows
+in `signoff/pending`). The table is release 1.2's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -169,8 +193,8 @@ A relocation move in the timing ECO (path cells to their nets' best point, run a
 
 On run ab15 every check of the sign-off and every project check of `make ab-signoff`
 passed, each run alone, and the release build ab16 repeats it (section *Release 1.2*).
-Open for ab: the two mutants of the base's draw and two more of ab's, whose tests the
-testbench, held in the lock, cannot take (rows in `signoff/pending`).
+Open for ab: the two mutants of the base's draw and two more of ab's, whose tests are not
+written yet (rows in `signoff/pending`).
 The dummy loads that the fence rule left east of the column are now fenced at the tree
 stage (run ab15). A known weakness stays, repaired in the timing ECO rather than at its
 cause: the leaf buffer rule of the tree stage reads the slews of most `clk_core` leaves on a
@@ -232,7 +256,7 @@ this build with the RTL and to fail without it); `make ab-signoff` as one target
 empty build folder with that fix has not been run, and its release run is the open row
 `make-ab-signoff-release` in `signoff/pending`. Open for both: the
 surviving mutants (two of the base's draw, two more of ab's), listed in `signoff/pending`;
-the testbench is held in the lock, so the tests that would catch them are rows there.
+the testbench was held in the lock then, so the tests that would catch them are rows there.
 
 The timing and IR drop reports of both release runs are in `views/reports/` (copied by the
 `views-reports` and `ab-views-reports` steps). The commits after 53dcab9 add those
@@ -319,9 +343,9 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, `make bench-digits`, ab's RTL with its testbench (`signoff run --only lock,design,bench` on ab's configuration) and its four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), with the frozen items and grid checked against the base's ECO stage, which it builds after ab's stages under a lock that `make signoff` also takes, so that the two targets can run side by side in one build folder |
+| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), runs every project check of `make signoff` with its bad case on ab's database, netlist and RTL, checks the frozen items and grid against the base's ECO stage, which it builds after ab's stages under a lock that `make signoff` also takes, so that the two targets can run side by side in one build folder |
 | `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
 | `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
 | `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`) |
@@ -335,10 +359,11 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 | `make frozen-pins` | rewrites the pin file `flow/nusakan_xip/pins.txt` from a routed layout (it holds the pins of the freeze run r06) |
 | `make check-layout`, `make check-topmetal2` and their `-bad` cases | utilization, densities and routing layers of the routed database, and TopMetal2 (with TM2.bR) in the GDS |
 | `make bench` | the testbench runs under `signoff` |
+| `make bench-digits` | the testbench built at `GHASH_DIGIT` = 8 and 16 (a copy of the RTL with the default changed, since the sign-off bench overrides no parameter), with the runs of `tb/runs_digits.txt` and `+ghash_digit`, one PASS or FAIL line a run |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/nusakan_xip/` |
 | `make model`, `make model-ab`, `make model-ab-bad` | the Murphi protocol models of the base and of revision ab's two regions, and the ab models' failure on a copy whose hit check ignores the region (needs the Debian package rumur; not run in CI) |
 | `make reset-x`, `make reset-x-bad` | the four-state reset check, and its failure on a design with a missing reset |
-| `make check-scan`, `make check-scan-bad` | the scan shift simulation through every chain, and its failure on a database with crossed chains |
+| `make check-scan`, `make check-scan-bad` | the scan shift simulation through every chain of the signed stage, and its failure on a database with crossed chains |
 | `make check-floorplan`, `make check-floorplan-case` | the floorplan and scan-target check on the placed design, and its failure on a bad case |
 
 `build/` is best made a link to a folder outside the checkout. Each flow stage is redone
