@@ -570,6 +570,11 @@ reports.
 Status
 ======
 
+* The views and figures are those of release 1.2 and belong to its RTL. The RTL after it
+  changes how a prefetch candidate is probed and how a missed fetch meets a line that a
+  prefetch has allocated (design review, rows P1 and P2). Ports, pins and every rule of
+  the interface document stay as they are, but neither revision has a signed layout of
+  that RTL yet, so views of it are not available (README, section *Status*).
 * The ``base`` views were built from the ECO stage of run r15, whose layout is byte for
   byte run r13's. Its release run of release 1.2 ends SIGNOFF PASS, and it passes every
   check of ``make signoff``: setup +0.055 ns and hold +0.049 ns at every corner and mode,
