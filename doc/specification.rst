@@ -1620,6 +1620,14 @@ Known gaps of the testbench:
   data burst pending), so the flag reaches no output before it is cleared. The reset
   runs (a core reset with both slots in flight, and a fetch in the first cycle after
   the release) already exercise this case. Both mutants are listed as open items.
+* Three branches that the runs reached on the RTL of release 1.2 are not reached on the
+  current RTL (``make bench``'s coverage, commit 678566f against 53dcab9): the silent
+  drop of a line slot whose data burst was not yet issued when region 0 is disabled,
+  in its three branches in ``xip_sequencer``. With the candidate now probed in idle port
+  cycles, the enable test's disables no longer meet such a slot. Nor does any run of the
+  sign-off bench take the miss state's wait on a slot allocated before the answer
+  (``xip_fetch_port``), which occurs only at d = 8 and is run by ``make bench-digits``.
+  Line and branch coverage stay at 97.7% and 96.3% (98.7% and 97.2% before).
 * Overlapping windows are tested in one arrangement only, window 0 inside window 1. The
   scoreboard takes a line's region from its address, with region 0 winning, except for a
   region-1 prefetch that follows a region-1 line, and it does not follow two copies of one
