@@ -1623,8 +1623,9 @@ Known gaps of the testbench:
 * Three branches that the runs reached on the RTL of release 1.2 are not reached on the
   current RTL (``make bench``'s coverage, commit 678566f against 53dcab9): the silent
   drop of a line slot whose data burst was not yet issued when region 0 is disabled,
-  in its three branches in ``xip_sequencer``. With the candidate now probed in idle port
-  cycles, the enable test's disables no longer meet such a slot. Nor does any run of the
+  in its three branches in ``xip_sequencer``. The likely cause, not checked by a run, is
+  that the candidate is now probed in idle port cycles, so its data burst is issued
+  before the enable test's disables come. Nor does any run of the
   sign-off bench take the miss state's wait on a slot allocated before the answer
   (``xip_fetch_port``), which occurs only at d = 8 and is run by ``make bench-digits``.
   Line and branch coverage stay at 97.7% and 96.3% (98.7% and 97.2% before).
