@@ -466,3 +466,15 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - not kept
      - 51.9%
      - :doc:`r16_prefetch_fix_probe_start`
+   * - r17
+     - 678566f
+     - base from synthesis to the final stage, ECO round running at the landing; no
+       sign-off run
+     - -0.913 (flow, final stage); -0.093 after the ECO round's repair step
+     - -21.15
+     - +0.007 (flow, final stage)
+     - 0
+     - 0 from the router
+     - 28,555
+     - 51.8%
+     - :doc:`r17_probe_request_layout`

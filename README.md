@@ -30,8 +30,10 @@ signed off:
 - Layout of that RTL: open for both revisions. The first base layout (run r16, commit
   72aade5) routed clean but ended its ECO round at -0.463 ns on a path from
   `fetch_htrans[1]` through the probe issue into the SRAM enables, which commit 678566f
-  takes off that path. Run r17 lays out 678566f; this README's landing holds it up to the
-  stage given in its record, and no sign-off run has been made on it. Revision ab has not
+  takes off that path. Run r17 lays out 678566f: routed clean (overflow 0, 0 DRC markers),
+  -0.913 ns at the final stage on the hit path as in earlier runs, no `fetch_htrans` path
+  among the worst, and -0.093 ns after the ECO round's repair step, whose routing was still
+  running at this landing. No sign-off run has been made on it. Revision ab has not
   been laid out with the new RTL.
 - `make ab-signoff` now runs every check of `make signoff` with its bad cases on ab's own
   database, netlist and RTL (scan shift through ab's eight chains, four-state reset,
