@@ -29,7 +29,7 @@ AB_STAGES := synth floorplan pdn place cts route final eco ecofix recover reclos
 AB_ECO_EDITS ?=
 
 # ab's signed stage: the timing ECO once more after the area recovery, which follows the
-# timing ECO on its ECO round (the base signs its ECO round)
+# timing ECO on its ECO round (the base signs the timing ECO on its ECO round)
 AB_SIGNOFF_STAGE := reclose
 
 # Read when a stage starts, after ab-rtl has written the files

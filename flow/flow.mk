@@ -14,7 +14,7 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 # ECO round on the final stage, ecofix for the timing ECO on the round's layout, recover
 # for the area recovery after the timing ECO, or reclose for the timing ECO once more after
 # the recovery.
-SIGNOFF_STAGE ?= eco
+SIGNOFF_STAGE ?= ecofix
 YOSYS ?= yosys
 FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(DESIGN)
