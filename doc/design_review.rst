@@ -178,8 +178,8 @@ Prefetch and miss answers after release 1.2
 Two faults of the RTL of release 1.2 were found after it, by stimulus at the ports. Both
 broke rules of the interface document and neither corrupted data. The fixes are in the RTL
 of both revisions from commit 72aade5, with the SRAM enable path of commit 678566f. Rows
-P1 and P2 pass on that RTL in the sign-off bench and in ``make bench-digits``. Neither
-revision has a signed layout of it yet (see the run records from r16 on).
+P1 and P2 pass on that RTL in the sign-off bench and in ``make bench-digits``. The base is
+laid out and signed off on it in run r18. Revision ab has no signed layout of it yet.
 
 .. list-table::
    :header-rows: 1

@@ -460,7 +460,7 @@ Hand-off views
 ==============
 
 ``make views`` builds every view into ``build/nusakan_xip/views/`` from the signed stage's
-database, netlist and GDS (the ECO round's, ``eco.odb``, ``eco.v`` and ``eco.gds``), and
+database, netlist and GDS (the timing ECO's, ``ecofix.odb``, ``ecofix.v`` and ``ecofix.gds``), and
 ``make ab-views`` builds revision ab's into ``build/nusakan_xip_ab/views/`` from its
 ``reclose`` stage (``reclose.odb``, ``reclose.v`` and ``reclose.gds``). Each view also
 has a target of its own. ``VIEWS_SOURCE`` can name another folder holding the stage's
@@ -570,18 +570,18 @@ reports.
 Status
 ======
 
-* The views and figures are those of release 1.2 and belong to its RTL. The RTL after it
-  changes how a prefetch candidate is probed and how a missed fetch meets a line that a
-  prefetch has allocated (design review, rows P1 and P2). Ports, pins and every rule of
-  the interface document stay as they are, but neither revision has a signed layout of
-  that RTL yet, so views of it are not available (README, section *Status*).
-* The ``base`` views were built from the ECO stage of run r15, whose layout is byte for
-  byte run r13's. Its release run of release 1.2 ends SIGNOFF PASS, and it passes every
-  check of ``make signoff``: setup +0.055 ns and hold +0.049 ns at every corner and mode,
-  no slew, capacitance or fanout miss, 64 ps of clock-pin slew at the typical corner, and
-  the clock plan of the specification (spread 0.359 ns, tree slew 0.117 ns, no clock net
-  over the macro column). The README gives what is open.
-* The ``ab`` views were built from the ``reclose`` stage of run ab16, in which the timing
+* The ``base`` views are those of main's RTL, which changes how a prefetch candidate is
+  probed and how a missed fetch meets a line that a prefetch has allocated (design review,
+  rows P1 and P2). Ports, pins and every rule of the interface document stay as they are.
+  They were built from the timing ECO stage (``ecofix``) of run r18, whose sign-off run
+  ends SIGNOFF PASS and which passes every step of ``make signoff``: setup +0.018 ns and
+  hold +0.030 ns at every corner and mode, no slew, capacitance or fanout miss, 66 ps of
+  clock-pin slew at the typical corner, and the clock plan of the specification (spread
+  0.320 ns, tree slew 0.112 ns, no clock net over the macro column). It is not a release
+  (README, section *Status*). Release 1.2's ``base`` views were built from the ECO stage
+  of run r15 (setup +0.055 ns, hold +0.049 ns).
+* The ``ab`` views are still release 1.2's and belong to its RTL, since revision ab has no
+  signed layout of main's RTL yet. They were built from the ``reclose`` stage of run ab16, in which the timing
   ECO runs once more after the area recovery. Its release run of release 1.2 ends SIGNOFF
   PASS: setup +0.071 ns and hold
   +0.028 ns, no electrical miss, 97 ps of clock-pin slew at the typical corner, DRC, LVS

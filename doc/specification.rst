@@ -1070,7 +1070,8 @@ the fast corner's hold slack does not fall below its value before or zero. On ab
 the first move took one wire buffer of the round's repair, which the round's legalization
 had put in C3 385 um west of its driver and its three loads, back east of the column
 (-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
-+0.128 ns at the sign-off in the release build, run ab08). The base keeps its ECO round as its signed stage.
++0.128 ns at the sign-off in the release build, run ab08). From run r18 the base signs the timing
+ECO on its ECO round as well.
 
 From run ab14 the timing ECO makes four more moves first, routed together in one pass, and
 then the move on the launch clock once more after the sizing:

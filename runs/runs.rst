@@ -478,3 +478,27 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 28,555
      - 51.8%
      - :doc:`r17_probe_request_layout`
+   * - r18
+     - cf6b031
+     - base of 678566f (r17's stages) through the ECO round and the timing ECO, signed
+       stage ``ecofix``; SIGNOFF PASS and every step of ``make signoff``
+     - +0.018 (sign-off); ECO round -0.294 (flow)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,547
+     - 52.2%
+     - :doc:`r18_base_timing_eco`
+   * - ab17
+     - 399c880
+     - revision ab of 678566f from synthesis to the reclose stage; misses setup on the
+       fetch inputs into the line ways' ``A_MEN``; no sign-off run
+     - -0.166 (reclose); -0.139 (ecofix)
+     - -0.37
+     - +0.025
+     - 0
+     - 0 from the router
+     - 30,991
+     - 54.8% (east region 63.0%)
+     - :doc:`ab17_current_rtl_reclose`

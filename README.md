@@ -8,88 +8,80 @@ and tags in caches built from eight IHP SG13G2 SRAM macros. Missed lines reach t
 as they arrive, marked as poisoned, and are released once their tag has been checked.
 The block is hardened flat in IHP SG13G2 at 133 MHz.
 
-![Routed layout of the base after the ECO round, run r13](runs/pictures/r13_route.png)
+![Routed layout of the base after the timing ECO, run r18](runs/pictures/r18_ecofix.png)
 
 ## Status
 
-Release 1.2 (commit 53dcab9) is the latest release, and both revisions stand signed off
-by the sign-off command on it under the release bars (section *Release 1.2*). Main has
-moved on from it in the frozen RTL that both revisions build from, so main itself is not
-signed off:
+Release 1.2 (commit 53dcab9) is the latest release. Main is not a release: its RTL has
+moved on from release 1.2, the base is signed off on main's RTL by the sign-off command,
+and revision ab is not.
 
-- RTL after release 1.2 (commits 72aade5 and 678566f, in `rtl/` and in ab's patch): a
-  prefetch candidate is now probed in an idle fetch-port cycle, so it no longer waits for
-  the next transfer and then goes out ahead of that transfer's own miss; a demand miss
-  takes the probe pipeline from a prefetch probe that has not decided; and a fetch waiting
-  for its miss answer waits on its line's slot as soon as a prefetch allocates it, so a
-  missed beat reaches the port two edges after its R handshake also at `GHASH_DIGIT` = 8
-  (it took up to five). The testbench has a test for each (`prefetch_idle` and
-  `miss_beat_latency`, specification, section *Verification*), each seen to fail on the
-  RTL of release 1.2, and `make bench-digits` runs the testbench at `GHASH_DIGIT` = 8 and
-  16.
-- Layout of that RTL: open for both revisions. The first base layout (run r16, commit
-  72aade5) routed clean but ended its ECO round at -0.463 ns on a path from
-  `fetch_htrans[1]` through the probe issue into the SRAM enables, which commit 678566f
-  takes off that path. Run r17 lays out 678566f: routed clean (overflow 0, 0 DRC markers),
-  -0.913 ns at the final stage on the hit path as in earlier runs, no `fetch_htrans` path
-  among the worst, and -0.093 ns after the ECO round's repair step, whose routing was still
-  running at this landing. No sign-off run has been made on it. Revision ab has not
-  been laid out with the new RTL.
-- `make ab-signoff` now runs every check of `make signoff` with its bad cases on ab's own
+- RTL after release 1.2, in `rtl/` and ab's patch (commits 72aade5 and 678566f): a
+  prefetch candidate is probed in an idle fetch-port cycle, so it no longer waits for the
+  next transfer and then goes out ahead of that transfer's own miss; a demand miss takes
+  the probe pipeline from a prefetch probe that has not decided; and a fetch waiting for
+  its miss answer waits on its line's slot as soon as a prefetch allocates it, so a missed
+  beat reaches the port two edges after its R handshake also at `GHASH_DIGIT` = 8 (it took
+  up to five). The testbench has a test for each (`prefetch_idle` and `miss_beat_latency`,
+  specification, section *Verification*), each seen to fail on the RTL of release 1.2, and
+  `make bench-digits` runs the testbench at `GHASH_DIGIT` = 8 and 16.
+- Base: signed off on main's RTL (`rtl/` is unchanged since 678566f). Run r18 on commit
+  cf6b031, with the figures recorded at 7e4b172: `make signoff` ends `SIGNOFF PASS
+  nusakan_xip: 31 passed; not applicable: frozen, levels, faults` and passes all 18 of
+  its steps. The base's signed stage is now the timing ECO on its ECO round (`ecofix`),
+  since its ECO round ended at -0.294 ns on this layout. No ECO script or patch fell out
+  of use: the chain still runs the ECO round, on which the timing ECO runs. A release run
+  (a clean checkout at the start of a session, `SIGNOFF_ARGS="--release"`) has not been
+  made on main.
+- Revision ab: open. It has no signed layout of main's RTL. Run ab17 laid out ab's RTL of
+  678566f and ended its signed stage (`reclose`) at -0.166 ns, on the fetch inputs into
+  `A_MEN` of the line ways, so it was not signed off (run record ab17).
+- `make ab-signoff` runs every check of `make signoff` with its bad cases on ab's own
   database, netlist and RTL (scan shift through ab's eight chains, four-state reset,
-  floorplan and clock slew added), and the base's scan shift runs on its signed ECO stage.
-  CI builds ab's RTL and runs ab's testbench and reset check. The new steps on ab's routed
-  stage have not run yet, since no routed ab layout of the current RTL exists.
+  floorplan and clock slew), and CI builds ab's RTL and runs ab's testbench and reset
+  check. Those steps have not run on a routed ab layout of the current RTL.
 
-The figures below are release 1.2's, on the RTL before those commits: they come from runs
-r15 and ab16, built from one clean checkout of 53dcab9 made at the start of a session,
-with `build/` linked to a new, empty folder, by `make signoff` and `make ab-signoff` with
-`SIGNOFF_ARGS="--release -j 7"`, side by side, unless another run is named.
+The base's figures below are run r18's (commit cf6b031, `make signoff
+SIGNOFF_ARGS="--record -j 6"`, then a second run with `-j 6` that compared the recorded
+figures), unless another run is named. Release 1.2's figures are in section *Release 1.2*.
 
-- base (release 1.2): signed off. The release run ends `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`, and `make signoff` passes all 18 of its steps (run r15, whose layout is byte for byte r13's and r14's).
-- ab (release 1.2): signed off by the sign-off command inside the base's outline: the release run ends `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (run ab16), with setup +0.071 ns, hold +0.028 ns, 730,991 um2 of cells (54.3%, east region 63.1%, against the requirements' 56% and the east region's 64%) and 27.74 mW on the workload. `make ab-signoff` ended `MAKE AB-SIGNOFF FAIL 2` on a fault of the target (its RTL list, fixed in d716790); the two checks pass on the same build run alone.
+Closed on the base (r18): setup and hold at every corner and mode, clock slew and port
+skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
+grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
+coverage and mutants, gatesim on the synthesized and signed netlists, equiv, rtl,
+structure, crossings, size, the outline goals, the committed views against a fresh build,
+the figures of `runs/signoff.csv`, and every check of the project: the clock plan, layout,
+scan shift, TopMetal2, clock slew, floorplan and four-state reset checks, with every bad
+case.
 
-Open: new layouts of both revisions with the current RTL and their sign-off runs with
-`make signoff` and `make ab-signoff` passing every step; the release run of the extended
+Open: revision ab's layout of the current RTL and its sign-off with `make ab-signoff`
+passing every step; a release run of both targets on main; the release run of the extended
 `make ab-signoff` (row `make-ab-signoff-release` in `signoff/pending`); the surviving
-mutants listed in `signoff/pending`. A known weakness of ab's tree stage (the leaf buffer rule,
-section *Revision ab*) is documented and not repaired in the flow.
+mutants listed in `signoff/pending`. A known weakness of ab's tree stage (the leaf buffer
+rule, section *Revision ab*) is documented and not repaired in the flow.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.018 ns | r18 |
+| hold | WNS >= 0 at every corner and mode | +0.030 ns | r18 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 66 ps (150) at the typical corner, port skew 0.105 ns (0.5) | r18 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.320 ns (0.6), tree slew 0.112 ns (0.15), no net over the column, SRAM lead 0.749 to 0.900 ns (0.8 +- 0.25), clk_cfg 0.056 ns from clk_core (0.15) | r18 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.514 ns (0.595) at the slow corner | r18 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r18, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r18, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r18, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the synthesized and signed netlists; 97.7% lines, 96.3% branches; 28 of 30 and 20 of 20 | r18 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,547 after synthesis | r18 |
+| utilization, base | 51.5% | 52.2% routed (east region 58.8%, floorplan 59.0%) | r18 |
+| static IR drop | 3% per rail | 0.084% (1.01 mV) at 28.60 mW on the workload, typical corner | r18 |
+| power, workload, typical corner | to be measured | 28.60 mW | r18 |
+| LVS, DRC | clean | pass | r18 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r18 |
 
 RTL freeze stands at commit 0c32673 (die 1,632.96 x 1,266.30 um, 2,067,817 um2), and the
 pins of the freeze run r06 are a committed pin file that both revisions copy. Release 1.1
 is commit 5283782 and release 1.0 is commit fa1de4e (sections *Release 1.1* and *Release
 1.0*, kept as history).
-
-Closed on the base in release 1.2 (r15, whose figures equal r13's and r14's): setup and hold at every corner and mode, clock slew and port
-skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
-grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
-coverage and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure,
-crossings, size, the outline goals, the committed views against a fresh build, the figures
-of `runs/signoff.csv`, and every check of the project: the clock plan (spread 0.359 ns
-against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over the column), layout
-(utilization 51.5%, east region 58.0% against 59.0%), scan shift, TopMetal2, clock slew,
-floorplan and four-state reset checks, with every bad case.
-
-Open on the base in release 1.2: the two surviving mutants, which show at no port (rows
-in `signoff/pending`). The table is release 1.2's.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r15 |
-| hold | WNS >= 0 at every corner and mode | +0.049 ns | r15 |
-| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r15 |
-| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r15 |
-| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r15 |
-| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r15, bench workload |
-| flash beat to fetch port | at most 4 cycles | 2 | r15, bench workload |
-| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r15, bench workload |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r15 |
-| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,965, run ab16) | r15 |
-| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r15 |
-| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r15 |
-| power, workload, typical corner | to be measured | 28.41 mW | r15 |
-| LVS, DRC | clean | pass | r15 |
-| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r15 |
 
 ## Revision ab
 
@@ -110,7 +102,8 @@ column out of the fence, then sizes cells up one step where that helps, and rout
 changed cells' nets. After release 1.1 the area recovery follows it (`make ab-recover`,
 same section), which takes repair buffers out where the paths through them keep 0.10 ns of
 setup slack and routes only the changed nets, and ab signs the timing ECO run once more on
-the recovery's layout (`make ab-reclose`). The base's signed stage stays its ECO round.
+the recovery's layout (`make ab-reclose`). From run r18 the base signs the timing ECO on its
+ECO round.
 The table below is release 1.1's (run ab08).
 
 | figure | ab | run |
@@ -227,6 +220,37 @@ target took the base's ECO stage, under the shared lock, after the base had buil
 checkout did not move. Both builds repeat their development builds byte for byte
 (synthesized netlists and the signed stages' databases compared by md5; the GDS files
 differ only in the dates of their library and structure headers).
+
+Closed on the base in release 1.2 (r15, whose figures equal r13's and r14's): setup and hold at every corner and mode, clock slew and port
+skew, slew, capacitance and fanout, DRC, LVS, static IR drop, placement, routing, antenna,
+grid, macros, power, parasitics, corners, sdc, constraints and exceptions, the bench with
+coverage and mutants, gatesim on the ECO stage's netlist, equiv, rtl, structure,
+crossings, size, the outline goals, the committed views against a fresh build, the figures
+of `runs/signoff.csv`, and every check of the project: the clock plan (spread 0.359 ns
+against 0.6 ns, tree slew 0.117 ns against 0.15 ns, no clock net over the column), layout
+(utilization 51.5%, east region 58.0% against 59.0%), scan shift, TopMetal2, clock slew,
+floorplan and four-state reset checks, with every bad case.
+
+Open on the base in release 1.2: the two surviving mutants, which show at no port (rows
+in `signoff/pending`). The table is release 1.2's.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core period, setup at slow corner with 5% OCV | 7.5 ns, WNS >= 0 | +0.055 ns | r15 |
+| hold | WNS >= 0 at every corner and mode | +0.049 ns | r15 |
+| clock slew and port skew | sign-off's bars | pass; worst clock pin 64 ps (150) at the typical corner | r15 |
+| clock plan (own check) | budgets of the specification's *Clock tree* | pass: clk_core spread 0.359 ns (0.6), tree slew 0.117 ns (0.15), no net over the column, SRAM lead 0.765 to 0.863 ns (0.8 +- 0.25), clk_cfg 0.014 ns from clk_core (0.15) | r15 |
+| slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 0.527 ns (0.595) at the slow corner | r15 |
+| line rate, sequential misses, tags cached | at most 36 cycles | 36 | r15, bench workload |
+| flash beat to fetch port | at most 4 cycles | 2 | r15, bench workload |
+| last beat to release, GHASH_DIGIT 32 | at most 11 cycles (locked goal 12) | 9 | r15, bench workload |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs, also on the ECO stage's netlist; 98.7% lines, 97.2% branches; 28 of 30 and 20 of 20 | r15 |
+| planned size | about 29,000 cells (ab about 31,500) | 28,498 after synthesis (ab 30,965, run ab16) | r15 |
+| utilization, base | 51.5% | 51.5% routed (east region 58.0%, floorplan 59.0%) | r15 |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) at 28.41 mW on the workload, typical corner | r15 |
+| power, workload, typical corner | to be measured | 28.41 mW | r15 |
+| LVS, DRC | clean | pass | r15 |
+| TopMetal2 free, scan shift through every chain | no shape; all chains shift | pass | r15 |
 
 | revision | command | verdict | `make` summary | main figures | run |
 |---|---|---|---|---|---|
@@ -346,10 +370,10 @@ release run compares are those of `runs/signoff.csv`, written by a run of their 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, `make bench-digits`, ab's RTL with its testbench (`signoff run --only lock,design,bench` on ab's configuration) and its four-state reset check, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds the base from synthesis through the ECO round (the signed stage, `SIGNOFF_STAGE=eco`), builds its LEF and Liberty views, runs the full `signoff run -D stage=eco` and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
-| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), runs every project check of `make signoff` with its bad case on ab's database, netlist and RTL, checks the frozen items and grid against the base's ECO stage, which it builds after ab's stages under a lock that `make signoff` also takes, so that the two targets can run side by side in one build folder |
-| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it, whose layout is the base's signed one |
-| `make ab-ecofix` (`make ecofix` on the base, not signed) | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; revision ab's signed stage in release 1.1 |
+| `make signoff` | rebuilds the base from synthesis through the ECO round and the timing ECO on it (the signed stage, `SIGNOFF_STAGE=ecofix`; release 1.2 signed the ECO round), builds its LEF and Liberty views, runs the full `signoff run` on that stage and every check of the project, and fails unless all pass (hours; outside CI). `SIGNOFF_ARGS="--release"` makes it a release run |
+| `make ab-signoff` | the same for revision ab on its signed stage, the timing ECO once more after the area recovery (`AB_SIGNOFF_STAGE=reclose`; release 1.1 signed the timing ECO), runs every project check of `make signoff` with its bad case on ab's database, netlist and RTL, checks the frozen items and grid against the base's signed stage, which it builds after ab's stages under a lock that `make signoff` also takes, so that the two targets can run side by side in one build folder |
+| `make route`, `make final`, `make eco` | the flow up to routing, the filled and extracted layout, and the ECO round on it |
+| `make ecofix`, `make ab-ecofix` | the timing ECO on the ECO round's routed database: dummy clock loads east of the column move into their channel, tree buffers and SRAM input drivers are sized for slew, launch registers of paths under 0.05 ns take their clock a tree level earlier, fenced cells whose nets lie east of the column leave their fence, then cells on paths under 0.05 ns are sized up and the clock advance runs again, and only the changed cells' nets are routed again; the base's signed stage from run r18, and revision ab's in release 1.1 |
 | `make ab-recover` | the area recovery on ab's timing ECO layout: repair buffers out on paths that keep 0.10 ns of setup slack, every buffer ahead of an SRAM pin kept, only the changed nets routed again (sizing down is written but off, `recover_size_down`) |
 | `make ab-reclose` | the timing ECO once more, on the area recovery's routed database (`ECOFIX_STAGE="recover reclose"`), since the recovery's route changes the coupling of nets beside those it routes again; revision ab's signed stage from commit 65841b7 |
 | `make route-guards-bad` | the timing ECO's and the recovery's route guards (nets without wires, antenna violations), each seen to stop on a bad copy of ab's signed layout; a step of `make ab-signoff` |
