@@ -591,7 +591,12 @@ those paths as the tree will time them; the later stages, each a session of its 
 the SDC alone. On run ab11's placement the ideal clocks read ``fetch_hready`` into ``A_MEN`` of line way 3 at
 +0.215 ns and the lead -0.585 ns (worst -0.790 ns, ``fetch_hsel`` into line way 0), and that
 path was ab11's worst after the tree; run ab13's placement reads -0.035 ns with the lead.
-The base keeps ideal clocks at placement (its databases are byte for byte r14's).
+From run ab18 the latency is the lead as the sign-off reads it on the routed tree, 1.07 ns
+(``sram_placement_lead``): the plan's 0.8 ns plus the derates' spread, 5% late on the
+registers' clock of mean L, which sets the input reference, and 5% early on the macros'
+clock at L - 0.8 ns, or 0.05 (2L - 0.8) = 0.27 ns at run ab17's L of 3.11 ns. Run ab17's
+placement read the fetch inputs into line way 0 at +0.019 ns with 0.8 ns, and its signed
+stage missed on those paths by 0.166 ns. The base keeps ideal clocks at placement.
 
 The budget of the fetch port's paths into the line ways follows from the port budget
 (section *Ports*). A fetch input arrives 3.0 ns after the registers' mean clock L, and a

@@ -13,10 +13,12 @@ set_parasitic_estimate
 # time them. On run ab11's placement, ideal clocks read fetch_hready into A_MEN of line way 3
 # at +0.215 ns and the lead at -0.585 ns, and after the tree that path was ab11's worst
 # (-0.216 ns after the timing ECO); with the lead, the paths into the SRAMs lead the list.
+# The lead is sram_placement_lead, the plan's lead with the spread that the sign-off's
+# derates add to it on the routed tree (block setup).
 if {$sram_lead_at_placement} {
     set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "name == A_CLK"]
     if {[llength $sram_clock_pins] != 8} { utl::error FLW 31 "SRAM clock pins found: [llength $sram_clock_pins], expected 8" }
-    set_clock_latency -$sram_clock_lead $sram_clock_pins
+    set_clock_latency -$sram_placement_lead $sram_clock_pins
 }
 set_dont_use $repair_dont_use
 

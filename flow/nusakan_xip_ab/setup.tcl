@@ -43,9 +43,15 @@ set clock_leaf_buffer sg13g2_buf_4
 set fence_by_nets 1
 
 # SRAM CLOCK LEAD AT PLACEMENT
-# The placement times the SRAM clock pins sram_clock_lead ahead of the ideal clock, as the
-# tree will clock them (see the placement stage).
+# The placement times the SRAM clock pins ahead of the ideal clock, as the sign-off will
+# time them on the tree. That is the plan's lead of 0.8 ns plus the spread of the derates,
+# 5% late on the registers' clock (mean L) and 5% early on the macros' (L - 0.8 ns), which
+# is 0.05 * (2L - 0.8) = 0.27 ns at run ab17's L of 3.11 ns. With the plan's lead alone,
+# ab17's placement read the fetch inputs into line way 0 at +0.019 ns, its final stage at
+# -0.568 ns, and its signed stage missed on them with A_CLK 1.15 ns ahead of the input
+# reference.
 set sram_lead_at_placement 1
+set sram_placement_lead 1.07
 
 # CELL LIBERTY
 # The sign-off times the standard cells with the flow platform's Liberty (revision 0.1.3),
