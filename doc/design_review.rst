@@ -214,6 +214,35 @@ laid out and signed off on it in run r18. Revision ab has no signed layout of it
        runs it at d = 32, where the fault did not occur
      - passes on the RTL of 678566f
 
+Revision ab after a control reset
+---------------------------------
+
+One fault of revision ab's RTL, in release 1.2 and after it, was found by stimulus at
+the ports. The fix is in ab's patch and the base is not affected. Row C1 passes on ab's
+RTL in the sign-off bench of the ``ab`` configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - With both regions running, ``rst_cfg_n`` alone cleared the window, tag-base and
+       nonce registers while region 1 ran on behind region 0's disable. A region-1 fetch
+       whose lookup read the cleared window mask took line tag 0 and completed OKAY,
+       unpoisoned, with the data of another line of its set.
+     - high
+     - A region's fetches get ERROR from the edge after its ENABLE bit clears, and its
+       lines are dropped from the edge at which it clears, so a region that waits for its
+       disable never reads its cleared registers.
+     - reset_cfg (ab_reset_cfg), seen to fail on the patch before the fix
+     - passes on ab's RTL
+
 Revision ab register sharing
 ----------------------------
 

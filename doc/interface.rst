@@ -761,6 +761,11 @@ own clock. Both clocks must run while either reset is low.
   the reset until the domain leaves reset, as section *Control port* states.
 * If region 0 was running, the core domain sees ENABLE0 = 0 and disables it as in
   section *Enable and disable*, with BUSY = 1 until the disable has ended.
+* In revision ``ab`` with both regions running, region 1 waits for its disable behind
+  region 0's, but it never reads the cleared registers. From the edge at which they clear,
+  its lines in flight are dropped as in section *Enable and disable*, and a fetch of it
+  that has not completed by the next ``clk_core`` edge gets ERROR, ERROR (section
+  *Starting and stopping a region*).
 
 Both together, released in either order, leave the block as after power-up. The release
 order is free: with ``rst_cfg_n`` released first the control port holds writes until BUSY
@@ -994,6 +999,11 @@ from the accepted request until it has ended, so control writes are held meanwhi
   has begun by then.
 * ``rst_cfg_n`` clears both regions' registers. The core disables region 0 and then
   region 1.
+* A region whose ENABLE bit has been cleared, by a write of CTRL or by ``rst_cfg_n``,
+  serves nothing while it waits for its own disable. From the ``clk_core`` edge at which
+  the bit clears, its lines in flight are dropped as in section *Enable and disable*, and
+  no miss of it is probed. A fetch of it that completes at the next edge or earlier is answered as
+  before, and every later completion is ERROR, ERROR.
 
 Faults in two regions
 ---------------------

@@ -1556,6 +1556,11 @@ Verification
        timing, with wrong tags, altered data and RRESP errors in both images, writes,
        fetches outside both windows, disables of either region, a control reset with
        both running and a core reset.
+   * - ab_reset_cfg
+     - ``ab`` only, after reset_cfg. Both regions run, and region 1 has two lines of one
+       set cached with line tags 0 and 3. A stream of hits on the second falls under a
+       control reset alone, one cycle later on each of 36 passes, and every fetch must get
+       its own doubleword or ERROR, with at least one ERROR.
 
 The registers and reset_both runs start from random register contents
 (``+verilator+rand+reset+2``), and each run uses its own key and nonce, chosen so that
@@ -2125,7 +2130,7 @@ which left 0.467 ns with the state 0.39 ns early (ab02). The ``base`` has no edi
   ``beat_latency_cycles`` 2 and ``release_latency_cycles`` 9. The four-state reset check
   passes on it as well.
 * The directed tests of region 1 (``ab_keys``, ``ab_alias``, ``ab_sweep``, ``ab_fill``,
-  ``ab_faults``, ``ab_limit``, ``ab_random`` and ``ab_overlap``) and the two-region
+  ``ab_faults``, ``ab_limit``, ``ab_random``, ``ab_overlap`` and ``ab_reset_cfg``) and the two-region
   reference model are in the testbench, chained onto the base runs in ``tb/runs_ab.txt``
   and run only by the ``ab`` configuration (section *Verification*). They pass on the
   ``ab`` RTL, with the register sharing as well, and on the timing ECO's netlist of run

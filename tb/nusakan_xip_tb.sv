@@ -270,11 +270,11 @@ module nusakan_xip_tb;
   // Each test runs from a process of its own, which keeps the generated code of
   // any one process small enough to compile quickly. A run may name several tests,
   // separated by commas, which then run in turn on one power-up.
-  string test_names [26] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
+  string test_names [27] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
                             "registers", "enable", "reset_core", "reset_cfg", "reset_both", "random",
                             "tag_victim", "line_victim", "prefetch_demand", "fill_bypass",
                             "ab_keys", "ab_alias", "ab_sweep", "ab_fill", "ab_faults", "ab_limit", "ab_random",
-                            "ab_overlap", "prefetch_idle", "miss_beat_latency"};
+                            "ab_overlap", "prefetch_idle", "miss_beat_latency", "ab_reset_cfg"};
   int    test_list [$];
   int    active_test = -1;
 
@@ -337,6 +337,7 @@ module nusakan_xip_tb;
   initial forever begin wait (active_test == 23); test_ab_overlap(); active_test = -1; end
   initial forever begin wait (active_test == 24); test_prefetch_idle(); active_test = -1; end
   initial forever begin wait (active_test == 25); test_miss_beat_latency(); active_test = -1; end
+  initial forever begin wait (active_test == 26); test_ab_reset_cfg(); active_test = -1; end
 
   always @(posedge clk_core) begin
     if (now > watchdog_cycles) begin
@@ -2798,6 +2799,87 @@ module nusakan_xip_tb;
     fetch_check(line_address(100, 1) + 8, 1'b0, "region 1 with region 0 off");
     drain("overlap with region 0 off");
     ab_disable(1);
+  endtask
+
+  // CONFIGURATION RESET WITH BOTH REGIONS RUNNING
+  // Region 1 caches lines 39 and 231 of its 8 KB window (offsets 0x4e0 and 0x1ce0), which
+  // share set 39 with line tags 0 and 3. Line 231 is then read as a stream of hits, and
+  // rst_cfg_n alone falls in one cycle of the stream, a cycle later on each pass. It clears
+  // the windows, tag bases and nonces while the engine still stops region 0, so region 1
+  // runs on for a while with a window mask of 0, under which line 231's tag reads as line
+  // 39's. Every fetch of the stream gets its own doubleword or ERROR. After each pass both
+  // regions are programmed and enabled again, and both lines refilled.
+
+  task automatic test_ab_reset_cfg();
+    int hits = 20;
+    int first = 39;
+    int second = 231;
+    ab_begin(9, 0);
+    base0 = 32'h5462_6000;
+    mask0 = 24'h00_1fff;
+    tag0 = base0 + 32'h0008_0000;
+    base1 = 32'h76e1_4000;
+    mask1 = 24'h00_1fff;
+    tag1 = base1 + 32'h0008_0000;
+    u_flash.erase_all();
+    build_image(0, 256, 0);
+    build_image(0, 256, 1);
+    configure(0);
+    configure(1);
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+
+    // The sweep ends eight fetches short of the stream, so that every pass still has
+    // fetches sampled after region 1 must have stopped.
+    for (int cycle = 0; cycle < 3 * hits - 24; cycle++) begin
+      string what = $sformatf("configuration reset in cycle %0d of a region-1 stream", cycle);
+      longint unsigned fall_edge;
+      bit stopped = 0;
+      ab_enable(0);
+      ab_enable(1);
+
+      // both lines of set 39 cached
+      expect_miss(line_address(first, 1), what);
+      drain(what);
+      expect_miss(line_address(second, 1), what);
+      drain(what);
+      expect_release(first, 1'b0, what, 1);
+      expect_release(second, 1'b0, what, 1);
+
+      // The stream is queued after a clk_cfg edge, so each pass meets the synchronizer at
+      // the same phase and the sweep steps through every pairing of fetch and clk_cfg edge.
+      @(posedge clk_cfg);
+      @(negedge clk_core);
+      for (int k = 0; k < hits; k++) u_fetch.fetch(line_address(second, 1) + 32'(8 * (k % 4)), k % 4 == 0 ? 2'b10 : 2'b11);
+      cycles(cycle);
+      #(0.4 * period_ns);
+      rst_cfg_n = 1'b0;
+      fall_edge = now;
+      repeat (3) @(posedge clk_cfg);
+      #(release_delay);
+      rst_cfg_n = 1'b1;
+      u_fetch.wait_done();
+
+      // own doubleword or ERROR
+      if (u_fetch.results.size() != hits) fail(what, $sformatf("%0d of %0d fetches completed", u_fetch.results.size(), hits));
+      foreach (u_fetch.results[i]) begin
+        fetch_result_t result = u_fetch.results[i];
+        bit [63:0] expected = plain_dword(image_seed, {result.address[31:3], 3'b0});
+        if (result.error) stopped = 1;
+        else if (result.data !== expected)
+          fail(what, $sformatf("fetch %h sampled %0d edges after rst_cfg_n fell answered OKAY with %h (poison %b), image holds %h",
+                               result.address, longint'(result.start_edge) - longint'(fall_edge), result.data, result.poison, expected));
+      end
+      if (!stopped) fail(what, "no fetch of the stream answered ERROR, so the reset fell outside it");
+      u_fetch.clear_results();
+
+      // both regions off, then programmed again
+      ab_settle(0);
+      ab_settle(1);
+      ctrl_bits = 2'b00;
+      configure(0);
+      configure(1);
+    end
   endtask
 
 endmodule
