@@ -217,7 +217,7 @@ laid out and signed off on it in run r18. Revision ab has no signed layout of it
 Revision ab after a control reset
 ---------------------------------
 
-One fault of revision ab's RTL, in release 1.2 and after it, was found by stimulus at
+One fault of revision ab's RTL was found after release 1.2 by stimulus at
 the ports. The fix is in ab's patch and the base is not affected. Row C1 passes on ab's
 RTL in the sign-off bench of the ``ab`` configuration.
 

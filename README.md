@@ -33,9 +33,21 @@ and revision ab is not.
   of use: the chain still runs the ECO round, on which the timing ECO runs. A release run
   (a clean checkout at the start of a session, `SIGNOFF_ARGS="--release"`) has not been
   made on main.
+- Revision ab's RTL after release 1.2, in ab's patch alone (commit 959c64e): a region
+  whose ENABLE bit has cleared drops its lines at that edge and answers its fetches with
+  ERROR from the next, so after `rst_cfg_n` alone region 1 no longer reads its cleared
+  window, tag base and nonce while region 0 is disabled first (design review, row C1;
+  interface document, section *Resets*). Test `ab_reset_cfg` fails on the previous patch
+  and passes on this one.
 - Revision ab: open. It has no signed layout of main's RTL. Run ab17 laid out ab's RTL of
   678566f and ended its signed stage (`reclose`) at -0.166 ns, on the fetch inputs into
-  `A_MEN` of the line ways, so it was not signed off (run record ab17).
+  `A_MEN` of the line ways, so it was not signed off (run record ab17). Run ab18 lays out
+  the current RTL, with its placement timing the SRAM clock pins at the lead that the
+  sign-off reads (commit c025c60); it had not ended at this landing.
+- Commit c025c60 changed the placement script only inside the branch that revision ab
+  alone takes, so the base's placement output is unchanged by reasoning, but an existing
+  build folder runs the base again from placement, since a stage is redone when its
+  inputs change.
 - `make ab-signoff` runs every check of `make signoff` with its bad cases on ab's own
   database, netlist and RTL (scan shift through ab's eight chains, four-state reset,
   floorplan and clock slew), and CI builds ab's RTL and runs ab's testbench and reset
