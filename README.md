@@ -45,9 +45,10 @@ and revision ab is not.
   the current RTL, with its placement timing the SRAM clock pins at the lead that the
   sign-off reads (commit c025c60); it had not ended at this landing.
 - Commit c025c60 changed the placement script only inside the branch that revision ab
-  alone takes, so the base's placement output is unchanged by reasoning, but an existing
-  build folder runs the base again from placement, since a stage is redone when its
-  inputs change.
+  alone takes. `make ecofix` on r18's build folder then ran the base's placement again,
+  and its database equals r18's (md5), so every later stage was up to date and r18's
+  signed files are unchanged (md5 of the synthesized netlist and of the placement, tree,
+  routing, final, ECO round and timing ECO databases compared).
 - `make ab-signoff` runs every check of `make signoff` with its bad cases on ab's own
   database, netlist and RTL (scan shift through ab's eight chains, four-state reset,
   floorplan and clock slew), and CI builds ab's RTL and runs ab's testbench and reset
