@@ -502,3 +502,16 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,991
      - 54.8% (east region 63.0%)
      - :doc:`ab17_current_rtl_reclose`
+   * - ab18
+     - c025c60
+     - revision ab of 959c64e from synthesis to the timing ECO, placement with the SRAM
+       clock lead as the sign-off reads it; stopped in the area recovery; misses setup on
+       ``fetch_hsel`` into the line ways' ``A_MEN``; no sign-off run
+     - -0.439 (ecofix); -0.690 (eco)
+     - -2.70
+     - +0.035
+     - 0
+     - 0 from the router
+     - 30,978
+     - 57.1% (east region 65.7%)
+     - :doc:`ab18_current_rtl_ecofix`

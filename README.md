@@ -41,9 +41,13 @@ and revision ab is not.
   and passes on this one.
 - Revision ab: open. It has no signed layout of main's RTL. Run ab17 laid out ab's RTL of
   678566f and ended its signed stage (`reclose`) at -0.166 ns, on the fetch inputs into
-  `A_MEN` of the line ways, so it was not signed off (run record ab17). Run ab18 lays out
-  the current RTL, with its placement timing the SRAM clock pins at the lead that the
-  sign-off reads (commit c025c60); it had not ended at this landing.
+  `A_MEN` of the line ways, so it was not signed off (run record ab17). Run ab18 laid out
+  the current RTL with its placement timing the SRAM clock pins at the lead that the
+  sign-off reads (commit c025c60), and was stopped at -0.439 ns after its timing ECO, on
+  `fetch_hsel` into `A_MEN` of the line ways (run record ab18). The AHB start runs from the
+  north pins to `port_start` beside the fetch port's registers at the die's middle and
+  back north into the channels, and the routed extraction reads those nets 0.5 ns slower
+  than the placement's estimate. The fix of that path is open.
 - Commit c025c60 changed the placement script only inside the branch that revision ab
   alone takes. `make ecofix` on r18's build folder then ran the base's placement again,
   and its database equals r18's (md5), so every later stage was up to date and r18's
