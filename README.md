@@ -32,7 +32,9 @@ and revision ab is not.
   since its ECO round ended at -0.294 ns on this layout. No ECO script or patch fell out
   of use: the chain still runs the ECO round, on which the timing ECO runs. A release run
   (a clean checkout at the start of a session, `SIGNOFF_ARGS="--release"`) has not been
-  made on main.
+  made on main. After r18 the testbench gained the test `ab_reset_cfg`, which only ab's
+  runs name; the base's runs are unchanged, and CI runs them with coverage and mutants,
+  but no full sign-off run has been made on main's latest commit.
 - Revision ab's RTL after release 1.2, in ab's patch alone (commit 959c64e): a region
   whose ENABLE bit has cleared drops its lines at that edge and answers its fetches with
   ERROR from the next, so after `rst_cfg_n` alone region 1 no longer reads its cleared
