@@ -1609,6 +1609,11 @@ applies with ``patch -p1`` to a copy of the directory that ``make ab-rtl`` build
 
 Known gaps of the testbench:
 
+* ab_reset_cfg runs region 0 with no line in flight when the control reset falls, so
+  region 1 waits behind the shortest disable of region 0 that there can be, and a longer
+  wait is not exercised. Its failing offsets on the unrepaired RTL follow from the hit
+  latency and the two-stage reset synchronizer. The sweep covers every cycle offset, so
+  a change of either would move them without losing the case.
 * tag_victim sees a broken tag-cache victim rule only as a lost entry (a second tag burst
   for the group), not as the fault on an authentic line that the messages model gives.
   The fault needs a lookup of the first group while the second tag burst is in progress.
