@@ -478,9 +478,13 @@ progress at a time.
 * Write: the slave waits until both ``cfg_awvalid`` and ``cfg_wvalid`` are high, then
   raises ``cfg_awready`` and ``cfg_wready`` together for one cycle. The register is written
   at that edge. ``cfg_bvalid`` follows and stays high until ``cfg_bready``.
-* ``cfg_awready`` and ``cfg_wready`` stay low while ``cfg_bvalid`` is high and while
-  STATUS.BUSY = 1. A write issued while the core domain is in reset, sweeping, computing H
-  or draining is therefore held by the port until BUSY falls.
+* ``cfg_awready`` and ``cfg_wready`` rise only at a ``clk_cfg`` edge that samples
+  ``cfg_bvalid`` low and STATUS.BUSY = 0. A write offered while the core domain is in
+  reset, sweeping, computing H or draining is therefore held by the port until BUSY falls.
+* A raised READY is not withdrawn, and the write is taken at the next ``clk_cfg`` edge
+  whatever BUSY is then. A write whose READY is high when the core domain enters reset is
+  therefore taken at the first ``clk_cfg`` edge after that, with BUSY = 1 (section
+  *Requests that meet*).
 * Read: ``cfg_arready`` is high for one cycle when ``cfg_arvalid`` is high and no read
   response is pending. ``cfg_rdata`` is captured in that cycle, and ``cfg_rvalid`` stays
   high until ``cfg_rready``.
@@ -751,8 +755,10 @@ own clock. Both clocks must run while either reset is low.
 * CTRL.ENABLE0 keeps its value, but the engine stays off until a new write of 1 to it. A
   start request that was pending across the core reset is answered after the sweep and is
   normally refused, because the keys were cleared.
-* The AXI4-Lite write channel is not ready while the core domain is in reset, because
-  BUSY = 1. Reads are answered, with BUSY = 1.
+* BUSY = 1 while the core domain is in reset, so no write READY rises. Only a write whose
+  READY was already high is taken, at the first ``clk_cfg`` edge after the core domain
+  enters reset (section *Control port*). The control registers are not cleared by
+  ``rst_core_n``, so that write is not lost. Reads are answered, with BUSY = 1.
 
 ``rst_cfg_n`` alone:
 
@@ -764,8 +770,8 @@ own clock. Both clocks must run while either reset is low.
 * In revision ``ab`` with both regions running, region 1 waits for its disable behind
   region 0's, but it never reads the cleared registers. From the edge at which they clear,
   its lines in flight are dropped as in section *Enable and disable*, and a fetch of it
-  that has not completed by the next ``clk_core`` edge gets ERROR, ERROR (section
-  *Starting and stopping a region*).
+  that has not completed by the second ``clk_core`` edge after that edge gets ERROR, ERROR
+  (section *Starting and stopping a region*).
 
 Both together, released in either order, leave the block as after power-up. The release
 order is free: with ``rst_cfg_n`` released first the control port holds writes until BUSY
@@ -835,9 +841,17 @@ Requests that meet
    * - A tag mismatch and a write of 1 to STATUS.ALARM in one cycle
      - The mismatch wins and ``alarm`` stays set, so no alarm is lost.
    * - An enable write and a core reset
-     - The write channel is not ready while BUSY = 1, so no enable write is accepted while
-       the core domain is in reset. A request already pending when the core reset starts
-       stays pending and is answered after the sweep, normally with a refusal.
+     - Write READY rises only while BUSY = 0, so the only write taken in reset is one
+       whose READY was already high, at the first ``clk_cfg`` edge after the core domain
+       enters reset. RUNNING0 is 0 by then, so an enable write taken there sets ENABLE0,
+       clears REFUSED0 and raises the start request, also when region 0 was running
+       before the reset. This request and one already pending when the core reset starts
+       are answered alike. They stay pending through the reset and the sweep, and the
+       core answers at the ``clk_core`` edge after the one at which BUSY falls. Because
+       the reset cleared the keys, the answer is normally a refusal, and ENABLE0 clears and
+       REFUSED0 is set at the next ``clk_cfg`` edge. If all four key words have been
+       loaded again since the reset, the region is started instead. In ``ab`` the same
+       holds for each ENABLE bit, and the refusals of both regions come at the same edge.
    * - Two lines in flight in one set
      - They take different ways. The victim is never a faulted way nor a way in use by a
        line in flight, and its entry is written invalid at allocation. A miss to a line
@@ -980,19 +994,19 @@ Starting and stopping a region
 ------------------------------
 
 The core starts or stops one region at a time, region 0 first when both ask. BUSY is 1
-from the accepted request until it has ended, so control writes are held meanwhile.
+from the accepted request until it has ended, so no write READY rises meanwhile.
 
 * Start while the other region runs: no new line is allocated, lines in flight are
   finished and released as usual, and new fetches are held with wait states. H, H^2 and
   L * H of the region are then computed, RUNNINGr rises, and the held fetches are looked
   up.
 * Disable while the other region runs: the region's lines in flight are dropped and
-  released with error as in *Enable and disable*, and the other region's lines in flight
-  are finished as usual. Then the state stores are swept of the disabled region's
-  entries and faults alone. The sweep takes 192 cycles while the other region runs and 64
-  otherwise. Hits of the running region are answered during the sweep with at most two
-  more wait states in three cycles, and its misses wait until the sweep has ended.
-  RUNNINGr falls at the end of the sweep.
+  released with error as in *Enable and disable*. Then the state stores are swept of the
+  disabled region's entries and faults alone. The sweep takes 192 cycles while the other
+  region runs and 64 otherwise. RUNNINGr falls at the end of the sweep. While the other
+  region's ENABLE bit is set, its lines in flight are finished as usual, its hits are
+  answered during the sweep with at most two more wait states in three cycles, and its
+  misses wait until the sweep has ended.
 * A region whose start request waits behind the other region's start or disable is not
   running until its own start begins, and its fetches get ERROR, ERROR. A fetch held by
   the other region's start gets ERROR once that start has ended, also when its own start
@@ -1002,8 +1016,8 @@ from the accepted request until it has ended, so control writes are held meanwhi
 * A region whose ENABLE bit has been cleared, by a write of CTRL or by ``rst_cfg_n``,
   serves nothing while it waits for its own disable. From the ``clk_core`` edge at which
   the bit clears, its lines in flight are dropped as in section *Enable and disable*, and
-  no miss of it is probed. A fetch of it that completes at the next edge or earlier is answered as
-  before, and every later completion is ERROR, ERROR.
+  no miss of it is probed. A fetch of it that completes by the second ``clk_core`` edge
+  after that edge is answered as before, and every later completion is ERROR, ERROR.
 
 Faults in two regions
 ---------------------

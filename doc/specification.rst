@@ -1748,7 +1748,7 @@ when both ask, and a disable ahead of a start.
   in all. The read takes the line state store ahead of a lookup, like a write, so a
   lookup of the running region waits at most two cycles in three, and its misses wait
   until the sweep has ended.
-* BUSY is 1 outside SERVE, so control writes are held while either region starts or
+* BUSY is 1 outside SERVE, so no write READY rises while either region starts or
   stops.
 
 Fault quota
