@@ -149,8 +149,9 @@ models, with their tests, are in the specification, section *Protocol models*.
    * - S5
      - An enable write accepted while the core domain is in reset is lost.
      - medium
-     - The AXI4-Lite write channel is not ready while STATUS.BUSY = 1, and the enable
-       request stays pending until the core domain answers it.
+     - No write READY rises while STATUS.BUSY = 1, so at most one write whose READY was
+       already high is taken after the core domain enters reset, and its enable request
+       stays pending until the core domain answers it after the sweep.
      - enable
      - passes (run r15)
    * - S6
@@ -237,8 +238,9 @@ RTL in the sign-off bench of the ``ab`` configuration.
        whose lookup read the cleared window mask took line tag 0 and completed OKAY,
        unpoisoned, with the data of another line of its set.
      - high
-     - A region's fetches get ERROR from the edge after its ENABLE bit clears, and its
-       lines are dropped from the edge at which it clears, so a region that waits for its
+     - A region's active bit falls at the edge after its ENABLE bit clears, so a fetch
+       of it that completes after the second edge from the clear gets ERROR, and its lines
+       are dropped from the edge at which the bit clears. A region that waits for its
        disable never reads its cleared registers.
      - reset_cfg (ab_reset_cfg), seen to fail on the patch before the fix
      - passes on ab's RTL
