@@ -1433,7 +1433,7 @@ Verification
   findings follow the latency, prefetch and faults tests in their runs, because the
   sign-off takes twelve runs at most.
 * Testbench for ``ab``. ``tb/runs_ab.txt`` holds the same twelve runs, unchanged, with the
-  eight region-1 tests (names beginning ``ab_``) chained after base tests, so the ``ab``
+  eleven region-1 tests (names beginning ``ab_``) chained after base tests, so the ``ab``
   configuration also stays within twelve runs. The base configuration never names an
   ``ab_`` test. Until the first of them starts, the scoreboard models the base interface,
   in which region 1 is reserved and a region-1 register access or key word fails the run.
@@ -1561,6 +1561,18 @@ Verification
        set cached with line tags 0 and 3. A stream of hits on the second falls under a
        control reset alone, one cycle later on each of 36 passes, and every fetch must get
        its own doubleword or ERROR, with at least one ERROR.
+   * - ab_reset_sweep
+     - ``ab`` only, after reset_core. With both regions off, a core reset is followed by one
+       transfer in a later cycle of the sweep on each of 64 passes: reads of either window
+       and outside both, and a write. Every edge of the data phase up to the end of the
+       sweep, 65 edges after the first edge that samples ``rst_core_n`` high, must see a
+       wait state, and the transfer then gets ERROR, ERROR.
+   * - ab_key_select
+     - ``ab`` only, after ab_fill. A one-cycle flash and one miss at a time, so the engine
+       is idle between lines. With region 1 started last, only the first region-0 miss
+       after that start and the first after a region-1 miss may take two cycles more
+       than a region-0 miss with region 0 alone (section *Key select*), and every other
+       region-0 miss must take no more, counted from its address phase to its completion.
 
 The registers and reset_both runs start from random register contents
 (``+verilator+rand+reset+2``), and each run uses its own key and nonce, chosen so that
@@ -1606,6 +1618,12 @@ applies with ``patch -p1`` to a copy of the directory that ``make ab-rtl`` build
      - ab_limit (a third way taken with a fill in flight)
    * - ``ab_overlap_region1_wins.patch``
      - ab_overlap (the overlap decrypted as region 1)
+   * - ``ab_sweep_reset_stuck_low.patch``
+     - ab_reset_sweep (a transfer placed in the sweep after a core reset gets ERROR before
+       the sweep ends)
+   * - ``ab_setup_key_inverted.patch``
+     - ab_key_select (with region 1 started last, every region-0 miss takes two cycles
+       more, also after a region-0 line)
 
 Known gaps of the testbench:
 
@@ -1652,6 +1670,11 @@ Known gaps of the testbench:
 * With two regions the hit timing is not checked while either region starts or is
   swept, because the other region's hits then take wait states that the interface does
   not bound.
+* ab_key_select holds region-0 misses to the latency that it measures with region 0
+  alone, because neither document gives the cycles from a miss's address phase to its
+  completion. Section *Key select* gives the two-cycle cost of a change of region but
+  does not state what ``key_region`` holds while no block waits, so the test reads it as
+  the region of the last block.
 * The ``ab`` runs have passed on the ``ab`` RTL only, not yet on its netlist.
 
 Status. The latest results are in the run records, and the README gives what is closed
@@ -2140,5 +2163,7 @@ which left 0.467 ns with the state 0.39 ns early (ab02). The ``base`` has no edi
   and run only by the ``ab`` configuration (section *Verification*). They pass on the
   ``ab`` RTL, with the register sharing as well, and on the timing ECO's netlist of run
   ab08 (the RTL before the sharing) in the gatesim check of its release sign-off.
+  ``ab_reset_sweep`` and ``ab_key_select`` were added later and have run on the ``ab``
+  RTL only.
 * The protocol models of both regions (``make model-ab``) are described in section
   *Protocol models*.

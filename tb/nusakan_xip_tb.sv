@@ -270,11 +270,12 @@ module nusakan_xip_tb;
   // Each test runs from a process of its own, which keeps the generated code of
   // any one process small enough to compile quickly. A run may name several tests,
   // separated by commas, which then run in turn on one power-up.
-  string test_names [27] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
+  string test_names [29] = '{"workload", "realistic", "latency", "prefetch", "faults", "errors",
                             "registers", "enable", "reset_core", "reset_cfg", "reset_both", "random",
                             "tag_victim", "line_victim", "prefetch_demand", "fill_bypass",
                             "ab_keys", "ab_alias", "ab_sweep", "ab_fill", "ab_faults", "ab_limit", "ab_random",
-                            "ab_overlap", "prefetch_idle", "miss_beat_latency", "ab_reset_cfg"};
+                            "ab_overlap", "prefetch_idle", "miss_beat_latency", "ab_reset_cfg",
+                            "ab_reset_sweep", "ab_key_select"};
   int    test_list [$];
   int    active_test = -1;
 
@@ -338,6 +339,8 @@ module nusakan_xip_tb;
   initial forever begin wait (active_test == 24); test_prefetch_idle(); active_test = -1; end
   initial forever begin wait (active_test == 25); test_miss_beat_latency(); active_test = -1; end
   initial forever begin wait (active_test == 26); test_ab_reset_cfg(); active_test = -1; end
+  initial forever begin wait (active_test == 27); test_ab_reset_sweep(); active_test = -1; end
+  initial forever begin wait (active_test == 28); test_ab_key_select(); active_test = -1; end
 
   always @(posedge clk_core) begin
     if (now > watchdog_cycles) begin
@@ -2880,6 +2883,143 @@ module nusakan_xip_tb;
       configure(0);
       configure(1);
     end
+  endtask
+
+  // TRANSFERS IN THE RESET SWEEP
+  // With both regions off, a core reset is followed by one transfer placed in a later cycle
+  // of the sweep on each pass: a read of window 0, of window 1, outside both windows, and a
+  // write. The core domain leaves reset two edges after the first edge that samples
+  // rst_core_n high (the synchronizer), so its 64 sweep cycles end 65 edges after that edge.
+  // Every edge of the data phase up to that one must see a wait state, and the transfer
+  // then gets ERROR, ERROR.
+
+  localparam int SWEEP_END = 2 + 64 - 1;
+
+  task automatic test_ab_reset_sweep();
+    longint unsigned latest = 0;
+    ab_begin(10, 4);
+
+    for (int offset = 0; offset < 64; offset++) begin
+      string what = $sformatf("transfer %0d cycles into the reset sweep", offset);
+      string kind = "read";
+      bit [31:0] address;
+      longint unsigned release_edge;
+      longint unsigned early_edge = 0;
+      bit [1:0] early_response;
+      case (offset % 4)
+        0: address = line_address(offset % 16, 0);
+        1: address = line_address(offset % 16, 1);
+        2: address = 32'h0800_0000 + 32'(offset) * 8;
+        default: begin
+          address = 32'h0800_0000 + 32'(offset) * 8;
+          kind = "write";
+        end
+      endcase
+
+      // transfer queued during the reset, after offset IDLE cycles
+      fork
+        core_reset(4, random_phase());
+        begin
+          @(negedge rst_core_n);
+          cycles(2);
+          if (offset > 0) u_fetch.idle(offset);
+          if (kind == "write") u_fetch.write(address);
+          else u_fetch.fetch(address);
+        end
+      join
+      release_edge = now;
+
+      // wait states through the end of the sweep
+      while (now <= release_edge + SWEEP_END) begin
+        @(negedge clk_core);
+        if (now > release_edge + offset && now <= release_edge + SWEEP_END && early_edge == 0
+            && (fetch_hreadyout !== 1'b0 || fetch_hresp !== 1'b0)) begin
+          early_edge = now;
+          early_response = {fetch_hreadyout, fetch_hresp};
+        end
+      end
+      u_fetch.wait_done();
+
+      if (early_edge != 0)
+        fail(what, $sformatf("%s %h sampled at edge %0d sees HREADYOUT %b HRESP %b at edge %0d, before the sweep ends at edge %0d",
+                             kind, address, release_edge + offset, early_response[1], early_response[0],
+                             early_edge, release_edge + SWEEP_END));
+      if (u_score.core_release_edge != release_edge)
+        fail(what, $sformatf("bench took edge %0d as the release, the scoreboard %0d", release_edge, u_score.core_release_edge));
+      if (u_fetch.results.size() != 1) begin
+        fail(what, "transfer lost");
+      end else begin
+        fetch_result_t result = u_fetch.results[0];
+        if (result.start_edge != release_edge + offset)
+          fail(what, $sformatf("address phase at edge %0d, expected %0d", result.start_edge, release_edge + offset));
+        if (!result.error) fail(what, "transfer not answered ERROR");
+        if (result.end_edge <= release_edge + SWEEP_END + 1)
+          fail(what, $sformatf("transfer completed at edge %0d, before the sweep ended at edge %0d", result.end_edge, release_edge + SWEEP_END));
+        if (result.end_edge - release_edge > latest) latest = result.end_edge - release_edge;
+      end
+      u_fetch.clear_results();
+    end
+    $display("reset sweep: 64 transfers held to the sweep's end at release + %0d, the last completed at release + %0d",
+             SWEEP_END, latest);
+  endtask
+
+  // KEY SELECT AFTER AN IDLE ENGINE
+  // With a one-cycle flash the keystream, and not the flash, decides when a miss's first
+  // beat is taken. Misses are spaced by two tag groups and run one at a time, so the engine
+  // is idle between lines. Only a block whose region differs from that of the block before
+  // it waits two cycles for the key select, so with region 1 started last, region 0's first
+  // miss after that start and its first after a region-1 miss may take two cycles more than
+  // with region 0 alone, and every other region-0 miss must take no more.
+
+  task automatic key_select_miss(int index, int region, int bound, string what, output int latency);
+    fetch_result_t result;
+    fetch_expect(line_address(8 * index, region), 1'b0, what, result);
+    latency = int'(result.end_edge - result.start_edge);
+    if (!result.poison) fail(what, $sformatf("line %h hit, expected a miss", line_address(8 * index, region)));
+    else if (bound > 0 && latency > bound)
+      fail(what, $sformatf("region-%0d miss %h took %0d cycles from its address phase, bound %0d",
+                           region, line_address(8 * index, region), latency, bound));
+    drain(what);
+  endtask
+
+  task automatic test_ab_key_select();
+    int reference = 0;
+    int latency;
+    string latencies = "";
+    ab_begin(11, 128);
+    flash_zero();
+    load_key(4'hf, 0);
+    load_key(4'hf, 1);
+
+    // region 0 alone
+    ab_enable(0);
+    for (int index = 0; index < 4; index++) begin
+      key_select_miss(index, 0, 0, "key select with region 0 alone", latency);
+      latencies = {latencies, $sformatf(" %0d", latency)};
+      if (latency > reference) reference = latency;
+    end
+
+    // region 1 started last
+    ab_enable(1);
+    key_select_miss(4, 0, reference + 2, "first region-0 miss after region 1's start", latency);
+    latencies = {latencies, $sformatf(" %0d", latency)};
+    for (int index = 5; index < 8; index++) begin
+      key_select_miss(index, 0, reference, "region-0 miss after a region-0 line", latency);
+      latencies = {latencies, $sformatf(" %0d", latency)};
+    end
+
+    // back from a region-1 line
+    key_select_miss(8, 1, 0, "region-1 miss between region-0 lines", latency);
+    latencies = {latencies, $sformatf(" %0d", latency)};
+    key_select_miss(9, 0, reference + 2, "first region-0 miss after a region-1 line", latency);
+    latencies = {latencies, $sformatf(" %0d", latency)};
+    for (int index = 10; index < 13; index++) begin
+      key_select_miss(index, 0, reference, "region-0 miss after a region-0 line", latency);
+      latencies = {latencies, $sformatf(" %0d", latency)};
+    end
+    $display("key select: miss latencies%s, bound %0d (%0d after a change of region)", latencies, reference, reference + 2);
+    ab_disable(1);
+    ab_disable(0);
   endtask
 
 endmodule
