@@ -162,7 +162,11 @@ proc merge_gates_to_mouths {pattern depth address_pins} {
 # places, the repair's buffers on the select nets (from the last driver that is not such a
 # buffer) and on the nets out of the gates and out of the next stage are taken out, and
 # each select net gets a tree of its own: one buffer for each eight of its loads in order
-# of place, at their middle. The electrical repair after the scan chains buffers the rest.
+# of place, at their middle, with the loads of each channel fence taken apart. The
+# electrical repair after the scan chains buffers the rest. In a trial of run ab19's
+# placement the transfer start's enable net (ten loads in C1, C2 and C3) got one buffer for
+# eight loads from C3 to C1 at y = 764 um, so line way 1's enable ran from the mouth of C1
+# down to C2 and back.
 proc resizer_buffer {inst} {
     return [expr {[regexp {^(fanout|wire|load_slew|max_length|split|rebuffer)[0-9]+$} [$inst getName]]
                   && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
@@ -225,21 +229,27 @@ proc select_trees {gates buffer} {
     foreach name [dict keys $roots] {
         set net [$block findNet $name]
         set loads {}
+        set fences [dict create]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [location $iterm] x y
-            lappend loads [list $y $x [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set group [[$iterm getInst] getGroup]
+            set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
+            dict lappend fences $fence [list $y $x [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            lappend loads $fence
         }
         if {[llength $loads] <= 8} continue
-        set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-        for {set start 0} {$start < [llength $loads]} {incr start 8} {
-            set chunk [lrange $loads $start [expr {$start + 7}]]
-            if {[llength $chunk] < 2} continue
-            set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk]}]
-            insert_buffer -net [get_nets $name] -load_pins [get_pins [lmap load $chunk {lindex $load 2}]] \
-                -buffer_cell $buffer -location [list [microns $x] [microns $y]] -buffer_name select_tree -net_name select_tree_net
-            incr inserted
+        dict for {fence members} $fences {
+            set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+            for {set start 0} {$start < [llength $members]} {incr start 8} {
+                set chunk [lrange $members $start [expr {$start + 7}]]
+                if {[llength $chunk] < 2} continue
+                set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk]}]
+                insert_buffer -net [get_nets $name] -load_pins [get_pins [lmap load $chunk {lindex $load 2}]] \
+                    -buffer_cell $buffer -location [list [microns $x] [microns $y]] -buffer_name select_tree -net_name select_tree_net
+                incr inserted
+            }
         }
     }
     utl::report "way merge: [llength $removed] repair buffers taken out, [dict size $roots] select nets given $inserted tree buffers"
@@ -247,6 +257,143 @@ proc select_trees {gates buffer} {
 
 set merge_gates {}
 if {$mouth_merge_macros ne ""} { set merge_gates [merge_gates_to_mouths $mouth_merge_macros $mouth_merge_depth $mouth_address_pins] }
+
+# TRANSFER START AT THE CHANNEL MOUTH
+# A line way is read in the cycle in which the fetch port's address phase is sampled, so its
+# enable comes from the AHB inputs through the start decode (HSEL, HTRANS, HREADY), the
+# port's start signal and the line cache's shared enable gate. The start signal also loads
+# the port's registers, and placement put the decode's inverter and the shared gate beside
+# them at the die's middle (run ab18: the inverter at y = 454 um, the shared gate at the
+# mouth of C3), so the path ran 800 um south from the north pins and 630 um back north to
+# the line ways of C1, with 2.4 ns of wire buffers, and it missed by 0.44 ns after the timing
+# ECO. Where mouth_start_ports names the AHB inputs (a regular expression), the cells on
+# combinational paths from them to the pins that mouth_start_pins names on the line cache's
+# macros (found by query: the cells that both a forward walk from the ports and a backward
+# walk from the pins reach) are held beside the mouth of the channel, among those whose
+# macros they serve, that lies nearest to the ports, just east of its fence, while global
+# placement runs. The path then runs straight from the pins past the nearest channel to the
+# others. Buffers, fenced cells and cells already held at a mouth are left to placement.
+proc start_cone {ports pins macro_pattern depth} {
+    set block [ord::get_db_block]
+    set forward [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![regexp $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        lappend frontier [$bterm getNet]
+    }
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [dict exists $forward [$inst getName]]} continue
+                dict set forward [$inst getName] 1
+                lappend next {*}[output_nets $inst]
+            }
+        }
+        set frontier $next
+    }
+    # the macros that each cell of the backward walk serves
+    set served [dict create]
+    foreach macro [macro_instances] {
+        if {![string match $macro_pattern [$macro getName]]} continue
+        set seen [dict create]
+        set frontier {}
+        foreach iterm [$macro getITerms] {
+            if {[regexp $pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+        }
+        for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+            set next {}
+            foreach net $frontier {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set cell [$driver getInst]
+                if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL" || [dict exists $seen [$cell getName]]} continue
+                dict set seen [$cell getName] 1
+                dict lappend served [$cell getName] $macro
+                foreach term [$cell getITerms] {
+                    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend next [$term getNet] }
+                }
+            }
+            set frontier $next
+        }
+    }
+    set cone [dict create]
+    dict for {name macros} $served {
+        if {[dict exists $forward $name]} { dict set cone $name $macros }
+    }
+    return $cone
+}
+
+# The channel fence beside a macro's pin edge: the south edge in R0, the north edge in MX
+proc macro_channel {macro} {
+    set box [$macro getBBox]
+    set edge [expr {[$macro getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+    set best ""
+    set best_distance 0
+    foreach region [channel_regions] {
+        set fence [lindex [$region getBoundaries] 0]
+        set distance [expr {min(abs([$fence yMin] - $edge), abs([$fence yMax] - $edge))}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $region
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc start_cells_to_mouth {ports pins macro_pattern depth} {
+    global row_height
+    set block [ord::get_db_block]
+    set port_x 0
+    set port_y 0
+    set port_count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![regexp $ports [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr port_count
+    }
+    if {!$port_count} { utl::error FLW 73 "mouth_start_ports matches no input port" }
+    set port_x [expr {$port_x / $port_count}]
+    set port_y [expr {$port_y / $port_count}]
+    set held {}
+    set slots [dict create]
+    dict for {name macros} [start_cone $ports $pins $macro_pattern $depth] {
+        set cell [$block findInst $name]
+        if {[string match sg13g2_buf_* [[$cell getMaster] getName]] || [$cell getGroup] ne "NULL"
+            || [$cell getPlacementStatus] eq "FIRM"} continue
+        set mouth ""
+        foreach macro [lsort -unique $macros] {
+            set fence [lindex [[macro_channel $macro] getBoundaries] 0]
+            set x [$fence xMax]
+            set y [expr {([$fence yMin] + [$fence yMax]) / 2}]
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$mouth eq "" || $distance < [lindex $mouth 2]} { set mouth [list $x $y $distance] }
+        }
+        lassign $mouth x y
+        set key "$x,$y"
+        set index [expr {[dict exists $slots $key] ? [dict get $slots $key] : 0}]
+        dict set slots $key [expr {$index + 1}]
+        # four cells a row, 4 um apart, 10 um east of the fence, rows up from the middle
+        set x [expr {$x + [database_units 10] + ($index % 4) * [database_units 4]}]
+        set y [expr {$y + ($index / 4) * [database_units $row_height]}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        lappend held $cell
+        utl::report [format "start cell %s (%s) held at (%.1f, %.1f), serving %d macros" $name \
+            [[$cell getMaster] getName] [microns $x] [microns $y] [llength [lsort -unique $macros]]]
+    }
+    utl::report "[llength $held] transfer start cells held at the channel mouths"
+    return $held
+}
+
+set start_cells {}
+if {$mouth_start_ports ne ""} {
+    set start_cells [start_cells_to_mouth $mouth_start_ports $mouth_start_pins $mouth_start_macros $mouth_start_depth]
+}
 
 # GLOBAL PLACEMENT
 # The placer's own repair is kept virtual: buffers it would add join no fence, so the
@@ -256,7 +403,7 @@ if {$mouth_merge_macros ne ""} { set merge_gates [merge_gates_to_mouths $mouth_m
 # until the cells have spread to 45%.
 step global_placement
 global_placement -density $place_density -timing_driven -timing_driven_net_reweight_overflow {45 20} -keep_resize_below_overflow 0
-foreach gate $merge_gates { $gate setPlacementStatus PLACED }
+foreach gate [concat $merge_gates $start_cells] { $gate setPlacementStatus PLACED }
 if {[llength $merge_gates]} { select_trees $merge_gates $mouth_merge_buffer }
 
 # SCAN CHAINS

@@ -67,3 +67,19 @@ set cell_liberty_dir $platform/lib
 # 0.15 ns). The tap gets the clock tree stage's split tree instead.
 set clock_split_taps {clk_tap_east_gates}
 set clock_split_reach 250.0   ;# um from a split tree buffer to each of its loads
+
+# ADDRESS STAGES AT THE CHANNEL MOUTHS
+# In run ab18 the last select stage ahead of a line way's address pins stood up to 400 um
+# east of the column (way 1's address stage at x = 1198 um, its pins at the channel C1), and
+# the fetch inputs into A_ADDR of line way 1 read -0.49 ns at the final stage. With these
+# stages held at their channel's mouth beside the way merge gates (placement stage), a trial
+# on the same RTL and flow read the fetch inputs into the line ways at -0.37 ns (A_MEN of way
+# 0) at the final stage, the address pins at -0.11 ns or better (run record ab18).
+set mouth_address_pins {^A_(ADDR|MEN|WEN|REN)}
+
+# TRANSFER START AT THE CHANNEL MOUTH
+# The trial's remaining miss is the transfer start into A_MEN of the line ways, which ran
+# from the north pins to the fetch port's registers at the die's middle and back north (run
+# record ab18). Its combinational cells are held at the mouth of C1, nearest to the AHB pins,
+# while global placement runs (placement stage).
+set mouth_start_ports {^fetch_(hsel|htrans\[[0-9]+\]|hready)$}
