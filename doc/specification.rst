@@ -982,6 +982,26 @@ buffers in series from the mouth of C3 to the gates of C1 on a try without this 
 are then taken out, and each select net gets a tree of one ``sg13g2_buf_4`` for every
 eight loads. The base keeps its placement of run r13.
 
+Two more groups of ``ab``'s cells are held at the mouths while global placement runs.
+
+* The last select stage ahead of each line way's ``A_ADDR``, ``A_MEN``, ``A_WEN`` and
+  ``A_REN`` pins (switch ``mouth_address_pins``), which joins its way's merge gates. In run
+  ab18 way 1's address stage stood 400 um east of the column, and the fetch inputs into its
+  address pins read -0.49 ns at the final stage.
+* The transfer start (switch ``mouth_start_ports``). A line way is read in the cycle in
+  which the fetch port samples the address phase, so its enable runs from ``fetch_hsel``,
+  ``fetch_htrans`` and ``fetch_hready`` through the start decode, ``port_start`` and the
+  line cache's shared enable gate. ``port_start`` also loads the fetch port's registers,
+  and in run ab18 placement put it and the shared gate at the die's middle, so the path ran
+  800 um south from the north pins and 630 um back north to C1 (the timing ECO ended at
+  -0.439 ns on it). The cells on combinational paths from those inputs to the line cache's
+  ``A_MEN`` pins are found by query (a forward walk from the ports and a backward walk
+  from the pins) and held just east of the fence of the served channel nearest to the
+  pins, which is C1 for the shared ones and C3 for the line tags' own stage.
+
+A select net's tree buffers are formed for each channel fence apart, so that a net with
+loads in several channels gets no buffer between them.
+
 Every flip-flop of the kit has a reset pin, so one without a reset has its pin tied, and
 the flow's tie repair gives every tied pin a tie cell of its own: 5,073 cells of 7.26 um2 in
 run r12, 36,818 um2 in all and 21,969 um2 in the east region, or 2.2 points of its density.

@@ -163,10 +163,10 @@ proc merge_gates_to_mouths {pattern depth address_pins} {
 # buffer) and on the nets out of the gates and out of the next stage are taken out, and
 # each select net gets a tree of its own: one buffer for each eight of its loads in order
 # of place, at their middle, with the loads of each channel fence taken apart. The
-# electrical repair after the scan chains buffers the rest. In a trial of run ab19's
-# placement the transfer start's enable net (ten loads in C1, C2 and C3) got one buffer for
-# eight loads from C3 to C1 at y = 764 um, so line way 1's enable ran from the mouth of C1
-# down to C2 and back.
+# electrical repair after the scan chains buffers the rest. In a first try of run ab19 the
+# transfer start's enable net (ten loads in C1, C2 and C3) got one buffer for eight loads
+# from C3 to C1 at y = 764 um, so line way 1's enable ran from the mouth of C1 down to C2
+# and back.
 proc resizer_buffer {inst} {
     return [expr {[regexp {^(fanout|wire|load_slew|max_length|split|rebuffer)[0-9]+$} [$inst getName]]
                   && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
@@ -390,8 +390,9 @@ proc start_cells_to_mouth {ports pins macro_pattern depth} {
     return $held
 }
 
+# The switch and its settings stand in the setup of the revision that uses them.
 set start_cells {}
-if {$mouth_start_ports ne ""} {
+if {[info exists mouth_start_ports] && $mouth_start_ports ne ""} {
     set start_cells [start_cells_to_mouth $mouth_start_ports $mouth_start_pins $mouth_start_macros $mouth_start_depth]
 }
 

@@ -115,10 +115,6 @@ set mouth_merge_macros ""   ;# line ways whose merge gates go to the channel mou
 set mouth_merge_depth 40.0
 set mouth_merge_buffer sg13g2_buf_4   ;# the select trees' buffers
 set mouth_address_pins ""   ;# macro pins whose last select stage joins the merge gates (none)
-set mouth_start_ports ""   ;# AHB inputs whose start decode is held at a channel mouth (none)
-set mouth_start_pins {^A_MEN$}
-set mouth_start_macros u_line_cache.*
-set mouth_start_depth 10
 set signal_layers {Metal2 Metal5}
 set fence_by_nets 0   ;# new cells join the nearest channel fence
 set sram_lead_at_placement 0   ;# placement times the SRAM clock pins with ideal clocks

@@ -69,17 +69,18 @@ set clock_split_taps {clk_tap_east_gates}
 set clock_split_reach 250.0   ;# um from a split tree buffer to each of its loads
 
 # ADDRESS STAGES AT THE CHANNEL MOUTHS
-# In run ab18 the last select stage ahead of a line way's address pins stood up to 400 um
-# east of the column (way 1's address stage at x = 1198 um, its pins at the channel C1), and
-# the fetch inputs into A_ADDR of line way 1 read -0.49 ns at the final stage. With these
-# stages held at their channel's mouth beside the way merge gates (placement stage), a trial
-# on the same RTL and flow read the fetch inputs into the line ways at -0.37 ns (A_MEN of way
-# 0) at the final stage, the address pins at -0.11 ns or better (run record ab18).
+# In run ab18 the last select stage ahead of line way 1's address pins stood 400 um east of
+# the column, and the fetch inputs into those pins read -0.49 ns at the final stage. With
+# the stages held at their channel's mouth beside the way merge gates, a trial on the same
+# RTL read -0.37 ns there (A_MEN of line way 0) and -0.11 ns on the address pins.
 set mouth_address_pins {^A_(ADDR|MEN|WEN|REN)}
 
 # TRANSFER START AT THE CHANNEL MOUTH
-# The trial's remaining miss is the transfer start into A_MEN of the line ways, which ran
-# from the north pins to the fetch port's registers at the die's middle and back north (run
-# record ab18). Its combinational cells are held at the mouth of C1, nearest to the AHB pins,
-# while global placement runs (placement stage).
+# The trial's remaining miss was the transfer start, which ran from the north pins to the
+# fetch port's registers at the die's middle and back north to C1. Its combinational cells
+# between the AHB inputs and the line cache's A_MEN pins are held at the mouth nearest the
+# pins while global placement runs.
 set mouth_start_ports {^fetch_(hsel|htrans\[[0-9]+\]|hready)$}
+set mouth_start_pins {^A_MEN$}
+set mouth_start_macros u_line_cache.*
+set mouth_start_depth 10   ;# cell levels walked from the ports and from the pins
