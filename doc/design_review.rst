@@ -2,18 +2,17 @@
 Nusakan-XIP design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and
-pin counts against the floorplan, timing budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards. Rows R1 to R10 are the faults found that
-way. Rows S1 to S6 come from a second review of the plan by reading, with nothing run.
-Every finding was shown to hold for the plan, and every fix is now part of the
-specification. The column *covered by* names the testbench run that covers the row, as
-listed in the specification, section *Verification*. A row passes when every run that covers it
-passes; run r15 (see the run records), whose release sign-off of release 1.2 ran the
-testbench on the RTL and on the ECO stage's netlist, is the latest such run for ``base``,
-and run ab16, on the RTL and on its signed stage's netlist (the timing ECO after the area
-recovery), for ``ab``. The counterexamples of the protocol
-models, with their tests, are in the specification, section *Protocol models*.
+Rows R1 to R10 come from working concrete cases through the plan: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Rows S1 to S6 come from a reading of the plan, with
+nothing run. Every fix is part of the specification. The column *covered by* names the
+testbench runs that cover the row, as listed in the specification, section
+*Verification*, and a row passes when every run that covers it passes. Where a status
+names a run, it is the release 1.2 sign-off that ran the testbench: run r15 for ``base``,
+on the RTL and on the ECO stage's netlist, and run ab16 for ``ab``, on the RTL and on its
+signed stage's netlist (the timing ECO after the area recovery). The counterexamples of
+the protocol models, with their tests, are in the specification, section *Protocol
+models*.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +104,7 @@ models, with their tests, are in the specification, section *Protocol models*.
        region (floorplan 59.0%) and at most 64.3% in a channel (C3); ``ab`` passes: run
        ab16 routed at 54.3% with 63.1% in the east region (the requirements' 56% and the
        east region's 64%; the layout check run alone on the release build), after the
-       area recovery; release 1.1's ab08 had 59.0% and
-       68.3%
+       area recovery
    * - R10
      - ``rst_cfg_n`` falls just before a ``clk_core`` edge, and the asynchronous clear of
        the enable and window registers reaches core flip-flops inside their setup window.
@@ -169,18 +167,18 @@ read path against 7.5 ns with OCV, the SRAM input hold, the AES round in one cyc
 GCM line format, the cache geometry and the static IR drop at the planned strap pitch.
 
 The fix of S3 changes the architecture of the ``ab`` revision and is reviewed again with
-it. The changes made with ``GHASH_DIGIT`` = 32 (the block order, the registered tag
-compare and the lookup stall on a fill write in another set) have not yet had such a
-review.
+it. The parts of the design that come with ``GHASH_DIGIT`` = 32 (the block order, the
+registered tag compare and the lookup stall on a fill write in another set) have not yet
+had such a review.
 
 Prefetch and miss answers after release 1.2
 -------------------------------------------
 
-Two faults of the RTL of release 1.2 were found after it, by stimulus at the ports. Both
-broke rules of the interface document and neither corrupted data. The fixes are in the RTL
-of both revisions from commit 72aade5, with the SRAM enable path of commit 678566f. Rows
-P1 and P2 pass on that RTL in the sign-off bench and in ``make bench-digits``. The base is
-laid out and signed off on it in run r18. Revision ab has no signed layout of it yet.
+Rows P1 and P2 are faults of the RTL of release 1.2. Both break rules of the interface
+document, and neither corrupts data. The RTL of both revisions holds the fixes (commit
+72aade5, with the SRAM enable path of commit 678566f), and both rows pass on it in the
+sign-off bench and in ``make bench-digits``. The base is laid out and signed off on it in
+run r18. Revision ab has no signed layout of it yet.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +192,9 @@ laid out and signed off on it in run r18. Revision ab has no signed layout of it
      - status
    * - P1
      - An idle fetch port books the line state store in every cycle, and a prefetch probe
-       took only the cycles that a transfer left free. A candidate named just before the
-       port went idle waited for the next transfer and then went out ahead of that
-       transfer's own miss, which completed 82 cycles after its address phase instead of
+       takes only the cycles that a transfer leaves free. A candidate named just before
+       the port goes idle waits for the next transfer and then goes out ahead of that
+       transfer's own miss, which completes 82 cycles after its address phase instead of
        47.
      - medium
      - A probe may read the store in an idle port cycle in which no transfer starts, and
@@ -204,23 +202,23 @@ laid out and signed off on it in run r18. Revision ab has no signed layout of it
      - prefetch (prefetch_idle), also in ``make bench-digits``
      - passes on the RTL of 678566f
    * - P2
-     - At d = 8 a prefetch allocated a demand's line after the demand's lookup, and the
-       victim's state write waited behind a GHASH result. The demand's own probe waited
-       for that write, so beat 0 came before the answer and reached the port up to five
-       edges after its R handshake (two required).
+     - At d = 8 a prefetch allocates a demand's line after the demand's lookup, and the
+       victim's state write waits behind a GHASH result. The demand's own probe waits for
+       that write, so beat 0 comes before the answer and reaches the port up to five edges
+       after its R handshake (two required).
      - medium
      - A fetch waiting for its miss answer waits on its line's slot as soon as the line
        is live in a slot, and names the next line.
      - latency (miss_beat_latency) in ``make bench-digits`` at d = 8; the sign-off bench
-       runs it at d = 32, where the fault did not occur
+       runs it at d = 32, where the fault does not occur
      - passes on the RTL of 678566f
 
 Revision ab after a control reset
 ---------------------------------
 
-One fault of revision ab's RTL was found after release 1.2 by stimulus at
-the ports. The fix is in ab's patch and the base is not affected. Row C1 passes on ab's
-RTL in the sign-off bench of the ``ab`` configuration.
+Row C1 is a fault of revision ab's RTL in release 1.2. The fix is in ab's patch, and the
+base is not affected. The row passes on ab's RTL in the sign-off bench of the ``ab``
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -233,31 +231,30 @@ RTL in the sign-off bench of the ``ab`` configuration.
      - covered by
      - status
    * - C1
-     - With both regions running, ``rst_cfg_n`` alone cleared the window, tag-base and
-       nonce registers while region 1 ran on behind region 0's disable. A region-1 fetch
-       whose lookup read the cleared window mask took line tag 0 and completed OKAY,
+     - With both regions running, ``rst_cfg_n`` alone clears the window, tag-base and
+       nonce registers while region 1 runs on behind region 0's disable. A region-1 fetch
+       whose lookup reads the cleared window mask takes line tag 0 and completes OKAY,
        unpoisoned, with the data of another line of its set.
      - high
      - A region's active bit falls at the edge after its ENABLE bit clears, so a fetch
        of it that completes after the second edge from the clear gets ERROR, and its lines
        are dropped from the edge at which the bit clears. A region that waits for its
        disable never reads its cleared registers.
-     - reset_cfg (ab_reset_cfg), seen to fail on the patch before the fix
+     - reset_cfg (ab_reset_cfg), which fails on the patch without the fix
      - passes on ab's RTL
 
 Revision ab register sharing
 ----------------------------
 
-Revision ``ab`` first kept H and H^2 of each region and a Y register loaded from them in
-GHASH, and a 128-bit engine key register loaded from the selected region's key words. Both
-were replaced to save 255 flip-flops (12,012 um2 after synthesis): the two pairs of powers
-exchange places in GHASH, and the engine key is a select on ``key_region``
-(specification, sections *Regions* and *Key select*). The change was reviewed with only the
-requirements and those two sections. Rows A1 to A6 are its findings. The review also
-worked the release bound (at most T + 8 after the last beat T with back-to-back beats),
-the line rate, the beat latency, a region select that changes for one cycle while the
-engine is idle, a key word written around the start answer, a region disabled and enabled
-again, and a core reset in mid-line, and found them sound.
+Revision ``ab`` shares registers between its two regions, which saves 255 flip-flops
+(12,012 um2 after synthesis). The two pairs of hash key powers exchange places in GHASH,
+and the engine key is a select on ``key_region`` (specification, sections *Regions* and
+*Key select*). The sharing was reviewed against the requirements and those two sections
+alone, and rows A1 to A6 are its findings. Found sound in the same review: the release
+bound (at most T + 8 after the last beat T with back-to-back beats), the line rate, the
+beat latency, a region select that changes for one cycle while the engine is idle, a key
+word written around the start answer, a region disabled and enabled again, and a core
+reset in mid-line.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +272,8 @@ again, and a core reset in mid-line, and found them sound.
        fails.
      - high
      - None in the design: QUIESCE leaves for SETUP_AES only when no line is live and
-       the engine and GHASH are idle (section *Engine states*). Section *Regions* now
-       says so.
+       the engine and GHASH are idle (section *Engine states*). Section *Regions*
+       states it.
      - ab_keys and ab_random
      - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A2
@@ -284,7 +281,7 @@ again, and a core reset in mid-line, and found them sound.
        exchange the pairs at the edge of the swap back, and store H^2 as H.
      - medium
      - None in the design: GHASH takes a line's C1 only once the line before has finished
-       its compare, so an exchange never meets a swap. Section *Regions* now says so.
+       its compare, so an exchange never meets a swap. Section *Regions* states it.
      - ab_alias and ab_random
      - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
    * - A3
@@ -311,10 +308,10 @@ again, and a core reset in mid-line, and found them sound.
      - None in the design: the case does not raise the alarm. A line that was only
        prefetched and fails its compare is dropped with no fault bit, count or alarm
        (interface document, section *Tag mismatch*), and the interface document's table of
-       region requests states this prefetch (section *Faults in two regions*). ab_overlap prefetches the
-       overlap's first line as region 1 and then reads FAULT_COUNT, STATUS.ALARM and the
-       alarm output unchanged, and the scoreboard fails any alarm with no demanded
-       mismatch.
+       region requests states this prefetch (section *Faults in two regions*).
+       ab_overlap prefetches the overlap's first line as region 1 and then reads
+       FAULT_COUNT, STATUS.ALARM and the alarm output unchanged, and the scoreboard fails
+       any alarm with no demanded mismatch.
      - ab_overlap (``signoff run signoff/nusakan_xip_ab.toml --only bench`` on commit
        eb83c10: 16 of 16, the log prints the region-1 prefetch into the overlap)
      - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)

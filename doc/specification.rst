@@ -14,7 +14,7 @@ tag compare.
 The block is hardened as one flat level (``nusakan_xip``) in IHP SG13G2 with eight SRAM
 macros and about 29,000 standard cells. Two revisions are delivered: ``base`` with one
 authenticated region, and ``ab`` with a second region for an A/B update image, which is
-built later inside the base outline.
+built inside the base outline.
 
 Everything seen at the ports and registers is specified in the document *Nusakan-XIP
 interface*. This document gives the architecture and derives its sizes and margins.
@@ -103,11 +103,10 @@ Units
      - both
      - Two-stage reset synchronizer with the port-register reset.
 
-The size parameter ``GHASH_DIGIT`` (d) is the GHASH digit width, 8, 16 or 32 bits. The
-plan put it at 16 and left the choice to trial synthesis, with the rule that the value
-nearest the planned 29,000 cells is taken. Trial synthesis with the project flow
-(``make synth``, on the RTL before the ``xip_ghash`` changes of section *Pipeline and
-cycle budget*) gave these counts:
+The size parameter ``GHASH_DIGIT`` (d) is the GHASH digit width, 8, 16 or 32 bits. It is
+set to the value whose synthesized cell count comes nearest the planned 29,000 cells.
+Trial synthesis with the project flow (``make synth``, without the two timing features of
+``xip_ghash`` in section *Pipeline and cycle budget*) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +122,7 @@ cycle budget*) gave these counts:
      - 28,309
 
 ``GHASH_DIGIT`` is therefore 32. It is the default of ``nusakan_xip`` and the value the flow
-synthesizes. With those changes, ``make synth`` at commit 48f9ba7 gives 28,285 cells.
+synthesizes. With the timing features, ``make synth`` at commit 48f9ba7 gives 28,285 cells.
 
 GCM line format
 ===============
@@ -291,15 +290,15 @@ would hold the release. Beat 2 waits for KS2, so with the mask ahead of KS2 the 
 always ready before the second multiply starts. Enabling a region computes H (one block)
 and then H^2 and L * H (two multiplies), about 12 + 2 * 128/d cycles, to be measured.
 
-Two changes in ``xip_ghash`` come from timing at d = 32:
+Two features of ``xip_ghash`` are there for timing at d = 32:
 
 * The tag compare reads the registered product, one cycle after the last multiply step,
   which adds one cycle to the release latency at every d. With the last multiply step and
-  the compare in one cycle the path had 0.01 ns of slack before OCV.
+  the compare in one cycle the path has 0.01 ns of slack before OCV.
 * The multiplier's Y operand is held in a register, and H and H^2 trade places at the
-  start and at the end of the second multiply. Once the compare was registered, the select
-  between H and H^2 ahead of the 128-bit operand fanout was the worst path (-0.10 ns with
-  OCV after repair). Ports and cycles are unchanged.
+  start and at the end of the second multiply. A select between H and H^2 ahead of the
+  128-bit operand fanout is otherwise the worst path (-0.10 ns with OCV after repair). The
+  register costs no port and no cycle.
 
 After a disable a line whose C1 is already in the GHASH still gets its C2 and a check,
 with whatever mask the slot holds, and the result is ignored. ``xip_ghash`` has no abort
@@ -307,10 +306,7 @@ and takes no new line until the current one is checked, and the drain waits for 
 to be idle, so the next enable finds it free (M5).
 
 The testbench's workload run prints the three figures (interface document, section *Cycle
-figures*). The values below come from ``signoff run --only lock,design,bench`` at commit
-48f9ba7, a run that does not yet pass in full (section *Verification*). The workload run
-itself failed there on the tag-burst RREADY check, which is reported once and does not
-stop the run.
+figures*). The measured values are those of the sign-off of run r18.
 
 .. list-table::
    :header-rows: 1
@@ -361,10 +357,10 @@ The compare stage takes the first of these that applies:
 A line's entry is in the state store in the cycle of its release strobe, because the state
 write goes ahead of any other write and is done no later than the edge at which
 ``fetch_release`` rises. A lookup whose SRAM read came before that write still finds the
-line in its slot. These rules close the races that the pipeline model found: a poisoned
-beat after the line's only release (M10, the review's R4), a line filled a second time
-into another way (M11, M12), and a beat written to its way between the lookup's read and
-its compare (M13), which cannot occur because a line in flight is always answered from its
+line in its slot. These rules close the races of the pipeline model: a poisoned beat
+after the line's only release (M10, the review's R4), a line filled a second time into
+another way (M11, M12), and a beat written to its way between the lookup's read and its
+compare (M13), which cannot occur because a line in flight is always answered from its
 fill buffer.
 
 The SRAMs are single-port, so a lookup waits while they are written:
@@ -382,8 +378,8 @@ The SRAMs are single-port, so a lookup waits while they are written:
 This gives the hit bound of the interface document, section *Hits and misses* (M14).
 The stall on a fill write in another set is needed because the way being filled holds an
 invalid entry only in its own set. Without the stall, a hit in that way in another set
-read nothing and was answered with the word that the way had read for the previous fetch,
-which the testbench's realistic, reset_both and random runs showed as stale data.
+reads nothing and is answered with the stale word that the way read for the previous
+fetch, which fails the testbench's realistic, reset_both and random runs.
 
 AES round depth
 ---------------
@@ -504,11 +500,11 @@ Clock tree
 ----------
 
 The clock trees are laid out from the floorplan, and the tree builder fills in the subtrees.
-No clock net runs over the macro column: the macros block Metal1 to Metal4, so such a net
-would run over them on Metal5, and in run r12, where the builder was given the whole
-``clk_core`` net, a branch buffer that legalization had moved into channel C3 drove a leaf
-buffer in C1, 310 um away across the column (0.446 ns of slew at the leaf's input, register
-arrivals spread over 0.849 ns).
+No clock net runs over the macro column. The macros block Metal1 to Metal4, so such a net
+would run over them on Metal5. Given the whole ``clk_core`` net, the builder drives leaves
+across the column (run r12: a branch buffer legalized in channel C3 drove a leaf buffer in
+C1 310 um away, with 0.446 ns of slew at the leaf's input and register arrivals spread
+over 0.849 ns).
 
 * The loads of each clock port are sorted by region, each channel fence (found by query)
   and the east region, and by kind, clock gates and registers. Each group gets a tap, one
@@ -548,21 +544,29 @@ arrivals spread over 0.849 ns).
   ab06 a builder buffer within 60 um of its gate read 0.157 ns at its input once routed.
 * In revision ``ab`` a tree buffer that drives only register clock pins becomes a
   ``sg13g2_buf_4`` (14.5 um2 against 23.6 um2), unless one of its loads then reads more
-  than 0.10 ns of slew on placement parasitics: 914 of 1,028 such buffers in run ab07.
+  than 0.10 ns of slew on placement parasitics. This took 5,353 um2 from the clock tree in
+  run ab07.
 * In revision ``ab`` the tap of the east region's clock gates is not given to the builder.
   Its 52 gates lie scattered over 590 by 960 um, and the builder's H-tree gives each leaf an
-  equal share of them, so in run ab08 one leaf buffer drove seven gates over 470 um and the
-  head of a gate's delay chain read 0.151 ns once routed. Once the builder has moved the
+  equal share of them (run ab08: one leaf buffer drove seven gates over 470 um, and the
+  head of a gate's delay chain read 0.151 ns once routed). Once the builder has moved the
   gates to their registers, the flow halves the tap's gates across the longer side of their
   box until every part holds at most eight gates within 250 um of its buffer. A part's
   buffer stands at the point of the part's box nearest its parent's, with feed buffers
   where the parent lies further away, and the balancing sizes the gates' chains on this
-  tree. In a trial on run ab08's placement the tree has 37 ``sg13g2_buf_8``, and its worst pin reads 0.078 ns on
-  the tree stage's estimate, 0.086 ns on global routes and 0.087 ns on the final stage's
-  extraction (ab08: 0.132, 0.136 and 0.155 ns). The groups' mean arrivals at the tree
-  stage are ab08's, but on the extraction the gated registers' mean comes 0.074 ns after
-  the free registers' (ab08: 0.010 ns).
+  tree. In a trial on run ab08's placement the tree has 37 ``sg13g2_buf_8``, and its worst
+  pin reads 0.078 ns on the tree stage's estimate, 0.086 ns on global routes and 0.087 ns
+  on the final stage's extraction, against 0.132, 0.136 and 0.155 ns with the builder's
+  tree. The groups' mean arrivals at the tree stage are unchanged, but on the extraction
+  the gated registers' mean comes 0.074 ns after the free registers' (0.010 ns with the
+  builder's tree).
 * Every figure below is at the slow corner, where the tree is built and timed.
+
+Neither revision delays the AES state's clock in its ECO round. The balancing clocks the
+state with the registers that feed it, and a delay ahead of the state's gate (three
+``sg13g2_buf_8``, about 0.3 ns) would take that much from the paths out of the state.
+Without the balancing, run ab02's tree clocked the state 0.39 ns ahead of those registers,
+and the paths from the sequencer into the state missed setup.
 
 The lead of the SRAM clock pins follows from the read path. With the registers at mean
 insertion delay L, the macro is clocked at L - 0.8 ns and DOUT is valid 5.2 ns later, or
@@ -578,25 +582,24 @@ macros keep over 5 ns of slack, so the lead costs them nothing that matters. The
 port's address and select paths into the line ways are the exception: they start at the
 port's input budget and cross the die to the macros' pins, and they are the worst paths
 of the signed layouts (+0.072 ns in run r12, from ``fetch_hready`` to ``A_MEN`` of line way
-1, +0.055 ns in run r13, and -0.170 ns in ``ab`` run ab04, from ``fetch_haddr[10]`` to ``A_ADDR[7]`` of line way
-2). On ab04's extraction the line ways' read paths leave at least 2.10 ns, so a shorter
-lead would suit them, but a try that delayed the SRAM clocks of channels C1 to C3 by about
-0.3 ns (run ab05) lost more on other paths than it gained.
+1, and +0.055 ns in run r13). The line ways' read paths leave at least 2.10 ns (run ab04),
+so a shorter lead would suit them, but delaying the SRAM clocks of channels C1 to C3 by
+about 0.3 ns lost more on other paths than it gained (run ab05).
 
 Until the tree is built the clocks are ideal, so the placement would time the paths into
 the SRAMs as if their clock pins came with the registers'. Revision ``ab``'s placement
-(switch ``sram_lead_at_placement``) sets the plan's lead as a clock latency of -0.8 ns on
-the eight ``A_CLK`` pins, so that the timing-driven placement and its setup repair see
-those paths as the tree will time them; the later stages, each a session of its own, read
-the SDC alone. On run ab11's placement the ideal clocks read ``fetch_hready`` into ``A_MEN`` of line way 3 at
-+0.215 ns and the lead -0.585 ns (worst -0.790 ns, ``fetch_hsel`` into line way 0), and that
-path was ab11's worst after the tree; run ab13's placement reads -0.035 ns with the lead.
-From run ab18 the latency is the lead as the sign-off reads it on the routed tree, 1.07 ns
-(``sram_placement_lead``): the plan's 0.8 ns plus the derates' spread, 5% late on the
-registers' clock of mean L, which sets the input reference, and 5% early on the macros'
-clock at L - 0.8 ns, or 0.05 (2L - 0.8) = 0.27 ns at run ab17's L of 3.11 ns. Run ab17's
-placement read the fetch inputs into line way 0 at +0.019 ns with 0.8 ns, and its signed
-stage missed on those paths by 0.166 ns. The base keeps ideal clocks at placement.
+(switch ``sram_lead_at_placement``) sets a clock latency on the eight ``A_CLK`` pins, so
+that the timing-driven placement and its setup repair see those paths as the tree will
+time them. The later stages, each a session of its own, read the SDC alone. The latency
+is the lead as the sign-off reads it on the routed tree, 1.07 ns
+(``sram_placement_lead``). This is the plan's 0.8 ns plus the derates' spread, 5% late on
+the registers' clock of mean L, which sets the input reference, and 5% early on the
+macros' clock at L - 0.8 ns, or 0.05 (2L - 0.8) = 0.27 ns at run ab17's L of 3.11 ns.
+With ideal clocks, run ab11's placement read ``fetch_hready`` into ``A_MEN`` of line way 3
+at +0.215 ns where the lead gives -0.585 ns, and that path was ab11's worst after the
+tree. With a latency of 0.8 ns, run ab17's placement read the fetch inputs into line way 0
+at +0.019 ns, and its signed stage missed on those paths by 0.166 ns. The base keeps ideal
+clocks at placement.
 
 The budget of the fetch port's paths into the line ways follows from the port budget
 (section *Ports*). A fetch input arrives 3.0 ns after the registers' mean clock L, and a
@@ -607,13 +610,12 @@ early derate of its own clock path is counted. ``A_MEN`` is set up 0.525 ns ahea
 the port to the pin, and an address path about 3.9 ns. From the north edge, where the
 fetch pins start at x = 805 um, to a pin at the west end of C2 the wire runs about 500 um
 south and 800 um west, about 1.1 ns with buffers at the slow corner, which leaves about
-1.5 ns for the input buffer and the select stages, four or five gates. In run ab04 the
-path took 4.2 ns through two select stages 350 um apart and 13 wire buffers. At the tree
-stage of try 3 in run record ab07 the enable path from ``fetch_hready`` to ``A_MEN`` of
-line way 3 had 2.66 ns and took 2.85 ns, through an ``and3``, an ``o21ai_1`` that drove
-29 fF in 0.49 ns, a channel feed and a ``buf_1`` that drove 52 fF in 0.36 ns: within reach
-of the budget by sizing, which the repair on global routes does not finish because it
-reads these nets better than the extraction does.
+1.5 ns for the input buffer and the select stages, four or five gates. Such a path is
+within reach of the budget by sizing, but the repair on global routes does not finish the
+job, because it reads these nets better than the extraction does. In run ab07 (try 3, tree
+stage) the enable path from ``fetch_hready`` to ``A_MEN`` of line way 3 took 2.85 ns of
+its 2.66 ns, through an ``and3``, an ``o21ai_1`` that drove 29 fF in 0.49 ns, a channel
+feed and a ``buf_1`` that drove 52 fF in 0.36 ns.
 
 .. list-table:: ``clk_core``, function mode (7.5 ns)
    :header-rows: 1
@@ -678,19 +680,18 @@ reads these nets better than the extraction does.
      - spread 0.6 ns, mean within 0.15 ns of the ``clk_core`` mean
 
 Balanced to its latest group, the tree comes to an L of about 2.8 ns at the slow corner
-(run r13's tree stage on placement parasitics, 2.87 ns on its ECO stage's extraction),
-against about 2.3 ns for the gated registers of run r12, whose tree was not balanced across
-its gates. The port budgets count
-from the registers' mean arrival, so L itself costs the port paths nothing. Every clock pin
-(buffers, delay cells, gates and sinks) keeps its slew within 150 ps at the slow corner,
-which the sign-off asks at the typical corner. ``make check-clock-plan`` measures the plan
-on the routed database with its extracted parasitics: for each group the insertion delay
-and spread, the lead of each SRAM clock pin, the ``clk_cfg`` alignment, the slew at every
-clock pin and the clock nets that would cross the macro column (a pin over a macro, pins in
-two channels, or a channel pin with a pin east of the column outside the channel's rows and
-none at its mouth), with the budgets above at the slow corner and the typical and fast
-corners reported. A failing budget names its pins: the earliest and latest register for a
-spread, the worst pin for slew, and each crossing net.
+(run r13's tree stage on placement parasitics, 2.87 ns on its ECO stage's extraction).
+The port budgets count from the registers' mean arrival, so L itself costs the port paths
+nothing. Every clock pin (buffers, delay cells, gates and sinks) keeps its slew within
+150 ps at the slow corner, which the sign-off asks at the typical corner.
+``make check-clock-plan`` measures the plan on the routed database with its extracted
+parasitics: for each group the insertion delay and spread, the lead of each SRAM clock
+pin, the ``clk_cfg`` alignment, the slew at every clock pin and the clock nets that would
+cross the macro column (a pin over a macro, pins in two channels, or a channel pin with a
+pin east of the column outside the channel's rows and none at its mouth), with the budgets
+above at the slow corner and the typical and fast corners reported. A failing budget names
+its pins: the earliest and latest register for a spread, the worst pin for slew, and each
+crossing net.
 
 Resets
 ------
@@ -873,16 +874,16 @@ by our own script on the routed layout.
 RTL freeze
 ----------
 
-RTL freeze is declared with the outline above. It was computed by
-``scripts/freeze_outline.tcl`` from the routed database of run r05 (commit 643bb1a): the
-core area is the cell area over 51.5% plus the macros, at 1.3:1, rounded up to whole sites
-(3,360 of 0.48 um) and rows (329 of 3.78 um), so utilization lands at 51.3%. With margins
-of 10.08 um and 11.34 um the die is 1,632.96 x 1,266.30 um, or 2,067,817 um2. Run r05 was
-routed on the trial core of 1,556.64 x 1,198.26 um, where the same cells fill 57.3%, and
-run r06 routed the frozen outline at 51.5% (58.0% in the east region).
+The RTL is frozen with the outline above. ``scripts/freeze_outline.tcl`` computes the
+outline from the routed database of run r05 (commit 643bb1a, on a trial core of
+1,556.64 x 1,198.26 um): the core area is the cell area over 51.5% plus the macros, at
+1.3:1, rounded up to whole sites (3,360 of 0.48 um) and rows (329 of 3.78 um), so
+utilization lands at 51.3%. With margins of 10.08 um and 11.34 um the die is
+1,632.96 x 1,266.30 um, or 2,067,817 um2. Run r06 routed the frozen outline at 51.5%
+(58.0% in the east region).
 
-From the freeze on, the outline, pin positions and layers, and grid connection points do
-not change, and an RTL change needs a reason from a report, a review or a failing test.
+The outline, pin positions and layers, and grid connection points are fixed, and an RTL
+change needs a reason from a report, a review or a failing test.
 
 Macro column and channels
 -------------------------
@@ -913,11 +914,9 @@ array. On the full drawings the kit's deck needs only the 0.62 um of NW.b betwee
 neighbours, but the sign-off checks a reduced view of each macro that keeps only the
 shapes within about 3 um of a neighbouring cell and no well taps, so each strip near a
 neighbour reads as a net of its own and falls under NW.b1 (1.8 um between NWells of
-different nets). Run r05, with gaps of 0.58 and 2.08 um, failed on 1,397 NW.b1 markers,
-and its well report holds 2,943 items: 1,395 in the 0.58 um gap and 1,548 between the
-strips of the six macros that had a neighbour within 3 um. Every macro placed alone is
-clean with the kit's deck. Run r08 also showed 518 such markers along the south edge,
-where a row of cells stood 2.2 um below the last macro, so the rows are shared out until
+different nets). Every macro placed alone is clean with the kit's deck, but with gaps of
+0.58 and 2.08 um run r05 failed on 1,397 NW.b1 markers. A row of cells 2.2 um below the
+last macro gave 518 more along the south edge (run r08), so the rows are shared out until
 less than a row is left below the column (the last macro's back edge is then 2.18 um above
 the core edge). The rest of the core height gives the channels 94.50 um (C1), 90.72 um (C2
 and C4) and 105.84 um (C3, which also holds the tag stores' state and pseudo-LRU logic),
@@ -939,24 +938,24 @@ region:
   another channel, is kept east of the column (the merge of the four ways, for example).
   So is any cell that repair leaves over a macro.
 * A cell that repair or the tree adds beside the column joins the fence of the nearest
-  channel. In revision ``ab`` (switch ``fence_by_nets``) it joins that fence only where
-  another pin on its nets lies in that channel, and goes east of the column otherwise. The
-  nearest fence alone once took a repair buffer of run ab07e, whose driver and loads all
-  stood east of the column, 385 um west of them, and on ab08's signed layout 25 of the 928
-  fenced repair buffers have no pin of their nets beside the column (51 of 1,024 on r14's).
-  A first form of the rule gave a cell to the channel holding most of its pins, which in
-  run ab10 put cells of one net in two channels: the channel feeds that followed strung a
-  path from the sequencer into tag way 0 through six of them, and the final stage read
-  -1.805 ns. A buffer or an inverter counts only the pins of its output net, since it
-  belongs where its loads are: with its driver's pin counted, each fenced repair buffer
-  took the next one of its chain into the fence, and in run ab11 a wire buffer whose two
-  loads stood east of the column was legalized in C3 410 um west of them, on the worst
-  path after the timing ECO (-0.216 ns). A repeater whose output drives nothing, as the
-  tree builder's dummy loads, counts its input net instead: with no net counted, the tree
-  stage of run ab13 left 20 of them east of the column, up to 780 um from their nets'
-  registers (one leaf then read 0.191 ns of slew, and two clock nets crossed the column).
-  With the input net counted, the tree stage of run ab15 adopted 299 cells into the
-  fences (ab13: 287) and kept none east of the column.
+  channel. The nearest fence alone can take a cell whose nets lie wholly east of the
+  column (run ab07e: a repair buffer 385 um west of its driver and loads), and in the base
+  51 of the 1,024 fenced repair buffers have no pin of their nets beside the column (run
+  r14). In revision ``ab`` (switch ``fence_by_nets``) a cell joins the nearest fence only
+  where another pin on its nets lies in that channel, and goes east of the column
+  otherwise. Giving a cell to the channel that holds most of its pins instead puts cells
+  of one net in two channels (run ab10: the channel feeds strung a path from the sequencer
+  into tag way 0 through six of them, -1.805 ns at the final stage).
+* Under the ``ab`` rule a buffer or an inverter counts only the pins of its output net,
+  since it belongs where its loads are. With its driver's pin counted, each fenced repair
+  buffer takes the next one of its chain into the fence (run ab11: a wire buffer legalized
+  in C3 410 um west of its two loads, on the worst path after the timing ECO at
+  -0.216 ns). A repeater whose output drives nothing, such as the tree builder's dummy
+  loads, counts its input net instead. With no net counted, the tree stage of run ab13
+  left 20 of them east of the column, up to 780 um from their nets' registers, where one
+  leaf read 0.191 ns of slew and two clock nets crossed the column. With the input net
+  counted, the tree stage of run ab15 adopted 299 cells into the fences and kept none
+  east of the column.
 * A net whose pins lie in two channels gets, for each channel other than its driver's, a
   buffer at the column's east edge that drives that channel's pins (the fill data and
   addresses of the four line ways, for example).
@@ -966,21 +965,21 @@ the whole block's, and the flow counts the nets that still join two channels.
 
 In revision ``ab`` the way merge's first gates stand at the channels' mouths. Each DOUT
 capture register of a line way drives one gate of the way merge, whose other input is the
-way's hit select from the compare beside C3. Placement put each gate beside its capture
-register, so the late select was spread out along the whole channel by a chain of buffers
-and the merged bit ran back east to the HRDATA registers: in run ab06 2.18 ns from the
-select's driver to a gate at x = 104 um in C1 and 1.86 ns from that gate to the next merge
-stage, and the hit path missed by 0.399 ns at the sign-off. The capture register's output
-is ready early in the cycle, so the wire along the channel belongs to it. For ``ab`` the
+way's hit select from the compare beside C3. The capture register's output is ready early
+in the cycle, so the wire along the channel belongs to it. Left to placement, each gate
+stands beside its capture register, the late select is spread along the whole channel by
+a chain of buffers, and the merged bit runs back east to the HRDATA registers (run ab06:
+2.18 ns from the select's driver to a gate at x = 104 um in C1, 1.86 ns from that gate to
+the next merge stage, and the hit path 0.399 ns short at the sign-off). For ``ab`` the
 placement stage (switch ``mouth_merge_macros``) finds these gates by query, the fenced
 combinational loads of the capture registers on the line ways' ``A_DOUT`` pins (256
 gates, 128 in C1 and C2 each), places each way's gates at the east end of its channel,
 40 um deep on the rows nearest its pin edge in the order of its pins, and holds them
 there while global placement runs. The early repair's buffers on the select nets and on
-the two stages after the gates, which were strung before any cell had its place (ten
-buffers in series from the mouth of C3 to the gates of C1 on a try without this step),
-are then taken out, and each select net gets a tree of one ``sg13g2_buf_4`` for every
-eight loads. The base keeps its placement of run r13.
+the two stages after the gates are strung before any cell has its place (ten buffers in
+series from the mouth of C3 to the gates of C1 without this step), so they are then taken
+out, and each select net gets a tree of one ``sg13g2_buf_4`` for every eight loads. The
+base keeps its placement of run r13.
 
 Two more groups of ``ab``'s cells are held at the mouths while global placement runs.
 
@@ -1003,13 +1002,12 @@ A select net's tree buffers are formed for each channel fence apart, so that a n
 loads in several channels gets no buffer between them.
 
 Every flip-flop of the kit has a reset pin, so one without a reset has its pin tied, and
-the flow's tie repair gives every tied pin a tie cell of its own: 5,073 cells of 7.26 um2 in
-run r12, 36,818 um2 in all and 21,969 um2 in the east region, or 2.2 points of its density.
-The pins carry constants, so placement lets one tie cell serve up to eight loads (the kit's
-fanout limit) within 20 um of it in the same fence and takes the others out before
-legalization. On r12's placement that keeps 1,300 tie cells and takes out 3,773
-(27,390 um2); in run r13 it kept 1,326 and took out 3,747, and the east region routed at
-58.0% (r12: 60.0%).
+the flow's tie repair gives every tied pin a tie cell of its own (run r12: 5,073 cells of
+7.26 um2, 36,818 um2 in all and 21,969 um2 in the east region, or 2.2 points of its
+density). The pins carry constants, so placement lets one tie cell serve up to eight loads
+(the kit's fanout limit) within 20 um of it in the same fence and takes the others out
+before legalization. In run r13 it kept 1,326 tie cells and took out 3,747, and the east
+region routed at 58.0% (60.0% in run r12 with a tie cell a pin).
 
 East region and pins
 --------------------
@@ -1068,47 +1066,44 @@ capacitance to its routed length on each layer, over the 14,404 nets of run r09 
 50 um (``scripts/fit_layer_rc.py``). With the platform's values the route stage's estimate
 read -0.006 ns in run r09, where the flow's extraction read -0.719 ns and the sign-off
 -1.111 ns. The long channel nets run on Metal5, whose capacitance the platform puts at
-less than half the extracted value. The ECO round finds its failing paths on the aligned
-extraction and repairs them on a fresh global route with the fitted values; in the release
-build r11 the flow then read -0.096 ns on the routed round and the sign-off +0.027 ns, and
-in run r12, whose round also sizes clock buffers whose clock pins read slow on the
-extraction, +0.026 ns and +0.072 ns (run r13, on the tree laid out from the floorplan:
-+0.016 ns and +0.055 ns). Global routes are not equally wrong everywhere. On
-revision ab's layout (run ab04) they read the long nets from the fetch port to the line
+less than half the extracted value.
+
+The ECO round finds its failing paths on the aligned extraction and repairs them on a
+fresh global route with the fitted values. It also sizes clock buffers whose clock pins
+read slow on the extraction. On run r13's layout the flow then read +0.016 ns on the
+routed round and the sign-off +0.055 ns. Global routes are not equally wrong everywhere.
+On revision ab's layout (run ab04) they read the long nets from the fetch port to the line
 ways 0.07 to 0.13 ns better than the extraction, and the AES state paths 0.35 to 0.43 ns
-worse. Placement, the clock tree and the route
-stage keep the platform's values. For the route stage this is a measured choice: with the fitted values its repair added 680
+worse. Placement, the clock tree and the route stage keep the platform's values. For the
+route stage this is a measured choice: with the fitted values its repair added 680
 buffers on r09's tree and still read -0.310 ns after them, and detailed routing left 14 to
 28 shorts of a net that its global route took across line way 3. The ECO round's global
 routing is kept off Metal2 and Metal4 over the macros for that reason.
 
-Revision ``ab`` signs a timing ECO on the round's routed database (``make ecofix``,
-``flow/lib/ecofix.tcl``), because the round's repair reads global routes and in run ab07e
-left one path at -0.020 ns at the sign-off (-0.090 ns on the flow's extraction). On the
-paths under 0.05 ns of setup slack on the extraction it makes two moves, each followed by
-legalization of the changed cells alone, a route of their nets only, and an extraction in an
-OpenROAD session of its own (``extract_parasitics`` drops the router's patches from the
-database in memory): a cell that a channel fence adopted although every pin on its nets
-lies east of the macro column leaves the fence for the median of those pins, and then each
-cell is tried one drive size up and kept where the worst slack or the TNS improves while
-the fast corner's hold slack does not fall below its value before or zero. On ab07e's layout
-the first move took one wire buffer of the round's repair, which the round's legalization
-had put in C3 385 um west of its driver and its three loads, back east of the column
-(-0.008 ns), and the second sized five cells up (+0.048 ns on the flow's extraction, and
-+0.128 ns at the sign-off in the release build, run ab08). From run r18 the base signs the timing
-ECO on its ECO round as well.
+Both revisions run a timing ECO (stage ``ecofix``) on the ECO round's routed database
+(``make ecofix``, ``flow/lib/ecofix.tcl``), and it is the base's signed stage. The
+round's repair reads global routes and can leave a path short at the sign-off (run
+ab07e: -0.020 ns, or -0.090 ns on the flow's extraction). The timing ECO works on the
+paths under 0.05 ns of setup slack on the extraction, in these steps:
 
-From run ab14 the timing ECO makes four more moves first, routed together in one pass, and
-then the move on the launch clock once more after the sizing:
+#. Four moves, routed together in one pass (listed below).
+#. A cell that a channel fence adopted although every pin on its nets lies east of the
+   macro column leaves the fence for the median of those pins.
+#. Each cell is tried one drive size up and kept where the worst slack or the TNS
+   improves while the fast corner's hold slack does not fall below its value before or
+   zero.
+#. The move on the launch clock once more.
+
+Each step is followed by legalization of the changed cells alone, a route of their nets
+only, and an extraction in an OpenROAD session of its own, because
+``extract_parasitics`` drops the router's patches from the database in memory. The four
+moves of the first pass are these.
 
 * A dummy load of the tree builder (a buffer or inverter on a clock net whose output drives
   nothing) that stands east of the column while the other pins of its net lie in one channel
-  moves into that channel's fence, at the median of those pins. The fence rule then counted
-  a repeater's output net alone, and a dummy load has none, so the tree stage of run ab13
-  left 20 of them at the column's edge, up to 780 um from their nets' registers; two leaf
-  nets of C1's register tap then crossed the column, and one leaf read 0.191 ns of slew.
-  From run ab15 the fence rule counts a dummy load's input net (section *Floorplan*), and
-  the move found none to take in ab15's timing ECO or in its run after the recovery.
+  moves into that channel's fence, at the median of those pins. The fence rule counts a
+  dummy load's input net (section *Floorplan*), so in run ab15 the move found none to take
+  in either run of the timing ECO.
 * A tree buffer whose loads read more than 0.135 ns of slew at the slow corner (90% of
   the plan's 0.15 ns) is sized up to the smallest drive that brings them under it, where the
   worst setup slack falls by no more than 5 ps and hold keeps the sizing's guard. The leaf
@@ -1117,9 +1112,9 @@ then the move on the launch clock once more after the sizing:
   once routed (``clknet_2_0__leaf_u_sequencer.araddr_clock``, seven registers over 863 to
   1,173 um). The rule reads most ``clk_core`` leaves on a timing graph that still holds
   the replaced ``sg13g2_buf_8`` arcs after ``replace_cell``, and sees their slews as
-  a ``buf_8`` gives them (19 over 0.10 ns); the first balancing step brings the graph up
+  a ``buf_8`` gives them (19 over 0.10 ns). The first balancing step brings the graph up
   to date. A replay of run ab15's tree stage with ``sta::network_changed_non_sdc`` after
-  the swap kept 129 leaves at ``buf_8`` and left 5 over 0.10 ns in the balanced tree;
+  the swap kept 129 leaves at ``buf_8`` and left 5 over 0.10 ns in the balanced tree, but
   that change is not yet in the flow.
 * A driver of an SRAM input whose slew reads over the macro's Liberty ``max_transition``
   less 10% (0.536 ns against 0.595 ns) is sized up the same way. The ECO round's repair
@@ -1131,81 +1126,66 @@ then the move on the launch clock once more after the sizing:
   every path out of it keeps ``hold_margin`` (0.05 ns) of hold slack after the gain at the
   fast corner, both read on the extraction. On ab13's layout the region flag of slot 0
   gains 0.183 ns (0.067 ns at the fast corner) with 5.73 ns of setup slack into it and
-  0.222 ns of hold slack out of it. The move is no timing exception: the clock pin stays
+  0.222 ns of hold slack out of it. The move is no timing exception. The clock pin stays
   on the same clock, and the sign-off times the new tree as it is routed.
 
-On ab13's ECO round (run ab14) the first pass moved 12 dummy loads, sized 37 tree buffers
-and two ``A_WEN`` drivers and advanced three launch registers (-0.089 to +0.001 ns on the
-flow's extraction); the sizing then read -0.011 ns once its two nets were routed again,
-and a second advance of two registers of the east region's tap, ``u_sequencer.target``
-and ``u_sequencer.engine[4]`` (0.21 ns each), ended the stage at +0.025 ns. The area
-recovery after it read -0.041 ns at the sign-off, on a path from ``u_config.enable_flag[0]``
-into the AES state whose cells and nets it did not change: its guard times the paths
-through the nets it routes again, not those beside them. Run ab14a, with one advance only,
-ended the stage at -0.011 ns and read -0.013 ns at the sign-off after the recovery. After
-the recovery both runs pass the layout check (55.0%, east region 63.9%) and the clock plan
-(tree slew 0.126 and 0.127 ns, no clock net over the column), and no SRAM input slew is
-over its limit at the sign-off.
-
-Revision ``ab`` therefore signs the timing ECO once more, on the recovery's routed
-database (``make ab-reclose``, stage ``reclose``: the same script with ``ECOFIX_STAGE`` set
-to ``recover reclose``). In a trial on ab14's recovery (run ab14r) it sized three tree
-buffers and one ``A_WEN`` driver, advanced the launch clocks of ``u_config.enable_flag[0]``
-and then ``[1]`` (``clk_cfg`` registers whose paths end in the AES state; 0.128 and 0.151 ns
-at the slow corner) and sized one wire buffer: -0.041 to +0.051 ns on the flow's extraction
-and +0.051 ns at the sign-off (hold +0.010 ns), with 72 um2 more cells (55.0%, east region 63.9%) and
-the clock plan passing (tree slew 0.123 ns, ``clk_cfg`` spread 0.196 ns).
-
-Run ab15 is the development build of this flow, with the dummy loads fenced by their input
-net at the tree stage. Its ECO round read -0.176 ns, the timing ECO ended at -0.002 ns
-(38 tree buffers and three ``A_WEN`` drivers sized, four launch clocks advanced, three
-cells sized up), the recovery took 2,976 buffers out (769,649 to 730,962 um2, 57.2% to
-54.3%) at no cost in setup, and the reclose stage advanced ``u_config.enable_flag[1]`` and
-sized three cells, to +0.071 ns on the flow's extraction. The full sign-off read the same
-+0.071 ns, hold +0.028 ns, 730,991 um2 (54.3%, east region 63.1%) and 27.74 mW on the
-workload, and ended SIGNOFF PASS. A recovery straight after the ECO round, without the
-first timing ECO, ended the reclose stage at +0.001 ns on the same round, so the flow keeps
-both runs of the timing ECO. Release 1.2's build of ``ab`` (run ab16), from a clean checkout of its
-commit with an empty build folder, repeats ab15's databases byte for byte and ends SIGNOFF
-PASS under the release bars.
-
-Revision ``ab`` now signs an area recovery on the timing ECO's layout
-(``make ab-recover``, ``flow/lib/recover.tcl``). The repair of the flow and of the ECO round
-buffers on global routes, and many of its buffers sit on paths with slack on the
-extraction. The stage takes repair buffers out, largest first, where every path through the
-changed nets keeps 0.10 ns of setup slack (or its slack before, if less) on the extraction
-for the nets it leaves and a placement estimate for the merged nets, with the fitted wire
-values times 1.3 (on ab08's layout the router drew merged nets over 50 um long 25 to 28%
-above the estimate at the 90th percentile); hold, slew (30% under the flow's limit), load
-and fanout are guarded as well, and a buffer ahead of an SRAM pin stays. Only the changed
-nets are routed again, with the route guards and antenna rounds, and the stage extracts in
-a session of its own. Sizing cells down is written but off (``recover_size_down``): on
-ab08's layout it left -0.148 ns and 17 SRAM input slews over their limit at the sign-off
-(run record ab08r). On ab11's layout the removal took 1,614 buffers out, 764,323 to
-738,653 um2 (56.8% to 54.9%, east region 63.4%), and the layout and clock plan checks
-passed after it, but its worst path fell from -0.216 to -0.254 ns on the flow's extraction:
-the 4,856 nets routed again change the coupling of nets that it does not time, the clock
-nets among them (run record ab11r). On ab13's layout it took 1,689 buffers out (27,250 um2,
-57.1% to 55.1%) and cost 7 ps (-0.076 to -0.083 ns at the sign-off). The recovery
-therefore needs a few tens of ps of margin on its input.
 The timing ECO stops where a net that it routed again is left without wires, or where the
-layout has an antenna violation (``flow/lib/route_guards.tcl``); ``make route-guards-bad``
+layout has an antenna violation (``flow/lib/route_guards.tcl``). ``make route-guards-bad``
 shows each guard stopping on a copy of ab08's layout with one net's wires taken, and with
 its 195 antenna diodes cut off their nets (38 pin violations).
 
+Revision ``ab`` runs an area recovery on the timing ECO's layout (``make ab-recover``,
+``flow/lib/recover.tcl``). The repair of the flow and of the ECO round buffers on global
+routes, and many of its buffers sit on paths with slack on the extraction. The stage takes
+repair buffers out, largest first, where every path through the changed nets keeps 0.10 ns
+of setup slack (or its slack before, if less) on the extraction for the nets it leaves and
+a placement estimate for the merged nets, with the fitted wire values times 1.3 (on
+ab08's layout the router drew merged nets over 50 um long 25 to 28% above the estimate at
+the 90th percentile). Hold, slew (30% under the flow's limit), load and fanout are guarded
+as well, and a buffer ahead of an SRAM pin stays. Only the changed nets are routed again,
+with the route guards and antenna rounds, and the stage extracts in a session of its own.
+Sizing cells down is written but off (``recover_size_down``), because on ab08's layout it
+left -0.148 ns and 17 SRAM input slews over their limit at the sign-off (run ab08r).
+
+The recovery's guard times the paths through the nets that it routes again, not those
+beside them, and the nets it routes again change the coupling of nets that it does not
+time, the clock nets among them. It therefore costs slack elsewhere:
+
+* on ab11's layout, with 4,856 nets routed again, the worst path fell from -0.216 to
+  -0.254 ns on the flow's extraction (run ab11r)
+* on ab13's layout it cost 7 ps at the sign-off (-0.076 to -0.083 ns)
+* after run ab14's timing ECO ended at +0.025 ns, the recovery read -0.041 ns at the
+  sign-off, on a path from ``u_config.enable_flag[0]`` into the AES state whose cells and
+  nets it did not change
+
+The recovery therefore needs a few tens of ps of margin on its input, and revision ``ab``
+signs the timing ECO once more, on the recovery's routed database (``make ab-reclose``,
+stage ``reclose``: the same script with ``ECOFIX_STAGE`` set to ``recover reclose``).
+
+Run ab15 is the development build of this flow. Its ECO round read -0.176 ns, the timing
+ECO ended at -0.002 ns (38 tree buffers and three ``A_WEN`` drivers sized, four launch
+clocks advanced, three cells sized up), the recovery took 2,976 buffers out (769,649 to
+730,962 um2, 57.2% to 54.3%) at no cost in setup, and the reclose stage advanced
+``u_config.enable_flag[1]`` and sized three cells, to +0.071 ns on the flow's extraction.
+The full sign-off read the same +0.071 ns, hold +0.028 ns, 730,991 um2 (54.3%, east region
+63.1%) and 27.74 mW on the workload, and ended SIGNOFF PASS. A recovery straight after the
+ECO round, without the first timing ECO, ended the reclose stage at +0.001 ns on the same
+round, so the flow keeps both runs of the timing ECO. Release 1.2's build of ``ab`` (run
+ab16), from a clean checkout of its commit with an empty build folder, repeats ab15's
+databases byte for byte and ends SIGNOFF PASS under the release bars.
+
 The port budgets take their reference registers from the timing loaded when the SDC is
 read (the register clock pin nearest the mean arrival), so the flow's final reports and
-the timing ECO read the SDC after the extraction, as the sign-off does. Read before it,
-the timing ECO's input of run ab08 took another register and read -0.090 ns, where the
-sign-off's order reads -0.084 ns on the same files (the round's report, on a register
-chosen on global routes, read -0.075 ns).
+the timing ECO read the SDC after the extraction, as the sign-off does. Read before it, the
+SDC takes another register (run ab08: -0.090 ns on the timing ECO's input, where the
+sign-off's order reads -0.084 ns on the same files).
 
 The sign-off times the standard cells with the flow platform's copy of the kit's Liberty,
 revision 0.1.3, while the kit's own files are revision 0.1.4 (the SRAM views are the same
-files). On ab08's layout the kit's files read setup 67 ps worse than the sign-off's (+0.061
-against +0.128 ns, both in the sign-off's order), and the repair spent area on that
-difference, so from run ab10 revision ``ab`` times with the sign-off's files (switch
-``cell_liberty_dir``). The base keeps the kit's files, whose reading is the more pessimistic.
+files). Revision ``ab`` times with the sign-off's files (switch ``cell_liberty_dir``),
+because the kit's files read setup 67 ps worse than the sign-off's on ab08's layout
+(+0.061 against +0.128 ns, both in the sign-off's order) and the repair spent area on that
+difference. The base keeps the kit's files, whose reading is the more pessimistic.
 
 Protocol models
 ===============
@@ -1282,7 +1262,7 @@ The models check ownership, data, order and deadlock:
 What the models leave out
 -------------------------
 
-The models were cut down to run within five minutes.
+The models are cut down to run within five minutes.
 
 * ``xip_messages.m`` has 3 lines in one set of 2 ways, so adjacent lines share a set,
   which the chip never does. Tag groups are 2 lines in one tag set of 2 ways. Bursts have
@@ -1316,8 +1296,8 @@ form:
   keeps a released line in its slot until the slot is allocated again (section *Hit
   pipeline*).
 * The pipeline model has one set, where every fill write stalls a lookup. In the RTL a
-  fill write stalls only a lookup of another set, and the stale hit beside a fill, found
-  by the testbench, lay outside the model.
+  fill write stalls only a lookup of another set, and the stale hit beside a fill
+  (section *Hit pipeline*) lies outside the model.
 * In the messages model a line whose tag burst failed before its own data burst was
   issued is dropped without a data burst or a release, and a line waiting for the other
   slot's tag burst takes its tag from that burst. The RTL issues the data burst and
@@ -1327,9 +1307,9 @@ form:
 Findings
 --------
 
-Each finding below is a counterexample that a model gave with the named rule taken out
-or changed. The rule is now part of the specification or the interface, and the decided
-models pass. The last column names the testbench run that covers the case, by the names
+Each finding below is a counterexample that a model gives with the named rule taken out
+or changed. The rule is part of the specification or the interface, and the models pass
+with it. The last column names the testbench run that covers the case, by the names
 of the run list (section *Verification*).
 
 .. list-table::
@@ -1430,13 +1410,12 @@ of the run list (section *Verification*).
      - Every run, against a looser bound: the scoreboard allows one cycle for each beat,
        burst issue and release near the hit.
 
-The models also fixed points that the plan left open, and each is written into its rule
-above or in the interface: the victim orders, a faulted entry kept valid with its tag, a
-fetch that reaches a line in flight after its compare (it does not make the line
-demanded), an issued line during a disable (ARVALID raised, released with error after its
-burst), fetches during the drain and the sweep, an enable write held off by BUSY during
-the drain, prefetch only with a free slot, and a data burst with an RRESP error still
-paced and passed through the GHASH.
+The models also settle these points, each written into its rule above or in the interface:
+the victim orders, a faulted entry kept valid with its tag, a fetch that reaches a line in
+flight after its compare (it does not make the line demanded), an issued line during a
+disable (ARVALID raised, released with error after its burst), fetches during the drain
+and the sweep, an enable write held off by BUSY during the drain, prefetch only with a
+free slot, and a data burst with an RRESP error still paced and passed through the GHASH.
 
 Verification
 ============
@@ -1612,10 +1591,10 @@ plusargs are given to the bench that ``make bench`` builds, on the command line 
 With two regions, the scoreboard holds a region to two faulted ways a set while region 1
 runs, with its fills in flight to the set counted: a data burst beyond that fails the run,
 and so does an OKAY to a miss of a region that holds two faulted ways. With region 1 off,
-region 0 may fault all four ways, as the base faults run requires. Each new check of the
-two-region model was seen to fail once on the ``ab`` RTL with one of these patches. Each
-applies with ``patch -p1`` to a copy of the directory that ``make ab-rtl`` builds, and the
-``ab`` configuration is then run with its file list pointing at the copy.
+region 0 may fault all four ways, as the base faults run requires. Each check of the
+two-region model fails on the ``ab`` RTL with one of these patches. Each patch applies
+with ``patch -p1`` to a copy of the directory that ``make ab-rtl`` builds, and the ``ab``
+configuration is then run with its file list pointing at the copy.
 
 .. list-table::
    :header-rows: 1
@@ -1649,9 +1628,10 @@ Known gaps of the testbench:
 
 * ab_reset_cfg runs region 0 with no line in flight when the control reset falls, so
   region 1 waits behind the shortest disable of region 0 that there can be, and a longer
-  wait is not exercised. Its failing offsets on the unrepaired RTL follow from the hit
-  latency and the two-stage reset synchronizer. The sweep covers every cycle offset, so
-  a change of either would move them without losing the case.
+  wait is not exercised. The offsets at which it fails on the RTL without the fix of
+  the design review's row C1 follow from the hit latency and the two-stage reset
+  synchronizer. The sweep covers every cycle offset, so a change of either would move
+  them without losing the case.
 * tag_victim sees a broken tag-cache victim rule only as a lost entry (a second tag burst
   for the group), not as the fault on an authentic line that the messages model gives.
   The fault needs a lookup of the first group while the second tag burst is in progress.
@@ -1674,15 +1654,15 @@ Known gaps of the testbench:
   data burst pending), so the flag reaches no output before it is cleared. The reset
   runs (a core reset with both slots in flight, and a fetch in the first cycle after
   the release) already exercise this case. Both mutants are listed as open items.
-* Three branches that the runs reached on the RTL of release 1.2 are not reached on the
-  current RTL (``make bench``'s coverage, commit 678566f against 53dcab9): the silent
-  drop of a line slot whose data burst was not yet issued when region 0 is disabled,
-  in its three branches in ``xip_sequencer``. The likely cause, not checked by a run, is
-  that the candidate is now probed in idle port cycles, so its data burst is issued
-  before the enable test's disables come. Nor does any run of the
-  sign-off bench take the miss state's wait on a slot allocated before the answer
-  (``xip_fetch_port``), which occurs only at d = 8 and is run by ``make bench-digits``.
-  Line and branch coverage stay at 97.7% and 96.3% (98.7% and 97.2% before).
+* No run reaches the silent drop of a line slot whose data burst is not yet issued when
+  region 0 is disabled, in its three branches in ``xip_sequencer`` (``make bench``'s
+  coverage at commit 678566f). The runs reach them on the RTL of release 1.2 (53dcab9).
+  The likely cause, not checked by a run, is that a prefetch candidate is probed in idle
+  port cycles, so its data burst is issued before the enable test's disables come. Nor
+  does any run of the sign-off bench take the miss state's wait on a slot allocated before
+  the answer (``xip_fetch_port``), which occurs only at d = 8 and is run by ``make
+  bench-digits``. Line and branch coverage are 97.7% and 96.3% (98.7% and 97.2% on release
+  1.2's RTL).
 * Overlapping windows are tested in one arrangement only, window 0 inside window 1. The
   scoreboard takes a line's region from its address, with region 0 winning, except for a
   region-1 prefetch that follows a region-1 line, and it does not follow two copies of one
@@ -1695,7 +1675,8 @@ Known gaps of the testbench:
   completion. Section *Key select* gives the two-cycle cost of a change of region but
   does not state what ``key_region`` holds while no block waits, so the test reads it as
   the region of the last block.
-* The ``ab`` runs have passed on the ``ab`` RTL only, not yet on its netlist.
+* On the present RTL the ``ab`` runs have passed on the ``ab`` RTL only, not yet on its
+  netlist.
 
 Status. The latest results are in the run records, and the README gives what is closed
 and what is open.
@@ -1849,21 +1830,33 @@ Synthesis with the project flow at ``GHASH_DIGIT`` = 32 (``flow/lib/synth.tcl``,
 The cell count is 528 below the planned 31,500. The area grows more than the count,
 because most of the added cells are flip-flops: the second pair of hash key powers and the
 region-1 half of L * H (321 with the bit that names the region in Y), the region-1 key
-words (132 with their loaded flags), and the region-1 registers (about 175). Before the
-register sharing of section *Regions* and *Key select*, ``ab`` synthesized to 30,924 cells
-with 5,154 flip-flops, 97 clock gates and 517,702 um2; the figures of the next sentences
-and of runs ab01 to ab08 are that RTL's. Scaled by synthesis area from the routed ``base`` cells of run r05,
-the ``ab`` cells take about 780,900 um2, or 58.0% of the area outside the macros, against
-the 55.7% of section *Floorplan*, which scaled by the cell count. Placed on the frozen
-outline with the pins of run r06 (``make ab-place``), ``ab`` fills 54.4% before the clock
-tree and repair, with 61.6% in the east region, so its floorplan targets were first set at
-58% and 64%. From run ab09 the layout check holds ``ab`` to the requirements' 56%, which is
-753,563 um2 of cells over the 1,345,649 um2 outside the macros, and keeps 64% in the east
-region, where the ``base`` reaches 58% (``flow/nusakan_xip_ab/setup.tcl``). Routed in run ab01 it fills 61.7%, with 70.4% in
-the east region, over both targets and the requirements' 56%, because the ``base``
-itself routes at 53.6% (run r09) and the ``ab`` cells are 15% larger in area. With the
-register sharing, the area recovery and the timing ECO after it, run ab15 routes at 54.3%
-with 63.1% in the east region.
+words (132 with their loaded flags), and the region-1 registers (about 175). The register
+sharing of sections *Regions* and *Key select* saves 255 flip-flops (12,012 um2 after
+synthesis) in ``u_ghash`` and ``u_key_store``.
+
+The layout check holds ``ab`` to the requirements' 56%, which is 753,563 um2 of cells over
+the 1,345,649 um2 outside the macros, and to 64% in the east region, where the ``base``
+reaches 58% (``flow/nusakan_xip_ab/setup.tcl``). Without the register sharing and the area
+recovery the ``ab`` cells are too large for these limits. Scaled by synthesis area from
+the routed ``base`` cells of run r05, the ``ab`` cells without the sharing (517,702 um2
+synthesized) take about 780,900 um2, or 58.0% of the area outside the macros, against the
+55.7% of section *Floorplan*, which scaled by the cell count. That RTL routed at 61.7%,
+with 70.4% in the east region (run ab01). With the register sharing, the area recovery and
+the timing ECO after it, run ab15 routes at 54.3% with 63.1% in the east region.
+
+* With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
+  runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,
+  ``beat_latency_cycles`` 2 and ``release_latency_cycles`` 9. The four-state reset check
+  passes on it as well.
+* The eleven directed tests of region 1 and the two-region reference model are in the
+  testbench, chained onto the base runs in ``tb/runs_ab.txt`` and run only by the ``ab``
+  configuration (section *Verification*). They pass on the ``ab`` RTL. The eight that
+  release 1.2 holds (``ab_keys``, ``ab_alias``, ``ab_sweep``, ``ab_fill``, ``ab_faults``,
+  ``ab_limit``, ``ab_random`` and ``ab_overlap``) also pass on its synthesized and signed
+  netlists in the gatesim check of run ab16. ``ab_reset_cfg``, ``ab_reset_sweep`` and
+  ``ab_key_select`` have run on the ``ab`` RTL only.
+* The protocol models of both regions (``make model-ab``) are described in section
+  *Protocol models*.
 
 Area by unit
 ~~~~~~~~~~~~
@@ -2148,42 +2141,8 @@ is most of it. The tables are generated (``make area-by-unit``) and pasted here.
 ``ab`` routes 38,280 um2 more than the ``base`` in these runs. Its added flip-flops (41,238
 um2 more after scan) are the second region's registers: GHASH's second pair of hash key
 powers and L * H (``u_ghash``, +21,055), the region-1 key words (``u_key_store``, +8,533)
-and the region registers (``u_config``, +10,208). The flow adds less than in the ``base``:
-repair buffers are 94,164 um2 against 114,555 (-20,391), because the area recovery takes
-out repair buffers on paths with slack (2,976 buffers, 38,687 um2 in run ab15), and the
-clock tree is 207 um2 smaller. Tie cells are 36,818 um2 in run r12 (5,073 cells, one for
-each tied reset pin of a flip-flop without a reset) and 9,624 in run r14, since from run
-r13 placement lets each tie cell serve up to eight loads within 20 um (section
-*Floorplan*). In ``ab``, run ab07 took 5,353 um2 from the clock tree with leaf buffers of
-``sg13g2_buf_4``.
-
-In release 1.1 (run ab08, the timing ECO stage on the RTL before the register sharing of
-sections *Regions* and *Key select*) ``ab`` routed 798,404 um2 by the same count: 58,876
-um2 more flip-flops than the ``base`` and 139,154 um2 of repair buffers. The register
-sharing takes 255 flip-flops (12,012 um2 after synthesis) from ``u_ghash`` and
-``u_key_store``.
-
-The ``ab`` tree put the AES state registers' gated clock 0.39 ns ahead of the registers
-that feed them (run ab02), outside the 0.3 ns budget of section *Clock tree*, and the paths
-from the sequencer into the state missed setup. Run ab04's ECO round therefore put three
-``sg13g2_buf_8`` ahead of the state's clock gate, which clocked the state about 0.3 ns later
-(the edit's text is in run record ab04). The tree laid out from the floorplan balances each
-gate's registers to within 0.15 ns of the latest group of its clock (section *Clock tree*),
-which removes the cause, so from run ab06 ``ab``'s ECO round takes no edit: with the state
-at the registers' mean arrival, the edit would take 0.3 ns from the paths out of the state,
-which left 0.467 ns with the state 0.39 ns early (ab02). The ``base`` has no edit either.
-
-* With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
-  runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,
-  ``beat_latency_cycles`` 2 and ``release_latency_cycles`` 9. The four-state reset check
-  passes on it as well.
-* The directed tests of region 1 (``ab_keys``, ``ab_alias``, ``ab_sweep``, ``ab_fill``,
-  ``ab_faults``, ``ab_limit``, ``ab_random``, ``ab_overlap`` and ``ab_reset_cfg``) and the two-region
-  reference model are in the testbench, chained onto the base runs in ``tb/runs_ab.txt``
-  and run only by the ``ab`` configuration (section *Verification*). They pass on the
-  ``ab`` RTL, with the register sharing as well, and on the timing ECO's netlist of run
-  ab08 (the RTL before the sharing) in the gatesim check of its release sign-off.
-  ``ab_reset_sweep`` and ``ab_key_select`` were added later and have run on the ``ab``
-  RTL only.
-* The protocol models of both regions (``make model-ab``) are described in section
-  *Protocol models*.
+and the region registers (``u_config``, +10,208). The flow adds less than in the ``base``.
+Repair buffers are 94,164 um2 against 114,555 (-20,391), because the area recovery takes
+out repair buffers on paths with slack (section *Parasitics*), and the clock tree is
+207 um2 smaller. The tie cells of both are shared by up to eight loads (section
+*Floorplan*).
