@@ -9,14 +9,9 @@ must provide around it and what the block hands over. Port behaviour is specifie
 document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
-The layout figures below come from these runs, unless another run is named: release 1.2's
-builds of both revisions from one clean checkout of its commit, signed off under the
-release bars. For the ``base`` that is the routed database of run r15 (its ECO stage, byte
-for byte run r13's and r14's layout) and the hand-off views built from it. For revision
-``ab`` it is run ab16 and the views built from its signed stage ``reclose`` (the timing ECO
-run once more after the area recovery), whose layout is byte for byte run ab15's, the
-development build that the release commit's views and figures came from (section
-*Status*).
+The layout figures below come from run r18 for the ``base`` (rebuilt byte for byte by
+run r19) and, where named, from runs ab15 and ab16 (release 1.2) or ab19 for revision
+``ab``. Section *Status* gives which views are committed.
 
 Clocks
 ======
@@ -53,26 +48,26 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.888
-     - 2.737
-     - 2.899
-     - 2.613
-     - 2.682
-     - 2.834
+     - 1.924
+     - 2.811
+     - 2.961
+     - 2.653
+     - 2.719
+     - 2.812
    * - typical
-     - 1.175
-     - 1.701
-     - 1.810
-     - 1.642
-     - 1.686
-     - 1.776
+     - 1.201
+     - 1.745
+     - 1.835
+     - 1.665
+     - 1.707
+     - 1.764
    * - fast
-     - 0.790
-     - 1.136
-     - 1.217
-     - 1.120
-     - 1.149
-     - 1.210
+     - 0.813
+     - 1.165
+     - 1.220
+     - 1.133
+     - 1.160
+     - 1.196
 
 In ``ab`` (run ab15's views, from its ``reclose`` stage, with the tree laid out from the
 floorplan as in the ``base``), in the same order:
@@ -110,24 +105,21 @@ floorplan as in the ``base``), in the same order:
      - 1.202
      - 1.239
 
-The first table's figures are those of run r14's views, which equal run r13's (the same
-layout). The chip's tree is balanced to the revision that it carries. The earliest and latest clock pins include the
-SRAM clock pins (planned 0.8 ns ahead of the registers) and the clock gates. Like the
-model, the means count from the clock pin without a driving cell. In r14 the ``clk_cfg``
-registers clock within 0.06 ns of the ``clk_core`` registers (the table's means; in ab15
-within 0.05 ns). That offset is inside the block and is part of its own timing,
-so the edges must still be aligned at the pins. From run r13 on, the ``clk_core`` pin
-drives one trunk buffer 10 um inside the block (0.010 pF against 0.113 to 0.135 pF in r12),
-and the block's insertion delay is about 0.7 ns longer than r12's at the slow corner,
-because its tree is balanced to its latest group of registers.
+The first table's figures are those of run r18's views, which run r19 builds again byte
+for byte. The chip's tree is balanced to the revision that it carries. The earliest and
+latest clock pins include the SRAM clock pins (planned 0.8 ns ahead of the registers) and
+the clock gates. Like the model, the means count from the clock pin without a driving cell.
+The ``clk_cfg`` registers clock within 0.10 ns of the ``clk_core`` registers (the tables'
+means). That offset is inside the block and is part of its own timing, so the edges must
+still be aligned at the pins. The ``clk_core`` pin drives one trunk buffer 10 um inside the
+block, and the tree is balanced to its latest group of registers.
 
 The clock plan check (``make check-clock-plan``) reads the same layout with the
 ``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
 arrivals are later than the table's. At the slow corner it finds the ``clk_core``
-registers between 2.671 and 3.030 ns in run r13, a spread of 0.359 ns against 0.6 ns in
-the plan (r12: 0.849 ns, with one branch of the tree across the macros). The clock pins
-load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and 0.011 to 0.012 pF
-(``clk_cfg``) in run r14's views, wire included, and with 0.0096 to 0.0105 pF and 0.0125
+registers between 2.755 and 3.075 ns in run r18, a spread of 0.320 ns against 0.6 ns in
+the plan. The clock pins load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and
+0.011 to 0.012 pF (``clk_cfg``) in run r18's views, wire included, and with 0.0096 to 0.0105 pF and 0.0125
 to 0.0128 pF in ab15's. The block's own sign-off drives each
 clock pin with an ``sg13g2_buf_4``.
 
@@ -518,7 +510,7 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.695 um in runs r12 to r14 (10.08 um, the
+  block's bounding box, which starts at x = 3.215 um in run r18 (10.08 um, the
   core's edge, in ab15) and covers the rest of the outline, so the chip routes over the
   block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
@@ -580,20 +572,14 @@ Status
   0.320 ns, tree slew 0.112 ns, no clock net over the macro column). It is not a release
   (README, section *Status*). Release 1.2's ``base`` views were built from the ECO stage
   of run r15 (setup +0.055 ns, hold +0.049 ns).
-* The ``ab`` views are still release 1.2's and belong to its RTL, since revision ab has no
-  signed layout of main's RTL yet. They were built from the ``reclose`` stage of run ab16, in which the timing
-  ECO runs once more after the area recovery. Its release run of release 1.2 ends SIGNOFF
-  PASS: setup +0.071 ns and hold
-  +0.028 ns, no electrical miss, 97 ps of clock-pin slew at the typical corner, DRC, LVS
-  and IR drop clean, and the frozen pins, pin order, outline and grid feed points equal to
-  the base's. Its clock trees are laid out from the floorplan as in the ``base``. The
-  project's clock plan check passes (spread 0.456 ns, tree slew 0.125 ns at the slow
-  corner, no clock net over the macro column), and so does its layout check (54.3%
-  utilization, 63.1% in the east region, against ab's limits of 56% and 64%), both run
-  alone on the release build, since ``make ab-signoff`` stopped them on a fault of the
-  target (README, section *Release 1.2*). Release
-  1.1's ``ab`` was run ab08's timing ECO stage (setup +0.128 ns, 59.0% utilization). The
-  README gives what is open.
+* The ``ab`` views are those of main's RTL, with the mends of design review rows C1, P1
+  and P2. They were built from the ``reclose`` stage of run ab19, whose sign-off run ends
+  SIGNOFF PASS and which passes every step of ``make ab-signoff``: setup +0.051 ns and hold
+  +0.026 ns, DRC, LVS and IR drop clean, and the frozen pins, pin order, outline and grid
+  equal to the base's. It is not a release (README, section *Status*). The tables of
+  sections *Clocks* and *Scan* that name run ab15 describe release 1.2's ``ab`` views
+  (run ab16, commit 53dcab9), whose RTL has the faults of rows C1, P1 and P2; ab19's
+  chains hold 651 flip-flops on chains 0 to 6 and 342 on chain 7.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

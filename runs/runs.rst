@@ -515,3 +515,26 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,978
      - 57.1% (east region 65.7%)
      - :doc:`ab18_current_rtl_ecofix`
+   * - r19
+     - 4ab01e6
+     - base from an empty build folder to the timing ECO, release bars; byte for byte r18
+     - +0.018 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,547
+     - 52.2%
+     - :doc:`r19_base_release_bars`
+   * - ab19
+     - 4ab01e6
+     - revision ab of main's RTL, transfer start at the mouths, to the reclose stage;
+       SIGNOFF PASS and every step of ``make ab-signoff``
+     - +0.051 (sign-off); ECO round -0.100 (flow)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,970
+     - 54.2%
+     - :doc:`ab19_transfer_start_at_mouths`
