@@ -10,7 +10,7 @@ release-bar run r19 ran beside it in the same build folder. Stage times::
     synth 89 s, floorplan 16 s, pdn 3 s, place 449 s, cts 459 s, route 2752 s,
     final 94 s, eco 3461 s, ecofix 2430 s, recover 3367 s, reclose 1997 s
 
-Synthesis gave 30,978 cells, as in ab18. Global routing ended with no overflow and the
+Synthesis gave 30,970 cells (ab18: 30,978). Global routing ended with no overflow and the
 detailed router with 0 violations at every routing stage.
 
 Placement
