@@ -178,7 +178,7 @@ Rows P1 and P2 are faults of the RTL of release 1.2. Both break rules of the int
 document, and neither corrupts data. The RTL of both revisions holds the fixes (commit
 72aade5, with the SRAM enable path of commit 678566f), and both rows pass on it in the
 sign-off bench and in ``make bench-digits``. The base is laid out and signed off on it in
-run r18. Revision ab has no signed layout of it yet.
+run r18. Revision ab is laid out and signed off on it in run ab19.
 
 .. list-table::
    :header-rows: 1

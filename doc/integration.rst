@@ -510,9 +510,9 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
 * The GDS is the signed stage's, with filler cells and the SRAMs merged.
 * The LEF abstract is a CLASS BLOCK macro of the die's size with the 393 signal pins and
   the VDD and VSS straps on TopMetal1. Metal1 to TopMetal1 are obstructed over the
-  block's bounding box, which starts at x = 3.215 um in run r18 (10.08 um, the
-  core's edge, in ab15) and covers the rest of the outline, so the chip routes over the
-  block on TopMetal2 alone.
+  block's bounding box, which starts at x = 3.215 um in the committed ``base`` LEF and
+  at x = 6.575 um in the committed ``ab`` LEF and covers the rest of the outline, so the
+  chip routes over the block on TopMetal2 alone.
 * Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its
   own, with only that corner's libraries, the corner's SPEF and the ``func`` constraints.
   With the slow and fast corners loaded in one session, run r06's fast model had
@@ -538,13 +538,10 @@ The corners are the kit's: slow is 1.08 V and 125 C, typical 1.20 V and 25 C, an
   the block's netlist and SPEF.
 
 The LEF and the three Liberty files of each revision are also kept in the repository under
-``views/``, built from run r13 (which r14 and r15 repeat) and from the ``reclose`` stage of
-run ab15 (which ab16 repeats), and the sign-off's rebuilt check compares them with a fresh
-build (``make signoff`` and ``make ab-signoff`` build them ahead of the sign-off run). The
-timing and IR drop reports are kept under ``views/reports/``: those of the two release runs
-of release 1.2 (``make signoff`` and ``make ab-signoff`` with ``SIGNOFF_ARGS="--release -j
-7"`` on commit 53dcab9, runs r15 and ab16). Release 1.1 carried run ab08's ``ab`` views and
-reports.
+``views/``, built from the stages that section *Status* names, and the sign-off's rebuilt
+check compares them with a fresh build (``make signoff`` and ``make ab-signoff`` build them
+ahead of the sign-off run). The timing and IR drop reports of each revision are kept under
+``views/reports/``; section *Status* names the sign-off run that wrote them.
 
 * The timing and IR drop reports are the sign-off run's own (``signoff run``, the
   project's sign-off command), copied by ``views-reports`` with
@@ -580,6 +577,14 @@ Status
   sections *Clocks* and *Scan* that name run ab15 describe release 1.2's ``ab`` views
   (run ab16, commit 53dcab9), whose RTL has the faults of rows C1, P1 and P2; ab19's
   chains hold 651 flip-flops on chains 0 to 6 and 342 on chain 7.
+* The ``base`` timing and IR drop reports under ``views/reports/`` are those of run r18's
+  sign-off run, on the layout of the ``base`` views. The committed ``ab`` reports
+  (``views/reports/nusakan_xip_ab_*``) are release 1.2's: the timing and IR drop reports of
+  run ab15 and the sign-off record of run ab16, on release 1.2's ``ab`` RTL and layout.
+  They do not belong to the committed ``ab`` views of run ab19 (run ab19's sign-off gives
+  28.097 mW where those IR reports give 27.7 mW), and stay until a sign-off run of ab19's
+  layout writes the reports that belong to it (``signoff/pending``, row
+  ``ab-reports-release-1.2``).
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

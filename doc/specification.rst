@@ -1675,8 +1675,6 @@ Known gaps of the testbench:
   completion. Section *Key select* gives the two-cycle cost of a change of region but
   does not state what ``key_region`` holds while no block waits, so the test reads it as
   the region of the last block.
-* On the present RTL the ``ab`` runs have passed on the ``ab`` RTL only, not yet on its
-  netlist.
 
 Status. The latest results are in the run records, and the README gives what is closed
 and what is open.
@@ -1842,7 +1840,8 @@ the routed ``base`` cells of run r05, the ``ab`` cells without the sharing (517,
 synthesized) take about 780,900 um2, or 58.0% of the area outside the macros, against the
 55.7% of section *Floorplan*, which scaled by the cell count. That RTL routed at 61.7%,
 with 70.4% in the east region (run ab01). With the register sharing, the area recovery and
-the timing ECO after it, run ab15 routes at 54.3% with 63.1% in the east region.
+the timing ECO after it, run ab19 routes at 51.9% with 59.7% in the east region (the
+layout check's count).
 
 * With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
   runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,
@@ -1850,11 +1849,8 @@ the timing ECO after it, run ab15 routes at 54.3% with 63.1% in the east region.
   passes on it as well.
 * The eleven directed tests of region 1 and the two-region reference model are in the
   testbench, chained onto the base runs in ``tb/runs_ab.txt`` and run only by the ``ab``
-  configuration (section *Verification*). They pass on the ``ab`` RTL. The eight that
-  release 1.2 holds (``ab_keys``, ``ab_alias``, ``ab_sweep``, ``ab_fill``, ``ab_faults``,
-  ``ab_limit``, ``ab_random`` and ``ab_overlap``) also pass on its synthesized and signed
-  netlists in the gatesim check of run ab16. ``ab_reset_cfg``, ``ab_reset_sweep`` and
-  ``ab_key_select`` have run on the ``ab`` RTL only.
+  configuration (section *Verification*). They pass on the ``ab`` RTL. All eleven also
+  pass on the synthesized and signed netlists in the gatesim check of run ab19.
 * The protocol models of both regions (``make model-ab``) are described in section
   *Protocol models*.
 

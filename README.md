@@ -62,6 +62,10 @@ Open:
 - The two surviving mutants of the base's draw (rows in `signoff/pending`).
 - The weakness of ab's tree stage described in section *Revision ab*.
 - No layout picture of ab19 was drawn.
+- The committed ab timing and IR drop reports and the ab sign-off record in
+  `views/reports/` are release 1.2's (runs ab15 and ab16) and do not belong to the
+  committed ab views of run ab19 (row `ab-reports-release-1.2` in `signoff/pending`;
+  integration notes, section *Status*).
 
 ### Base
 
