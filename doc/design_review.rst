@@ -8,9 +8,10 @@ plans, and the design's own hazards. Rows S1 to S6 come from a reading of the pl
 nothing run. Every fix is part of the specification. The column *covered by* names the
 testbench runs that cover the row, as listed in the specification, section
 *Verification*, and a row passes when every run that covers it passes. Where a status
-names a run, it is the release 1.2 sign-off that ran the testbench: run r15 for ``base``,
-on the RTL and on the ECO stage's netlist, and run ab16 for ``ab``, on the RTL and on its
-signed stage's netlist (the timing ECO after the area recovery). The counterexamples of
+names a run, it is the sign-off under the release bars of main's RTL that ran the
+testbench: run r20 for ``base``, on the RTL and on the signed stage's netlist (the timing
+ECO), and run ab20 for ``ab``, on the RTL and on its signed stage's netlist (the timing ECO
+after the area recovery). The counterexamples of
 the protocol models, with their tests, are in the specification, section *Protocol
 models*.
 
@@ -40,7 +41,7 @@ models*.
      - RREADY holds beat 0 until KS1, beat 2 until KS2 and a line's beat 0 until the
        GHASH is free. Beat latency counts from the R handshake.
      - latency
-     - passes (run r15)
+     - passes (run r20)
    * - R3
      - With a two-stage round paired (KS1 n, KS2 n), (mask n, KS1 n+1), the mask of line
        n comes 23 cycles after its last beat.
@@ -49,7 +50,7 @@ models*.
        one-cycle round the sequencer orders a line's blocks KS1, mask, KS2 at d = 32, so
        the mask is ahead of KS2 there too.
      - latency
-     - passes (run r15)
+     - passes (run r20)
    * - R4
      - A fetch of a prefetched line whose state was read in the cycle before its release
        goes out poisoned after the only release, and the core stalls.
@@ -58,7 +59,7 @@ models*.
        stage looks at the slots, and the line state is written no later than the edge at
        which the strobe rises.
      - prefetch
-     - passes (run r15)
+     - passes (run r20)
    * - R5
      - A lone core reset clears keys and H while ENABLE0 stays 1, and key writes are
        refused while enabled, so every line decrypts under a zero key.
@@ -66,7 +67,7 @@ models*.
      - The core reset clears RUNNING0. Only a new write of 1 to ENABLE0 starts the region
        again, and keys are accepted while RUNNING0 = 0.
      - reset_core
-     - passes (run r15)
+     - passes (run r20)
    * - R6
      - A fetch in the first cycle after the core reset meets a port still in reset with
        HREADYOUT high and completes with reset values.
@@ -74,7 +75,7 @@ models*.
      - Resets are released synchronously by the chip, and the port registers leave reset
        with the port and insert wait states until the domain is ready.
      - reset_core, reset_cfg
-     - passes (run r15)
+     - passes (run r20)
    * - R7
      - A faulted line is evicted by four later misses to its set and a refetch can
        succeed. A disable of one region sweeps the other's fault bits.
@@ -82,7 +83,7 @@ models*.
      - Replacement never evicts a faulted entry, a miss to a fully faulted set gets
        ERROR, and a disable sweeps only its own region.
      - faults, and in ``ab`` also ab_sweep and ab_faults
-     - passes (run r15), and in ``ab`` on its RTL and signed stage's netlist (run ab16)
+     - passes (run r20), and in ``ab`` on its RTL and signed stage's netlist (run ab20)
    * - R8
      - If ``base`` defines region-1 writes as ignored, the ``base`` testbench checks it
        and fails on the ``ab`` netlist.
@@ -91,7 +92,7 @@ models*.
        undefined.
      - all base runs, which never touch region 1, on the ``ab`` netlist (gatesim),
        and on the ``ab`` RTL within ``tb/runs_ab.txt``, ahead of its ``ab_`` tests
-     - passes (run r15), and on the ``ab`` RTL and signed stage's netlist (run ab16)
+     - passes (run r20), and on the ``ab`` RTL and signed stage's netlist (run ab20)
    * - R9
      - Without fences the channels hold about 48,500 um2 of cells, which puts the east
        region at 61% in ``base`` and 67% in ``ab``.
@@ -99,12 +100,11 @@ models*.
      - Cache-side logic that serves one channel's macros is fenced into that channel, the
        floorplan and layout checks report the east-region density, and the outline is set
        at RTL freeze from the routed cell area.
-     - the run records r01 to r15 and ab01 to ab16 under ``runs/``
-     - ``base`` passes: run r15 (r13's layout) routed at 51.5% with 58.0% in the east
-       region (floorplan 59.0%) and at most 64.3% in a channel (C3); ``ab`` passes: run
-       ab16 routed at 54.3% with 63.1% in the east region (the requirements' 56% and the
-       east region's 64%; the layout check run alone on the release build), after the
-       area recovery
+     - the run records r01 to r20 and ab01 to ab20 under ``runs/``
+     - ``base`` passes: run r20 (r18's layout) routed at 52.2% with 58.8% in the east
+       region and at most 64.6% in a channel (C3); ``ab`` passes: run ab20 (ab19's layout)
+       routed at 54.2% with 62.7% in the east region and at most 59.3% in a channel (C3),
+       after the area recovery (the requirements' 56% and the east region's 64%)
    * - R10
      - ``rst_cfg_n`` falls just before a ``clk_core`` edge, and the asynchronous clear of
        the enable and window registers reaches core flip-flops inside their setup window.
@@ -112,14 +112,14 @@ models*.
      - Registers whose outputs cross to the other clock take their domain's synchronized
        reset, which changes only on clock edges.
      - reset_core, reset_cfg, reset_both, and the crossings check on the final netlist
-     - passes (run r15, bench runs and the crossings check on the routed netlist)
+     - passes (run r20, bench runs and the crossings check on the routed netlist)
    * - S1
      - After a core reset a region can be enabled with an all-zero or partial key.
      - high
      - A loaded flag per key word. The enable is refused until all four are set, and
        STATUS.REFUSED0 shows the refusal.
      - enable, and ab_keys for region 1
-     - passes (run r15), and in ``ab`` on its RTL and signed stage's netlist (run ab16)
+     - passes (run r20), and in ``ab`` on its RTL and signed stage's netlist (run ab20)
    * - S2
      - Next-line prefetch past the end of the image reads erased flash, which raises a
        false tamper alarm, and it can leave the window.
@@ -127,7 +127,7 @@ models*.
      - Prefetch stops at the window end. A mismatch of a line that was only prefetched is
        dropped without fault, count or alarm, and the line is released with error.
      - prefetch
-     - passes (run r15)
+     - passes (run r20)
    * - S3
      - In ``ab``, faulted lines of a bad update image fill every way of a set and lock the
        good image out of it.
@@ -136,14 +136,14 @@ models*.
        Beyond that only that region's own misses to the set get ERROR.
      - ab_limit and ab_faults (``ab`` only), and the ``ab`` protocol models
        (``make model-ab``, cut to a quota of one in two ways)
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16), and in the
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20), and in the
        ``ab`` protocol models
    * - S4
      - A disable in mid-line leaves the core waiting for a release that never comes.
      - high
      - Every line in flight is released with error once its burst has ended.
      - enable
-     - passes (run r15)
+     - passes (run r20)
    * - S5
      - An enable write accepted while the core domain is in reset is lost.
      - medium
@@ -151,7 +151,7 @@ models*.
        already high is taken after the core domain enters reset, and its enable request
        stays pending until the core domain answers it after the sweep.
      - enable
-     - passes (run r15)
+     - passes (run r20)
    * - S6
      - Asynchronously cleared AXI4-Lite handshake registers feed configuration registers
        that are still running, so a write half happens at reset.
@@ -159,7 +159,7 @@ models*.
      - The handshake registers are reset only while both the port and its synchronized
        copy are low.
      - reset_cfg
-     - passes (run r15)
+     - passes (run r20)
 
 Found sound in the first review: the 393 port count and the pins against the edges, the
 macro area and the 1.30:1 outline, the 51.5% and 56% utilization arithmetic, the SRAM
@@ -275,7 +275,7 @@ reset in mid-line.
        the engine and GHASH are idle (section *Engine states*). Section *Regions*
        states it.
      - ab_keys and ab_random
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20)
    * - A2
      - A line of the other region whose multiply 1 starts right after a multiply 2 would
        exchange the pairs at the edge of the swap back, and store H^2 as H.
@@ -283,7 +283,7 @@ reset in mid-line.
      - None in the design: GHASH takes a line's C1 only once the line before has finished
        its compare, so an exchange never meets a swap. Section *Regions* states it.
      - ab_alias and ab_random
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20)
    * - A3
      - A compare that selected L * H by the region in Y would use the next line's region
        when that line starts in the compare's cycle.
@@ -291,7 +291,7 @@ reset in mid-line.
      - The compare uses the line's own region bit, registered when its multiply 1 starts
        (section *Regions*).
      - ab_alias and ab_random
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20)
    * - A4
      - A key word of a disabled region written while its lines still start blocks would
        enter the key of a block.
@@ -300,7 +300,7 @@ reset in mid-line.
        drain, once no line is live and the engine is idle, and its key words stay refused
        until then.
      - ab_sweep
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20)
    * - A5
      - With overlapping windows, a region-1 prefetch of a line in the overlap, where the
        flash holds region 0's image, fails its tag and raises ALARM with no fetch of it.
@@ -314,7 +314,7 @@ reset in mid-line.
        any alarm with no demanded mismatch.
      - ab_overlap (``signoff run signoff/nusakan_xip_ab.toml --only bench`` on commit
        eb83c10: 16 of 16, the log prints the region-1 prefetch into the overlap)
-     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab16)
+     - passes on the ``ab`` RTL and on its signed stage's netlist (run ab20)
    * - A6
      - "Exchanges the pairs in the cycle that starts it" could be read as an exchange
        during the first multiply step.

@@ -10,8 +10,8 @@ document *Nusakan-XIP interface*, and the floorplan and budgets in the document
 *Nusakan-XIP specification*.
 
 The layout figures below come from run r18 for the ``base`` (rebuilt byte for byte by
-run r19) and, where named, from runs ab15 and ab16 (release 1.2) or ab19 for revision
-``ab``. Section *Status* gives which views are committed.
+runs r19 and r20) and from run ab19 for revision ``ab`` (whose views run ab20 builds
+again byte for byte, with equal figures). Section *Status* gives which views are committed.
 
 Clocks
 ======
@@ -69,7 +69,7 @@ and SRAMs) are in each Liberty view as ``min_clock_tree_path`` and
      - 1.160
      - 1.196
 
-In ``ab`` (run ab15's views, from its ``reclose`` stage, with the tree laid out from the
+In ``ab`` (run ab19's views, from its ``reclose`` stage, with the tree laid out from the
 floorplan as in the ``base``), in the same order:
 
 .. list-table::
@@ -84,44 +84,46 @@ floorplan as in the ``base``), in the same order:
      - ``clk_cfg`` mean
      - ``clk_cfg`` latest
    * - slow
-     - 1.982
-     - 2.877
-     - 3.075
-     - 2.707
-     - 2.835
-     - 2.916
+     - 2.084
+     - 3.010
+     - 3.163
+     - 2.854
+     - 2.897
+     - 3.035
    * - typical
-     - 1.237
-     - 1.787
-     - 1.899
-     - 1.702
-     - 1.776
-     - 1.825
+     - 1.299
+     - 1.868
+     - 1.959
+     - 1.792
+     - 1.816
+     - 1.898
    * - fast
-     - 0.834
-     - 1.193
-     - 1.260
-     - 1.159
-     - 1.202
-     - 1.239
+     - 0.876
+     - 1.245
+     - 1.301
+     - 1.219
+     - 1.233
+     - 1.289
 
-The first table's figures are those of run r18's views, which run r19 builds again byte
+The first table's figures are those of run r18's views, which runs r19 and r20 build again
+byte for byte, and the second those of run ab19's views, which run ab20 builds again byte
 for byte. The chip's tree is balanced to the revision that it carries. The earliest and
 latest clock pins include the SRAM clock pins (planned 0.8 ns ahead of the registers) and
 the clock gates. Like the model, the means count from the clock pin without a driving cell.
-The ``clk_cfg`` registers clock within 0.10 ns of the ``clk_core`` registers (the tables'
-means). That offset is inside the block and is part of its own timing, so the edges must
-still be aligned at the pins. The ``clk_core`` pin drives one trunk buffer 10 um inside the
-block, and the tree is balanced to its latest group of registers.
+The ``clk_cfg`` registers clock within 0.10 ns of the ``clk_core`` registers in ``base``
+and within 0.12 ns in ``ab`` (the tables' means, at the slow corner). That offset is inside
+the block and is part of its own timing, so the edges must still be aligned at the pins.
+The ``clk_core`` pin drives one trunk buffer 10 um inside the block, and the tree is
+balanced to its latest group of registers.
 
 The clock plan check (``make check-clock-plan``) reads the same layout with the
 ``sg13g2_buf_4`` drivers and the 5% late derate of the ``func`` constraints, so its
 arrivals are later than the table's. At the slow corner it finds the ``clk_core``
-registers between 2.755 and 3.075 ns in run r18, a spread of 0.320 ns against 0.6 ns in
-the plan. The clock pins load the chip's tree with 0.010 to 0.011 pF (``clk_core``) and
-0.011 to 0.012 pF (``clk_cfg``) in run r18's views, wire included, and with 0.0096 to 0.0105 pF and 0.0125
-to 0.0128 pF in ab15's. The block's own sign-off drives each
-clock pin with an ``sg13g2_buf_4``.
+registers between 2.755 and 3.075 ns in run r18 (spread 0.320 ns) and between 2.911 and
+3.272 ns in run ab19 (spread 0.361 ns), against 0.6 ns in the plan. The clock pins load the
+chip's tree with 0.010 to 0.011 pF (``clk_core``) and 0.011 to 0.012 pF (``clk_cfg``) in
+run r18's views, wire included, and with 0.0096 to 0.0105 pF and 0.0131 to 0.0133 pF in
+run ab19's. The block's own sign-off drives each clock pin with an ``sg13g2_buf_4``.
 
 Resets
 ======
@@ -369,11 +371,11 @@ Every flip-flop is on one of eight full-scan chains, stitched in placement order
 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no
 chain changes clock and there is no lockup latch. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. The ``base`` lengths are those of the release build's chain report (run
-r14, the same as runs r05, r06, r09, r11 and r13), which the ECO rounds keep.
-``make check-scan`` shifted every chain of run r14's netlist. The ``ab`` lengths were
-traced from each scan input to its scan output on run ab15's signed database, with the
-trace of ``make check-scan``, and every flip-flop on a chain is clocked from that chain's
-clock. Chains 0 to 6 are shorter than in release 1.1 (run ab08: 688 on chains 0 to 5 and
+r14, the same as runs r05, r06, r09, r11, r13 and r20), which the ECO rounds keep.
+``make check-scan`` shifted every chain of run r20's signed netlist. The ``ab`` lengths
+were traced from each scan input to its scan output on run ab20's signed database, with
+the trace of ``make check-scan``, which shifted every chain, and every flip-flop on a chain
+is clocked from that chain's clock. Chains 0 to 6 are shorter than in release 1.1 (run ab08: 688 on chains 0 to 5 and
 684 on chain 6), because the GHASH registers shared between the regions after that release
 take out 255 flip-flops. Chain 7 is unchanged.
 
@@ -566,25 +568,22 @@ Status
   ends SIGNOFF PASS and which passes every step of ``make signoff``: setup +0.018 ns and
   hold +0.030 ns at every corner and mode, no slew, capacitance or fanout miss, 66 ps of
   clock-pin slew at the typical corner, and the clock plan of the specification (spread
-  0.320 ns, tree slew 0.112 ns, no clock net over the macro column). It is not a release
-  (README, section *Status*). Release 1.2's ``base`` views were built from the ECO stage
-  of run r15 (setup +0.055 ns, hold +0.049 ns).
+  0.320 ns, tree slew 0.112 ns, no clock net over the macro column). Run r20 (commit
+  b9dd6ef, clean checkout, empty build folder, ``make signoff`` under the release bars)
+  builds them again byte for byte and passes every step. They are not a release (README,
+  section *Status*). Release 1.2's ``base`` views were built from the ECO stage of run r15
+  (setup +0.055 ns, hold +0.049 ns).
 * The ``ab`` views are those of main's RTL, with the mends of design review rows C1, P1
   and P2. They were built from the ``reclose`` stage of run ab19, whose sign-off run ends
   SIGNOFF PASS and which passes every step of ``make ab-signoff``: setup +0.051 ns and hold
   +0.026 ns, DRC, LVS and IR drop clean, and the frozen pins, pin order, outline and grid
-  equal to the base's. It is not a release (README, section *Status*). The tables of
-  sections *Clocks* and *Scan* that name run ab15 describe release 1.2's ``ab`` views
-  (run ab16, commit 53dcab9), whose RTL has the faults of rows C1, P1 and P2; ab19's
-  chains hold 651 flip-flops on chains 0 to 6 and 342 on chain 7.
-* The ``base`` timing and IR drop reports under ``views/reports/`` are those of run r18's
-  sign-off run, on the layout of the ``base`` views. The committed ``ab`` reports
-  (``views/reports/nusakan_xip_ab_*``) are release 1.2's: the timing and IR drop reports of
-  run ab15 and the sign-off record of run ab16, on release 1.2's ``ab`` RTL and layout.
-  They do not belong to the committed ``ab`` views of run ab19 (run ab19's sign-off gives
-  28.097 mW where those IR reports give 27.7 mW), and stay until a sign-off run of ab19's
-  layout writes the reports that belong to it (``signoff/pending``, row
-  ``ab-reports-release-1.2``).
+  equal to the base's. Run ab20 (commit b9dd6ef, clean checkout, empty build folder,
+  ``make ab-signoff`` under the release bars) builds them again byte for byte and passes
+  every step. They are not a release (README, section *Status*).
+* The timing and IR drop reports and the sign-off records under ``views/reports/`` are
+  those of the sign-off runs of runs r20 (``base``) and ab20 (``ab``), on the layouts of
+  the committed views. The ``base`` timing and IR drop reports are byte for byte those of
+  run r18's sign-off run.
 * The outline is frozen at RTL freeze: the die is 1,632.96 x 1,266.30 um (core 1,612.80 x
   1,243.62 um, inset 10.08 um and 11.34 um from the die edges), set for 51.5% utilization
   of the routed ``base``. The outline, pin positions and layers and the grid connection

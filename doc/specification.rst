@@ -1840,8 +1840,7 @@ the routed ``base`` cells of run r05, the ``ab`` cells without the sharing (517,
 synthesized) take about 780,900 um2, or 58.0% of the area outside the macros, against the
 55.7% of section *Floorplan*, which scaled by the cell count. That RTL routed at 61.7%,
 with 70.4% in the east region (run ab01). With the register sharing, the area recovery and
-the timing ECO after it, run ab19 routes at 51.9% with 59.7% in the east region (the
-layout check's count).
+the timing ECO after it, run ab19 routes at 54.2% with 62.7% in the east region.
 
 * With region 1 never written, the ``base`` testbench passes on the ``ab`` RTL: all twelve
   runs of ``signoff run --only lock,design,bench``, with ``line_cycles`` 36,

@@ -153,8 +153,10 @@ of its steps::
       route-guards-bad PASS
 
 Project checks on the reclose stage: clock plan spread 0.361 ns (``clk_core`` registers
-2.911 to 3.272 ns), tree slew 0.125 ns on 9,843 clock pins; layout utilization 51.9% in the
-check's count (limit 56%), east region 59.7% (limit 64%); scan shift through chains of
+2.911 to 3.272 ns), tree slew 0.125 ns on 9,843 clock pins; routed utilization 54.2% in the
+layout check's count, east region 62.7% (as run ab20 reads them on the same layout; this
+record first gave the floorplan check's figures below in their place); floorplan check on the placed database 51.9%
+(limit 56%), east region 59.7% (limit 64%); scan shift through chains of
 651 (seven) and 342 flip-flops. The gatesim check ran every ab test, ``ab_reset_cfg``,
 ``ab_reset_sweep`` and ``ab_key_select`` included, on the synthesized and signed netlists.
 
@@ -162,4 +164,7 @@ Not run: a second sign-off run comparing the recorded figures, and a release run
 target from an empty build folder on a commit that holds these views and figures (row
 ``make-ab-signoff-release`` in ``signoff/pending``). No layout picture was drawn for this
 record for want of time.
+
+Run ab20 made the release run, which builds this layout's views again byte for byte with
+equal figures, and drew its picture (record ab20).
 

@@ -538,3 +538,26 @@ routing, and DRC counts the detailed router's violations and, for r05, the sign-
      - 30,970
      - 54.2%
      - :doc:`ab19_transfer_start_at_mouths`
+   * - r20
+     - b9dd6ef
+     - base from an empty build folder to the timing ECO, release bars; byte for byte r18
+     - +0.018 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 from the router
+     - 28,547
+     - 52.2%
+     - :doc:`r20_base_release_run_main`
+   * - ab20
+     - b9dd6ef
+     - revision ab from an empty build folder to the reclose stage, release bars; SIGNOFF
+       PASS and every step of ``make ab-signoff``; views byte for byte ab19's
+     - +0.051 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0 from the router
+     - 30,970
+     - 54.2%
+     - :doc:`ab20_ab_release_run_main`

@@ -15,15 +15,19 @@ image.
 ## Status
 
 Both revisions are signed off on main's RTL by the sign-off command, and every step of
-`make signoff` and `make ab-signoff` passes. The figures come from runs r18 and r19 (base,
-commits cf6b031 and 4ab01e6) and ab19 (ab, commit 4ab01e6, its figures and views recorded
-at the commit after it). Release 1.2 (commit 53dcab9) is still the latest release: no
-release of main's RTL has been made.
+`make signoff` and `make ab-signoff` passes. The figures come from runs r18 (base, commit
+cf6b031) and ab19 (ab, commit 4ab01e6, its figures and views recorded at the commit after
+it). Runs r20 and ab20 rebuilt both from an empty build folder on a clean checkout of
+commit b9dd6ef under the release bars: every LEF and Liberty view byte for byte (and the
+base's signed database), the recorded figures equal, and every step of both targets
+passing. The committed timing and IR drop reports and sign-off records are those of r20
+and ab20. Release 1.2 (commit 53dcab9) is still the latest release: no release commit of
+main's RTL has been declared.
 
 | revision | RTL | signed layout | sign-off | run |
 |---|---|---|---|---|
-| base | `rtl/` (unchanged since 678566f) | timing ECO `ecofix`, run r18; rebuilt byte for byte from an empty folder under the release bars in run r19 | `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults`; `MAKE SIGNOFF PASS`, 18 of 18 steps | r18, r19 |
-| ab | `rtl/` with ab's patch (from 959c64e) | timing ECO after the area recovery `reclose`, run ab19 | `SIGNOFF PASS nusakan_xip_ab: 31 passed; not applicable: levels, faults, record` (the run that recorded the figures); `MAKE AB-SIGNOFF PASS`, 22 of 22 steps | ab19 |
+| base | `rtl/` (unchanged since 678566f) | timing ECO `ecofix`, run r18; rebuilt byte for byte from an empty folder under the release bars in runs r19 and r20 | `SIGNOFF PASS nusakan_xip: 31 passed; not applicable: frozen, levels, faults` (release bars, r20); `MAKE SIGNOFF PASS`, 18 of 18 steps | r18, r19, r20 |
+| ab | `rtl/` with ab's patch (from 959c64e) | timing ECO after the area recovery `reclose`, run ab19; its views rebuilt byte for byte from an empty folder under the release bars in run ab20 | `SIGNOFF PASS nusakan_xip_ab: 32 passed; not applicable: levels, faults` (release bars, ab20); `MAKE AB-SIGNOFF PASS`, 22 of 22 steps | ab19, ab20 |
 
 Main's RTL holds three mends made after release 1.2. Each has a test in the testbench that
 fails on the RTL before it.
@@ -55,17 +59,12 @@ outline and grid against the base's signed stage.
 
 Open:
 
-- A release of main's RTL. Row `make-ab-signoff-release` in `signoff/pending`: `make
-  ab-signoff` has not run under the release bars from an empty build folder on a commit
-  that holds ab19's views and figures, and ab19's recorded figures have not been compared
-  by a second run.
-- The two surviving mutants of the base's draw (rows in `signoff/pending`).
+- A release of main's RTL: no release commit has been declared. Both targets pass under
+  the release bars on commit b9dd6ef (runs r20 and ab20), whose flow inputs and views are
+  those of this commit.
+- The two surviving mutants, the same two mutations in the base's draw and in ab's (rows in
+  `signoff/pending`).
 - The weakness of ab's tree stage described in section *Revision ab*.
-- No layout picture of ab19 was drawn.
-- The committed ab timing and IR drop reports and the ab sign-off record in
-  `views/reports/` are release 1.2's (runs ab15 and ab16) and do not belong to the
-  committed ab views of run ab19 (row `ab-reports-release-1.2` in `signoff/pending`;
-  integration notes, section *Status*).
 
 ### Base
 
@@ -89,16 +88,19 @@ Open:
 
 ### Revision ab
 
-| figure | ab19 |
+| figure | ab19 (ab20 repeats every figure) |
 |---|---|
 | setup at the slow corner | +0.051 ns (flow: +0.052 ns) |
 | hold | +0.026 ns |
 | cells after synthesis | 30,970 |
-| cell area | 729,670 um2; flow utilization 54.2%; layout check 51.9% (56%), east region 59.7% (64%) |
+| cell area | 729,670 um2 |
+| utilization | 54.2% routed (56%), east region 62.7% (64%); floorplan check on the placed database 51.9%, east region 59.7% |
 | clock plan | spread 0.361 ns (0.6), tree slew 0.125 ns (0.15) |
 | power, workload, typical corner | 28.10 mW |
 | testbench | 16 of 16 items, gatesim 24 of 24, mutants pass |
 | DRC, LVS, IR, frozen items and grid | pass |
+
+![Routed layout of revision ab after the timing ECO that follows the area recovery, run ab20 (ab19's layout)](runs/pictures/ab20_reclose.png)
 
 ## Revision ab
 
@@ -138,8 +140,8 @@ revisions), whose mends are on main (section *Status*). Its views and reports ar
 tree at commit 53dcab9. A release is rebuilt from a clean checkout of its commit with an
 empty build folder: `make signoff SIGNOFF_ARGS=--release` and `make ab-signoff
 SIGNOFF_ARGS=--release`, side by side in one build folder (about three hours for the base
-and five and a half for ab on four threads a stage and eight for detailed routing; run
-records r15 and ab16). A release run applies the release bars, under which an item on the
+and four and a quarter for ab on four threads a stage and eight for detailed routing; run
+records r20 and ab20). A release run applies the release bars, under which an item on the
 pending list fails too, and compares the figures of `runs/signoff.csv`, which a run of
 their own (`--record`) writes on the same layouts.
 
