@@ -1162,17 +1162,16 @@ The recovery therefore needs a few tens of ps of margin on its input, and revisi
 signs the timing ECO once more, on the recovery's routed database (``make ab-reclose``,
 stage ``reclose``: the same script with ``ECOFIX_STAGE`` set to ``recover reclose``).
 
-Run ab15 is the development build of this flow. Its ECO round read -0.176 ns, the timing
-ECO ended at -0.002 ns (38 tree buffers and three ``A_WEN`` drivers sized, four launch
-clocks advanced, three cells sized up), the recovery took 2,976 buffers out (769,649 to
-730,962 um2, 57.2% to 54.3%) at no cost in setup, and the reclose stage advanced
-``u_config.enable_flag[1]`` and sized three cells, to +0.071 ns on the flow's extraction.
-The full sign-off read the same +0.071 ns, hold +0.028 ns, 730,991 um2 (54.3%, east region
-63.1%) and 27.74 mW on the workload, and ended SIGNOFF PASS. A recovery straight after the
-ECO round, without the first timing ECO, ended the reclose stage at +0.001 ns on the same
-round, so the flow keeps both runs of the timing ECO. Release 1.2's build of ``ab`` (run
-ab16), from a clean checkout of its commit with an empty build folder, repeats ab15's
-databases byte for byte and ends SIGNOFF PASS under the release bars.
+Run ab19 is the development build of this flow on main's RTL. Its ECO round read
+-0.100 ns, the timing ECO ended at -0.052 ns, the recovery took 2,635 buffers out (764,991
+to 729,603 um2, 56.85% to 54.22%) and read +0.001 ns, and the reclose stage ended at
++0.052 ns on the flow's extraction. The full sign-off read +0.051 ns, hold +0.026 ns,
+729,670 um2 of cells and 28.10 mW on the workload, and ended SIGNOFF PASS; the layout
+check reads 54.2% with 62.7% in the east region. Run ab20, from a clean checkout of commit b9dd6ef with an empty build folder, builds
+ab19's views again byte for byte with equal figures and ends SIGNOFF PASS under the release
+bars. On run ab15's ECO round, a recovery straight after that round, without the first
+timing ECO, ended the reclose stage at +0.001 ns, so the flow keeps both runs of the
+timing ECO.
 
 The port budgets take their reference registers from the timing loaded when the SDC is
 read (the register clock pin nearest the mean arrival), so the flow's final reports and
